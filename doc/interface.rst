@@ -1,0 +1,148 @@
+==================================
+Whitefish-RBIN interface
+==================================
+
+This is the behaviour of Whitefish-RBIN at its ports and registers, in enough
+detail to verify the block from. The record format and the coding rules are in
+the specification (*Whitefish-RBIN residual binarizer*).
+
+Ports
+=====
+
+.. table:: Ports
+
+   ================  ====  =====  =========  =========================================================
+   Port              Dir   Width  Clock      Function
+   ================  ====  =====  =========  =========================================================
+   core_clk          in    1      own        core clock, 800 MHz
+   core_rst_n        in    1      core_clk   synchronous reset of the core, active low
+   hclk              in    1      own        fabric clock, 400 MHz, asynchronous to core_clk
+   hresetn           in    1      hclk       synchronous reset of the control port, active low
+   q_valid           in    1      core_clk   a beat is offered
+   q_ready           out   1      core_clk   the block takes the beat
+   q_data            in    64     core_clk   four 16-bit levels, level x + i in bits 16 i + 15 to 16 i
+   q_first           in    1      core_clk   first beat of a TU, which carries the header
+   q_tu_log2w        in    3      core_clk   TU header (see the specification)
+   q_tu_log2h        in    3      core_clk
+   q_tu_log2zw       in    3      core_clk
+   q_tu_log2zh       in    3      core_clk
+   q_tu_chroma       in    1      core_clk
+   q_tu_dq           in    1      core_clk
+   q_tu_last_x       in    5      core_clk
+   q_tu_last_y       in    5      core_clk
+   q_tu_ctu_end      in    1      core_clk
+   q_tu_empty        in    1      core_clk
+   ac_valid          out   1      core_clk   a word is offered to the arithmetic coder
+   ac_ready          in    1      core_clk   the coder takes the word
+   ac_data           out   256    core_clk   eight bin records, slot s in bits 32 s + 31 to 32 s
+   ac_tu_last        out   1      core_clk   the word is its TU's last
+   rc_valid          out   1      core_clk   one CTU's counts, for one cycle
+   rc_data           out   32     core_clk   context-coded bins in 31 to 16, bypass bins in 15 to 0
+   ahb_hsel          in    1      hclk       AHB-Lite slave select
+   ahb_haddr         in    12     hclk       byte address
+   ahb_htrans        in    2      hclk       transfer type
+   ahb_hwrite        in    1      hclk       write
+   ahb_hsize         in    3      hclk       transfer size
+   ahb_hwdata        in    32     hclk       write data
+   ahb_hready        in    1      hclk       previous transfer done
+   ahb_hrdata        out   32     hclk       read data
+   ahb_hreadyout     out   1      hclk       transfer done (always 1: no wait states)
+   ahb_hresp         out   1      hclk       response (always 0, OKAY)
+   scan_en           in    1      both       scan shift enable, also the clock gates' test enable
+   scan_in           in    8      both       scan chain inputs
+   scan_out          out   8      both       scan chain outputs, tied low until stitching
+   ================  ====  =====  =========  =========================================================
+
+Streams
+=======
+
+``q_``, ``ac_`` and the AHB-Lite port transfer at a rising clock edge where
+valid (or ``ahb_hsel`` with ``ahb_htrans[1]`` and ``ahb_hready``) and ready are
+both 1. ``rc_`` has no ready: a word is delivered in every cycle with
+``rc_valid`` = 1.
+
+The quantizer may hold ``q_valid`` low between any two beats. Once it offers a
+beat, it holds the beat until it is taken. ``q_ready`` may fall with no beat
+offered.
+
+``ac_data`` carries the TUs in the order their first beats were taken on
+``q_``, each TU as a whole number of words, the last with ``ac_tu_last`` = 1.
+``ac_valid`` stays 1 and ``ac_data`` stable until the word is taken. The coder
+may hold ``ac_ready`` low for any time. With ``ac_ready`` held at 1 the block
+takes a beat on every cycle of a workload of TUs of 8x8 and larger with about a
+quarter of the levels nonzero.
+
+One ``rc_`` word is sent for each TU with ``q_tu_ctu_end`` = 1, in TU order, in
+the cycle after that TU's last word is taken on ``ac_``, when CONFIG.RC_EN is 1.
+A CTU that has no residual is closed by an empty TU with ``q_tu_ctu_end`` = 1,
+which gives one word holding only a TRAIL with zero counts, and one ``rc_``
+word of zero.
+
+Registers
+=========
+
+Registers are 32 bits wide at word addresses. Only word accesses are defined.
+A write of another size is ignored, and a read of another size returns the
+whole word. Unmapped addresses read as zero and ignore writes. Every transfer
+completes with no wait state and an OKAY response.
+
+.. table:: Registers
+
+   ======  ===========  ====  ============  ====================================================
+   Offset  Name         Type  Reset         Fields
+   ======  ===========  ====  ============  ====================================================
+   0x000   ID           RO    0x5242_0100   block identifier and version
+   0x004   CONFIG       RW    0x0000_00F1   [0] RC_EN, send ``rc_`` words; [7:4] ENGINE_MASK,
+                                            engines that may take a TU (0 counts as 0x1)
+   0x008   STATUS       RO    0x0000_0000   [0] CORE_RESET, the core is in reset;
+                                            [1] CONFIG_BUSY, a CONFIG value is on its way to
+                                            the core; [2] CTU_SEEN, a CTU count has arrived
+                                            since the fabric reset
+   0x00C   CTU_NUMBER   RO    0x0000_0000   [15:0] number of CTUs closed since the core reset,
+                                            as of the last snapshot; a read also copies the
+                                            snapshot's counts into CTU_BINS
+   0x010   CTU_BINS     RO    0x0000_0000   counts of the CTU named by the last CTU_NUMBER
+                                            read, in the ``rc_data`` layout
+   ======  ===========  ====  ============  ====================================================
+
+The core sends a new snapshot whenever a CTU closes and the previous one has
+been taken, so CTU_NUMBER can skip numbers when CTUs close faster than the
+crossing.
+
+Requests that meet
+==================
+
+.. table:: Collisions and their outcome
+
+   ==================================================  ===========================================================
+   Case                                                Outcome
+   ==================================================  ===========================================================
+   packer write and merger read on one bin buffer      the write goes first; the read follows in the next cycle
+   snapshot update and a CTU_NUMBER read together      the read returns the old number and copies the old counts
+   CONFIG write during a core reset                    the register takes the value; the core receives it after
+                                                       its reset ends, before it takes its first beat
+   CONFIG write while TUs are in flight                TUs whose first beat is taken after the new value reaches
+                                                       the core use it; the order against earlier beats is free
+   ``q_`` beat at the first edge of a core reset       not taken (``q_ready`` is gated by ``core_rst_n``)
+   ``ac_`` word at the first edge of a core reset      not taken (``ac_valid`` is gated by ``core_rst_n``)
+   AHB-Lite access at the first edge after the fabric  taken
+   reset ends
+   ==================================================  ===========================================================
+
+Resets
+======
+
+A core reset (``core_rst_n`` = 0) empties every buffer and FIFO of the core
+and discards every TU in flight. While it is asserted, ``q_ready``,
+``ac_valid`` and ``rc_valid`` are 0. Words of a TU that were already taken on
+``ac_`` stay taken. The next word after the reset is the first word of the
+first TU taken after it, so the coder drops a TU that it saw only part of.
+``q_ready`` rises once the configuration has arrived from the control port,
+a few ``core_clk`` cycles after the reset ends. The control port keeps working
+during a core reset, and reads STATUS.CORE_RESET as 1.
+
+A fabric reset (``hresetn`` = 0) returns the registers to their reset values.
+An AHB-Lite transfer is not taken while it is asserted. The core keeps
+working with the configuration it has. When the reset ends the control port
+sends CONFIG's reset value to the core, and the next snapshot is the next CTU
+to close.

@@ -1,0 +1,367 @@
+==========================================
+Whitefish-RBIN residual binarizer
+==========================================
+
+Whitefish-RBIN is the residual binarizer of the broadcast VVC encoder. It
+takes quantized levels from the quantizer one transform unit (TU) at a time,
+binarizes each TU as ITU-T H.266, *Versatile video coding*, clause 7.3.11.11
+(residual coding syntax) and clause 9.3 (CABAC parsing process) define it, and
+hands 256-bit words of 32-bit bin records to the arithmetic coder in TU order.
+The chip has one block per encode pipe.
+
+The block runs on two clocks. ``core_clk`` (800 MHz) clocks the data path.
+``hclk`` (400 MHz, asynchronous to ``core_clk``) clocks the AHB-Lite control
+port. Port and register behaviour is given in the interface description
+(*Whitefish-RBIN interface*). This document describes the function, the
+micro-architecture and the implementation plan.
+
+Data flow
+=========
+
+.. table:: Units
+
+   ====================  =====================  ==========================================================
+   Unit                  Module                 Function
+   ====================  =====================  ==========================================================
+   TU distributor        rbin_tu_distributor    registers ``q_`` beats, assigns each TU to an engine,
+                                                writes it into a free coefficient buffer, records the
+                                                engine number in the TU order FIFO
+   coefficient buffers   rbin_coeff_buffer      two 256x64 SRAMs per engine (ping-pong), each with the
+                                                TU header and a nonzero flag for each 4x4 coefficient
+                                                group (CG)
+   binarization engine   rbin_engine            walks the TU's CGs in reverse diagonal scan and forms
+                                                bin records, one coefficient a cycle
+   bin buffer            rbin_bin_buffer        64x256 SRAM per engine used as a 64-word FIFO, with a
+                                                flop FIFO of TU-last flags
+   ordered merger        rbin_merger            pops the TU order FIFO and drains the named bin buffer
+                                                onto ``ac_`` until the TU's last word
+   CTU counter           rbin_ctu_counter       adds the trailer counts of each CTU, drives ``rc_`` and
+                                                the status snapshot
+   control               rbin_regs              AHB-Lite slave with configuration and status (``hclk``)
+   crossings             rbin_cdc_sync,         two-flop synchronizers and toggle handshakes between
+                         rbin_cdc_handshake     ``hclk`` and ``core_clk``
+   ====================  =====================  ==========================================================
+
+``NUM_ENGINES`` (3 to 5) is the top-level sizing parameter. The design is built
+with four engines.
+
+TU header
+=========
+
+The header travels on the first beat of each TU (``q_first`` = 1) on the
+``q_tu_*`` sideband. Fields are ignored on other beats.
+
+.. table:: TU header fields
+
+   ================  =====  =============================================================
+   Field             Bits   Meaning
+   ================  =====  =============================================================
+   q_tu_log2w        3      log2 of the TU width, 2 to 6
+   q_tu_log2h        3      log2 of the TU height, 2 to 6
+   q_tu_log2zw       3      log2 of the coded width after zero-out, 2 to min(log2w, 5)
+   q_tu_log2zh       3      log2 of the coded height after zero-out, 2 to min(log2h, 5)
+   q_tu_chroma       1      1 for a Cb or Cr TU, 0 for luma
+   q_tu_dq           1      dependent quantization enabled for the TU
+   q_tu_last_x       5      column of the last significant level, inside the coded region
+   q_tu_last_y       5      row of the last significant level, inside the coded region
+   q_tu_ctu_end      1      the TU is the last TU of its CTU
+   q_tu_empty        1      the TU has no residual; the beat carries no levels
+   ================  =====  =============================================================
+
+A 64-point dimension has a coded size of 32. A luma TU with sub-block transform
+zero-out has a coded size of 16 in the zeroed dimension (H.266 clause
+7.3.11.11, ``log2ZoTbWidth`` and ``log2ZoTbHeight``). Sign data hiding,
+transform skip residual coding and the range extensions are not supported, so
+every sign is coded and ``log2TransformRange`` is 15.
+
+Levels arrive in raster order of the coded region only, four horizontally
+adjacent levels a beat, as 16-bit two's complement numbers with level
+``x + i`` in ``q_data[16*i+15:16*i]``. One beat is therefore one row of one CG,
+and a TU takes (coded width x coded height) / 4 beats. The first beat carries
+the header and the first row's first four levels. An empty TU is a single beat
+with ``q_first`` and ``q_tu_empty`` set, and its ``q_data`` is ignored.
+
+A non-empty TU must have a nonzero level at (``q_tu_last_x``, ``q_tu_last_y``)
+and no nonzero level after it in the scan order. Levels after the last
+position are ignored. A TU that breaks these rules gives undefined records.
+
+Scan and coding order
+=====================
+
+The CGs of a TU are scanned in up-right diagonal order (H.266 clause 6.5.3)
+over the coded region's CG grid, (coded width / 4) by (coded height / 4), and
+the 16 positions inside a CG likewise over a 4x4 grid. Coding runs in reverse
+scan order, from the last position back to position 0 of CG 0. CGs that lie
+outside the coded region are not visited. This equals the H.266 process,
+because a CG that is visited with all levels zero leaves the dependent
+quantization state unchanged (16 transitions with parity 0 return every state
+to itself) and codes no bin.
+
+For each TU the engine produces, in this order:
+
+#. the last position (``last_sig_coeff_x_prefix``, ``last_sig_coeff_y_prefix``,
+   then the two suffixes);
+#. for each CG from the one holding the last position down to CG 0:
+
+   #. ``sb_coded_flag``, for every CG except the last one and CG 0, which are
+      inferred to be coded;
+   #. if the CG is coded, pass 1 in reverse scan order over its pass-1 region:
+      ``sig_coeff_flag`` (unless inferred), then for a significant level
+      ``abs_level_gtx_flag[0]`` (gt1), and if that is 1, ``par_level_flag`` and
+      ``abs_level_gtx_flag[1]`` (gt3);
+   #. ``abs_remainder`` of each pass-1 position with gt3 = 1, in reverse scan
+      order;
+   #. ``dec_abs_level`` of each position of a coded CG that lies past the bin
+      budget, in reverse scan order, zeros included;
+   #. ``coeff_sign_flag`` of each nonzero level, in reverse scan order;
+
+#. the TU trailer.
+
+``sig_coeff_flag`` is inferred to be 1 at the last position, and at position 0
+of a CG whose ``sb_coded_flag`` was coded as 1 when every other level of that
+CG is zero.
+
+Coded-bin budget
+----------------
+
+The budget starts at ``(7 << (log2zw + log2zh)) >> 2`` (1.75 bins per level of
+the coded region). Each coded ``sig_coeff_flag``, gt1, parity and gt3 bin
+takes one from it. Pass 1 visits a position only while at least 4 bins remain.
+Once fewer remain, the budget never rises again, so every later position of a
+coded CG is coded as ``dec_abs_level``. ``sb_coded_flag`` and the last position
+do not count against the budget.
+
+Dependent quantization state
+----------------------------
+
+The state starts at 0 for each TU and steps at every position visited, in coding
+order, with the parity of the level there: 0 -> (0, 2), 1 -> (2, 0), 2 -> (1, 3),
+3 -> (3, 1) for parity 0 and 1. With ``q_tu_dq`` = 0 the state stays 0.
+Because the pass-1 value of a level (below) has the parity of the level, the
+state sequence does not depend on where the budget runs out.
+
+Templates
+---------
+
+For a position (x, y) of the TU the template is the five neighbours (x+1, y),
+(x+2, y), (x, y+1), (x, y+2) and (x+1, y+1) that lie inside the TU's real size.
+All of them are coded before (x, y). With L the absolute level:
+
+* pass-1 value ``p1(L)`` = L for L <= 3, else 4 + (L & 1);
+* ``sum1`` = sum of ``p1`` over the template, ``num_sig`` = number of nonzero
+  template levels;
+* ``sum_abs`` = sum of L over the template.
+
+Every neighbour of a pass-1 position was itself coded in pass 1 or is zero,
+so these sums follow from the levels alone, as H.266 clauses 9.3.4.2.8 and
+9.3.4.2.9 compute them from the parsed values.
+
+Contexts
+--------
+
+``d`` = x + y is the diagonal of the position in the TU and ``q`` = max(0, state - 1).
+
+.. table:: Context increments
+
+   ==================  ===============================================================================
+   Element             ctxInc
+   ==================  ===============================================================================
+   sig_coeff_flag      luma: 12 q + min((sum1 + 1) >> 1, 3) + (d < 2 ? 8 : d < 5 ? 4 : 0), 0 to 35;
+                       chroma: 36 + 8 q + min((sum1 + 1) >> 1, 3) + (d < 2 ? 4 : 0), 36 to 59
+   gt1, par, gt3       last position: 0 (luma), 21 (chroma); otherwise with o = min(sum1 - num_sig, 4),
+                       luma: 1 + o + (d = 0 ? 15 : d < 3 ? 10 : d < 10 ? 5 : 0),
+                       chroma: 22 + o + (d = 0 ? 5 : 0)
+   sb_coded_flag       min(coded right CG + coded lower CG, 1) + (chroma ? 2 : 0)
+   last prefixes       carried as the TU's sizes and component (H.266 clause 9.3.4.2.4)
+   ==================  ===============================================================================
+
+The same ctxInc serves gt1, parity and gt3; the coder selects the context set
+of each element. For ``sb_coded_flag``, a neighbouring CG counts as coded when
+it is the last CG, or its flag was coded as 1. CGs past the last one and CGs
+outside the coded region count as not coded.
+
+Rice parameter and remainder binarization
+-----------------------------------------
+
+The Rice parameter is ``r = T[min(max(s, 0), 31)]`` with T = 0 for 0 to 6, 1 for
+7 to 13, 2 for 14 to 27 and 3 for 28 to 31 (H.266 clause 9.3.3.2). For
+``abs_remainder``, s = ``sum_abs`` - 20. For ``dec_abs_level``, s = ``sum_abs``.
+
+``abs_remainder`` = (L - p1(L)) >> 1 for a pass-1 position with L >= 4.
+
+``dec_abs_level`` of level L uses ``ZeroPos`` = (state < 2 ? 1 : 2) << r, with
+the state at that position: it is ``ZeroPos`` for L = 0, L - 1 for
+0 < L <= ``ZeroPos`` and L otherwise.
+
+A value v is binarized with parameter r as follows (H.266 clause 9.3.3.11,
+written in one piece):
+
+* if v < 5 << r: (v >> r) ones, one zero, then the r low bits of v, most
+  significant first;
+* otherwise, with c = (v >> r) - 5: if c >= 4095, then p = 12 and the suffix
+  length is 15; else p is the least value with c <= (2 << p) - 2 and the suffix
+  length is p + r + 1. The codeword is 5 + p ones, then the suffix
+  ``((c - ((1 << p) - 1)) << r) | (v & ((1 << r) - 1))`` in its length, most
+  significant first.
+
+A codeword is at most 32 bins long.
+
+Last position
+-------------
+
+Each coordinate c of the last position becomes a prefix and a suffix
+(H.266 clause 7.4.11.11): prefix = c for c < 4, otherwise the group index with
+``c = m[prefix] + suffix``, m = {0, 1, 2, 3, 4, 6, 8, 12, 16, 24}, and a suffix
+of ``(prefix >> 1) - 1`` bits. The prefix is truncated unary with
+cMax = ``(log2z << 1) - 1`` of the coded size in that dimension, so its final
+zero bin is absent when prefix = cMax.
+
+Bin records
+===========
+
+A record is 32 bits. Bits 31 to 28 hold its type. Unused bits are zero. Bin
+strings are stored most significant bit first, starting at bit 22.
+
+.. table:: Record types
+
+   ======  ======  ================================================================================
+   Type    Name    Fields
+   ======  ======  ================================================================================
+   0       NULL    padding
+   1       LAST    [27:24] x prefix, [23:20] y prefix, [19] x prefix ends with a zero bin,
+                   [18] y prefix ends with a zero bin, [17:15] x suffix, [14:12] y suffix,
+                   [11:9] log2w, [8:6] log2h, [5] chroma
+   2       SBF     [27] ``sb_coded_flag``, [26:25] ctxInc
+   3       ZRUN    [27:26] number of bins minus 1, then up to four ``sig_coeff_flag`` bins of
+                   value 0, each a 6-bit ctxInc, first at [23:18], then [17:12], [11:6], [5:0]
+   4       COEF    one nonzero level's pass-1 bins: [27] sig coded, [26:21] sig ctxInc,
+                   [20:16] gtx ctxInc, [15] gt1, [14] parity, [13] gt3 (parity and gt3 are
+                   coded only when gt1 is 1, and are 0 otherwise)
+   5       BYP     [27:23] number of bypass bins (1 to 23), [22:0] the bins
+   6       SIGN    [27:23] number of sign bins (1 to 16), [22:7] the bins, 1 for negative
+   7       TRAIL   [27] end of CTU, [26:16] context-coded bins of the TU, [15:0] bypass bins
+                   of the TU
+   ======  ======  ================================================================================
+
+Record rules:
+
+* A ZRUN holds consecutive zero levels of one CG's pass 1. It is closed when it
+  holds four bins, before a COEF, and at the end of the CG's pass-1 region.
+* ``abs_remainder`` and ``dec_abs_level`` codewords go in BYP records, one
+  codeword a record. A codeword of more than 23 bins takes two records, the
+  first with its first 23 bins and the second with the rest.
+* One SIGN record follows each coded CG that holds a nonzero level.
+* TRAIL counts every bin of the TU. Context-coded bins are the last-position
+  prefixes (with their final zero bins), ``sb_coded_flag``, ``sig_coeff_flag``,
+  gt1, parity and gt3. Bypass bins are the last-position suffixes, the BYP bins
+  and the sign bins. An empty TU gives only a TRAIL with both counts zero.
+
+Packing
+-------
+
+Records fill a 256-bit word from slot 0 (bits 31 to 0) to slot 7 (bits 255 to
+224) in order. Each TU starts in slot 0 of a new word. The TRAIL is always in
+slot 7 of the TU's last word, with NULL records between the TU's last record
+and slot 7. When the TU's last record fills slot 7, the TRAIL takes a word of
+its own, with NULL in slots 0 to 6. The TU's last word is flagged
+(``ac_tu_last``).
+
+Micro-architecture
+==================
+
+Distributor
+-----------
+
+The input stage registers every ``q_`` input before any logic. On a first beat
+the distributor picks an engine: the first enabled engine, counting on from
+the engine after the one that took the previous TU, that has a free
+coefficient buffer. It pushes the engine number into the TU order FIFO and
+writes the TU's beats into that buffer at address 8 y + (x / 4), with x and y
+counted over the coded region. The buffer is handed to the engine after the
+TU's last beat. The distributor computes each CG's nonzero flag as the beats
+pass. ``q_ready`` is a register, deasserted when no engine can take the next
+beat. An empty TU only writes its header, and is handed over at once.
+
+The TU order FIFO holds 64 engine numbers. Write data reaches engines 0, 2 and
+3 through pipeline registers placed on the way.
+
+Engine
+------
+
+Each engine sustains one coefficient a cycle. Its pipeline stages are fetch,
+template, loop, context and record.
+
+* **fetch** reads the four words of the next coded CG into a CG register while
+  the current CG is coded. CGs whose nonzero flag is clear are not read.
+* **template** forms ``sum1``, ``num_sig`` and ``sum_abs`` of one position a
+  cycle from the CG registers and the template store.
+* **loop** is the single-cycle recurrence: the dependent quantization state,
+  the remaining budget, and the forwarded pass-1 value of the previous
+  coefficient. It decides whether a position is coded in pass 1 or as
+  ``dec_abs_level``.
+* **context** forms the sig and gtx context increments and both Rice
+  parameters. The loop's pass-1 decision selects one.
+* **record** forms the COEF, ZRUN, SBF and LAST records (pass-1 unit) and the
+  BYP and SIGN records (pass-2 unit), and hands up to two records a cycle to the
+  packer.
+
+A CG whose nonzero flag is clear, and every position past the last one, costs
+one cycle with no buffer read. Pass 1 of CG k runs while pass 2 and the signs
+of CG k+1 (the CG coded just before it) finish. Records leave in coding order,
+so pass-1 records of CG k wait in a staging buffer of 17 records (one SBF and
+16 pass-1 records) until CG k+1's SIGN record has gone.
+
+The template store holds, as 6-bit levels (min(L, 63) with L's parity kept,
+enough because every sum saturates at 31 after the offset of 20):
+
+* the two top rows of the last coded CG of each CG column (8 x 8 levels);
+* the two left columns of the last coded CG of each CG row (8 x 8 levels);
+* the top-left level of each CG, indexed by xS - yS (15 levels), because the
+  CG below and to the right shares that index and the stores above are
+  overwritten by the two CGs between them before it is needed.
+
+A CG that is not coded writes zeros. The store is cleared at each TU start.
+
+Bin buffer and merge
+--------------------
+
+The packer collects up to two records a cycle into a 256-bit word and writes
+the bin buffer. The bin buffer is single-ported. A packer write wins over a
+merger read in the same cycle, and the packer never writes in two consecutive
+cycles, so a read waits one cycle at most and a write waits none. A flop FIFO of
+TU-last flags beside the pointers tells the merger where each TU ends before it
+reads.
+
+The merger pops the TU order FIFO, then reads that engine's words until the
+TU's last word. Each engine registers its bin buffer's read data next to the
+macro. The words reach the notch corner on two branches, the west leg (engines
+0 to 2) and the south leg (engine 3), with a final 2:1 stage at the corner.
+The output stage is a skid buffer sized for the words in flight. ``ac_ready``
+drives its load enable directly.
+
+CTU counter
+-----------
+
+The CTU counter watches every ``ac_`` transfer of a TU-last word and adds the
+TRAIL's two counts (saturating at 65,535 each). At a TRAIL with end of CTU it
+emits ``rc_data`` = {context-coded bins, bypass bins} for one cycle on
+``rc_valid`` (when enabled), updates the status snapshot, and restarts both
+sums.
+
+Clocks, resets and crossings
+============================
+
+Resets are synchronous and active low, one per domain, and each can be
+asserted alone. Inside the core, ``core_rst_n`` is registered once before it
+reaches the logic, so that its tree gets a whole cycle. ``q_ready``,
+``ac_valid`` and ``rc_valid`` are gated by the pin itself. The AHB-Lite slave
+uses ``hresetn`` directly.
+
+Configuration lives only in the ``hclk`` registers. A toggle handshake carries
+it to the core, and it is sent again whenever the core leaves reset. Status
+snapshots cross the other way on a second handshake. Each half of every
+handshake is reset by its own reset and by the other domain's reset through a
+two-flop synchronizer, so a reset of either side returns the crossing to idle.
+
+Every clock gate is ``ICGx1`` behind ``rbin_clock_gate``, with its test enable
+driven by ``scan_en``, and is held open while its domain's reset is asserted.
