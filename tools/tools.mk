@@ -1,0 +1,35 @@
+export OPENROAD_EXE := $(shell command -v laypnr)
+
+# synthesis
+$(SYNTH_NETLIST) $(SYNTH_HIER_NETLIST) &: tools/synth.tcl constraints/func.sdc $(RTL) $(SYNTH_DIR)/dont_use.txt
+	rm -rf $(SYNTH_DIR)/stages
+	SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" \
+	  SYNTH_DONT_USE=$(SYNTH_DIR)/dont_use.txt SYNTH_SOURCES="$(RTL)" SYNTH_SDC=constraints/func.sdc \
+	  gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E "FLOW-04[0-2]|PROOF-001" $(SYNTH_DIR)/synth.log
+
+# equivalence of a netlist with the RTL; the checker refuses paths through the build link
+EQ_LIBS = $(ALL_SLOW_LIBS) $(MACRO_LIBS)
+EQ_HOLDS_X = ^(x|undriven|full_case|parallel_case)\b
+
+eqcheck: $(NETLIST) $(SYNTH_NETLIST)
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	gatesyn ref --top $(TOP) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
+	  --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(RTL) > $(EQ_DIR)/ref.log 2>&1 \
+	  || { cat $(EQ_DIR)/ref.log; exit 1; }
+	$(PYTHON) scripts/drop_ports.py $(NETLIST) $(EQ_DIR)/in/net.v --top $(TOP) --port scan_out
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	golden_x=$$(grep -qE '$(EQ_HOLDS_X)' $(EQ_DIR)/in/ref.findings && echo dont_care || echo free); \
+	sed -e "s|@LIBERTY_FILES@|$(foreach lib,$(EQ_LIBS),'$(lib)',)|; s|,\]|]|" \
+	  -e "s|@GOLDEN_X@|$$golden_x|" -e "s|@THREADS@|$(THREADS)|" tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
+	cd $$(realpath $(EQ_DIR)) && { eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	  grep -E "Verdict|error" eqcheck.out | tail -n 5; exit $$status; }
+
+# simulation of the testbench
+TEST ?= workload
+SEED ?= 1
+
+sim:
+	poppy sim $(RTL) $(wildcard rtl/macros/*.sv) tb/$(TOP)_tb.sv --top $(TOP)_tb --seed $(SEED) \
+	  +test=$(TEST) +seed=$(SEED) +period_ns=1.25
