@@ -1,0 +1,75 @@
+TOP := whitefish_rbin
+BUILD := build
+THREADS ?= 4
+PYTHON ?= /usr/bin/python3
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+export FLOW_HOME ?= /opt/orfs/flow
+
+RTL := rtl/rbin_pkg.sv $(filter-out rtl/rbin_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# slow-corner libraries as the platform lists them, first threshold first
+platform = $(shell MAKEFLAGS= $(MAKE) -s --no-print-directory -f scripts/platform.mk ASAP7_USE_VT="$(1)" print-$(2))
+SLOW_LIBS := $(call platform,LVT RVT,WC_NLDM_LIB_FILES)
+ALL_SLOW_LIBS := $(call platform,LVT RVT SLVT,WC_NLDM_LIB_FILES)
+MACRO_LIBS := $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram_256x64.lib fakeram7_64x256.lib)
+
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_HIER_NETLIST := $(SYNTH_DIR)/$(TOP).hier.v
+EQ_DIR := $(BUILD)/eqcheck
+
+# the layout flow reads the synthesized netlist and the functional constraints
+export FLOW_NETLIST := $(abspath $(SYNTH_NETLIST))
+export FLOW_SDC := $(abspath constraints/func.sdc)
+
+-include flow/flow.mk
+
+PLACED_NETLIST ?= $(BUILD)/flow/placed.v
+PLACED_DEF ?= $(BUILD)/flow/placed.def
+NETLIST ?= $(PLACED_NETLIST)
+
+BENCH_CHECKS := lock,design,bench
+
+.PHONY: test model-test bench synth eqcheck early validate sim
+
+test:
+	@mkdir -p $(BUILD)
+	@rm -f $(BUILD)/test_times.txt
+	$(call step,model-test)
+	$(call step,bench)
+	$(call step,synth)
+	$(call step,place)
+	$(call step,eqcheck)
+	$(call step,early)
+	$(call step,check-layout)
+	@cat $(BUILD)/test_times.txt
+
+# runs one target and notes its wall time
+step = @start=$$(date +%s); $(MAKE) --no-print-directory $(1) || exit 1; \
+	echo "$(1): $$(( $$(date +%s) - start )) s" >> $(BUILD)/test_times.txt
+
+model-test:
+	$(PYTHON) -m pytest -q tests
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(BENCH_CHECKS) --out $(BUILD)/signoff-bench
+
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
+
+validate:
+	signoff lock
+	signoff validate $(SIGNOFF_CONFIG)
+
+synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/cell_count.txt
+
+$(SYNTH_DIR)/dont_use.txt: scripts/platform.mk $(FLOW_HOME)/platforms/asap7/config.mk
+	@mkdir -p $(@D)
+	echo '$(filter-out SDF% ICG%,$(call platform,,DONT_USE_CELLS)) DFFHQx4_ASAP7_75t_*' > $@
+
+$(SYNTH_DIR)/cell_count.txt: $(SYNTH_HIER_NETLIST) scripts/cell_count.py
+	$(PYTHON) scripts/cell_count.py $(SYNTH_HIER_NETLIST) $(SLOW_LIBS) $(MACRO_LIBS) > $@
+	@cat $@
+
+include tools/tools.mk
