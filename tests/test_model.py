@@ -446,3 +446,30 @@ def test_rejects_broken_tu():
     tu.last_x = 1
     with pytest.raises(model.ClaimError, match="last position is zero"):
         model.binarize(tu)
+
+
+CASES = Path(__file__).resolve().parent / "cases"
+
+
+@pytest.mark.parametrize("name", sorted(path.name[:-len(".in.hex")] for path in CASES.glob("*.in.hex")))
+def test_case_files(name):
+    beats = [int(line, 16) for line in (CASES / f"{name}.in.hex").read_text().split()]
+    ac = [(int(line[0], 16), int(line[1:], 16)) for line in (CASES / f"{name}.ac.hex").read_text().split()]
+    rc = [int(line, 16) for line in (CASES / f"{name}.rc.hex").read_text().split()]
+    assert all(len(line) == 65 for line in (CASES / f"{name}.ac.hex").read_text().split())
+    tus = model.tus_from_beats(beats)
+    stream = model.run_stream(tus)
+    assert stream.ac == ac and stream.rc == rc, "case files are stale: run tests/gen_cases.py"
+    check_round_trip(tus)
+
+    rows = [list(map(int, line.split())) for line in (CASES / f"{name}.tus").read_text().splitlines()]
+    assert len(rows) == len(tus)
+    beat = word = 0
+    for row, item in zip(rows, stream.tus):
+        assert row == [beat, len(model.beats(item.tu)), word, len(item.words), item.rc_index, item.tu.ctu_end]
+        beat += row[1]
+        word += row[3]
+    carried = sum(0 if tu.empty else tu.coded_width * tu.coded_height for tu in tus)
+    nonzero = sum(1 for tu in tus for line in tu.levels for value in line if value)
+    length = list(map(int, (CASES / f"{name}.len").read_text().split()))
+    assert length == [len(beats), len(ac), len(rc), len(tus), nonzero, carried]

@@ -1,0 +1,525 @@
+import math
+import random
+import sys
+from collections import Counter
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT / "model"))
+import rbin_model as model  # noqa: E402
+
+CASES = ROOT / "tests" / "cases"
+ENGINES = 4
+BIN_BUFFER_WORDS = 64
+ORDER_DEPTH = 64
+
+
+def zero_grid(width, height):
+    return [[0] * width for _ in range(height)]
+
+
+def signed(rng, magnitude):
+    if magnitude == 32768:
+        return -32768
+    return -magnitude if rng.random() < 0.5 else magnitude
+
+
+def sbt_sizes(log2w, log2h):
+    log2zw = 4 if log2w == 5 and log2h < 6 else min(log2w, 5)
+    log2zh = 4 if log2h == 5 and log2w < 6 else min(log2h, 5)
+    return log2zw, log2zh
+
+
+def natural_tu(rng, log2w, log2h, chroma, dq, ctu_end=0, spread=None, sbt=False):
+    log2zw, log2zh = sbt_sizes(log2w, log2h) if sbt else (min(log2w, 5), min(log2h, 5))
+    width = 1 << log2zw
+    height = 1 << log2zh
+    if spread is None:
+        spread = rng.uniform(0.9, 2.8)
+    peak = rng.uniform(0.75, 1.0)
+    levels = zero_grid(width, height)
+    for y in range(height):
+        for x in range(width):
+            frequency = x / (1 << log2w) + y / (1 << log2h)
+            if rng.random() >= peak * math.exp(-spread * frequency):
+                continue
+            keep = 0.55 * math.exp(-1.2 * frequency)
+            magnitude = 1
+            while rng.random() < keep:
+                magnitude += 1
+            chance = rng.random()
+            if chance < 0.0005:
+                magnitude = rng.randint(200, 3000)
+            elif chance < 0.006 * math.exp(-3 * frequency):
+                magnitude = rng.randint(8, 120)
+            levels[y][x] = signed(rng, magnitude)
+    if not any(any(row) for row in levels):
+        levels[0][0] = signed(rng, 1)
+    return model.make_tu(log2w, log2h, levels, log2zw, log2zh, chroma=chroma, dq=dq, ctu_end=ctu_end)
+
+
+def random_last_tu(rng, log2w, log2h, chroma, dq, ctu_end=0, sbt=False):
+    log2zw, log2zh = sbt_sizes(log2w, log2h) if sbt else (min(log2w, 5), min(log2h, 5))
+    width = 1 << log2zw
+    height = 1 << log2zh
+    levels = zero_grid(width, height)
+    order = model.make_tu(log2w, log2h, None, log2zw, log2zh, empty=1).scan_order()
+    last = rng.randrange(len(order))
+    density = rng.uniform(0.1, 0.8)
+    for index in range(last + 1):
+        x, y = order[index]
+        if index == last or rng.random() < density:
+            magnitude = rng.choice((1, 1, 1, 1, 2, 2, 2, 3, 3, 4, 5, 6, 7, 9, 12, 20))
+            if rng.random() < 0.01:
+                magnitude = rng.randint(50, 2000)
+            levels[y][x] = signed(rng, magnitude)
+    return model.make_tu(log2w, log2h, levels, log2zw, log2zh, chroma=chroma, dq=dq, ctu_end=ctu_end)
+
+
+def empty_tu(rng, ctu_end=1):
+    log2w = rng.randint(2, 6)
+    log2h = rng.randint(2, 6)
+    return model.empty_tu(ctu_end=ctu_end, log2w=log2w, log2h=log2h, chroma=rng.randint(0, 1), dq=rng.randint(0, 1))
+
+
+class CtuClock:
+    def __init__(self, rng, low, high):
+        self.rng = rng
+        self.low = low
+        self.high = high
+        self.left = rng.randint(low, high)
+
+    def tick(self):
+        self.left -= 1
+        if self.left == 0:
+            self.left = self.rng.randint(self.low, self.high)
+            return 1
+        return 0
+
+
+def pick(rng, weighted):
+    total = sum(weight for _, weight in weighted)
+    point = rng.uniform(0, total)
+    for item, weight in weighted:
+        point -= weight
+        if point <= 0:
+            return item
+    return weighted[-1][0]
+
+
+def coded_levels(tu):
+    return 0 if tu.empty else tu.coded_width * tu.coded_height
+
+
+# cases
+
+def case_workload():
+    rng = random.Random(1001)
+    shapes = [((3, 3), 30), ((4, 4), 18), ((5, 5), 7), ((4, 3), 9), ((3, 4), 9), ((5, 4), 5), ((4, 5), 5),
+              ((6, 6), 1.5), ((6, 5), 1), ((5, 6), 1)]
+    clock = CtuClock(rng, 2, 6)
+    tus = []
+    total = 0
+    while total < 40000:
+        log2w, log2h = pick(rng, shapes)
+        chroma = int(rng.random() < 0.35 and log2w < 6 and log2h < 6)
+        tu = natural_tu(rng, log2w, log2h, chroma, int(rng.random() < 0.85), clock.tick())
+        tus.append(tu)
+        total += coded_levels(tu)
+    tus[-1].ctu_end = 1
+    return tus
+
+
+def case_stalls():
+    rng = random.Random(1002)
+    shapes = [((2, 2), 20), ((2, 3), 6), ((3, 2), 6), ((3, 3), 25), ((4, 4), 12), ((4, 3), 6), ((3, 4), 6),
+              ((5, 5), 3), ((2, 4), 3), ((4, 2), 3), ((5, 3), 2), ((6, 6), 1)]
+    clock = CtuClock(rng, 2, 8)
+    tus = []
+    for index in range(150):
+        if index in (37, 38, 111):
+            tus.append(empty_tu(rng, ctu_end=1))
+            continue
+        log2w, log2h = pick(rng, shapes)
+        tus.append(natural_tu(rng, log2w, log2h, rng.randint(0, 1), int(rng.random() < 0.7), clock.tick()))
+    tus[-1].ctu_end = 1
+    return tus
+
+
+def case_sizes():
+    rng = random.Random(1003)
+    tus = []
+    for log2w in range(2, 7):
+        for log2h in range(2, 7):
+            for chroma in (0, 1):
+                for dq in (0, 1):
+                    tus.append(random_last_tu(rng, log2w, log2h, chroma, dq, ctu_end=int(len(tus) % 4 == 3)))
+    for log2w, log2h in ((5, 5), (5, 4), (4, 5), (5, 3), (3, 5)):
+        for dq in (0, 1):
+            tus.append(random_last_tu(rng, log2w, log2h, 0, dq, sbt=True))
+    tus[-1].ctu_end = 1
+    return tus
+
+
+def uniform_tu(log2w, log2h, value, dq=1, chroma=0, ctu_end=0):
+    width = 1 << min(log2w, 5)
+    height = 1 << min(log2h, 5)
+    levels = [[value] * width for _ in range(height)]
+    return model.make_tu(log2w, log2h, levels, chroma=chroma, dq=dq, ctu_end=ctu_end)
+
+
+def exhaustion_cg_position(tu):
+    result = model.binarize(tu)
+    first = next((t for t in result.trace if t.mode == "bypass"), None)
+    return None if first is None else first.n
+
+
+def case_budget():
+    rng = random.Random(1004)
+    tus = [uniform_tu(3, 3, 3, dq=1), uniform_tu(3, 3, 3, dq=0), uniform_tu(4, 4, 3, dq=1),
+           uniform_tu(4, 4, -3, dq=1, chroma=1), uniform_tu(5, 5, 3, dq=1, ctu_end=1)]
+
+    # large levels
+    extremes = zero_grid(8, 8)
+    for y in range(8):
+        for x in range(8):
+            extremes[y][x] = signed(rng, rng.randint(100, 32767))
+    extremes[0][0] = -32768
+    extremes[7][7] = 32767
+    extremes[3][5] = -32768
+    tus.append(model.make_tu(3, 3, extremes, dq=1))
+    tus.append(uniform_tu(2, 2, -32768, dq=1))
+    tus.append(uniform_tu(2, 2, 32767, dq=0, chroma=1))
+    hundreds = zero_grid(16, 16)
+    for y in range(16):
+        for x in range(16):
+            if x + y < 12 and rng.random() < 0.5:
+                hundreds[y][x] = signed(rng, rng.randint(100, 999))
+    tus.append(model.make_tu(4, 4, hundreds, dq=1, ctu_end=1))
+
+    # exhaustion inside a CG
+    found = 0
+    while found < 6:
+        log2w, log2h = rng.choice(((3, 3), (4, 3), (3, 4), (4, 4), (2, 3), (2, 2)))
+        width = 1 << log2w
+        height = 1 << log2h
+        levels = [[signed(rng, rng.choice((1, 1, 2, 3, 3, 5))) for _ in range(width)] for _ in range(height)]
+        tu = model.make_tu(log2w, log2h, levels, chroma=rng.randint(0, 1), dq=rng.randint(0, 1))
+        position = exhaustion_cg_position(tu)
+        if position is not None and 1 <= position <= 14:
+            tus.append(tu)
+            found += 1
+    tus[-1].ctu_end = 1
+
+    # long codewords, remainders and dec_abs_level both
+    sparse = zero_grid(16, 16)
+    for (x, y), value in (((0, 0), -32768), ((5, 0), 32767), ((0, 5), 5000), ((9, 3), -1300), ((3, 9), 700),
+                          ((12, 12), 2100), ((15, 1), -600)):
+        sparse[y][x] = value
+    tus.append(model.make_tu(4, 4, sparse, dq=1))
+    late = zero_grid(8, 8)
+    for y in range(8):
+        for x in range(8):
+            if x + y >= 3:
+                late[y][x] = 3
+    late[0][0] = -32768
+    late[1][0] = 9000
+    late[0][2] = -1100
+    tus.append(model.make_tu(3, 3, late, dq=1, ctu_end=1))
+    return tus
+
+
+def r1_tu():
+    levels = zero_grid(8, 8)
+    levels[4][4] = 1
+    levels[0][7] = 1
+    levels[7][0] = 1
+    levels[0][0] = 3
+    return model.make_tu(3, 3, levels, dq=1)
+
+
+def case_directed():
+    rng = random.Random(1005)
+    tus = [r1_tu()]
+
+    # level of 5 in CG (1, 0) and levels of 4 and more across CGs
+    levels = zero_grid(8, 8)
+    for (x, y), value in (((5, 1), 5), ((6, 6), 1), ((1, 5), 4), ((0, 0), 7), ((1, 0), -4), ((6, 0), -2), ((2, 6), 6)):
+        levels[y][x] = value
+    tus.append(model.make_tu(3, 3, levels, dq=1))
+    levels = zero_grid(8, 8)
+    levels[4][0] = 5
+    levels[1][3] = -5
+    levels[0][0] = 12
+    tus.append(model.make_tu(3, 3, levels, chroma=1, dq=1))
+    for dq in (1, 0):
+        levels = zero_grid(16, 16)
+        for y in range(16):
+            for x in range(16):
+                if (x + y) % 3 == 0 and x + y < 20:
+                    levels[y][x] = signed(rng, rng.randint(4, 40))
+        levels[1][5] = 5
+        tus.append(model.make_tu(4, 4, levels, dq=dq))
+    tus[-1].ctu_end = 1
+
+    # last position at each corner of its CG
+    for log2_size, group in ((2, (0, 0)), (3, (1, 1)), (4, (2, 1)), (4, (1, 3))):
+        for corner in ((0, 0), (3, 0), (0, 3), (3, 3)):
+            size = 1 << log2_size
+            last = (4 * group[0] + corner[0], 4 * group[1] + corner[1])
+            levels = zero_grid(size, size)
+            order = model.make_tu(log2_size, log2_size, None, empty=1).scan_order()
+            for x, y in order[:order.index(last)]:
+                if rng.random() < 0.3:
+                    levels[y][x] = signed(rng, rng.choice((1, 1, 2, 3, 4)))
+            levels[last[1]][last[0]] = signed(rng, rng.choice((1, 2, 5)))
+            tu = model.make_tu(log2_size, log2_size, levels, chroma=rng.randint(0, 1), dq=rng.randint(0, 1))
+            assert (tu.last_x, tu.last_y) == last
+            tus.append(tu)
+    tus[-1].ctu_end = 1
+    return tus
+
+
+def case_long_short():
+    rng = random.Random(1006)
+    levels = zero_grid(32, 32)
+    order = model.make_tu(5, 5, None, empty=1).scan_order()
+    for index in range(704):
+        x, y = order[index]
+        if index == 703 or rng.random() < 0.9:
+            magnitude = rng.choice((1, 1, 1, 2, 2, 3, 4, 6))
+            levels[y][x] = signed(rng, magnitude)
+    long_tu = model.make_tu(5, 5, levels, dq=1, ctu_end=1)
+    tus = [long_tu]
+    for index in range(60):
+        levels = zero_grid(8, 8)
+        for _ in range(rng.randint(1, 3)):
+            levels[rng.randint(0, 2)][rng.randint(0, 2)] = signed(rng, rng.choice((1, 1, 2)))
+        if not any(any(row) for row in levels):
+            levels[0][0] = 1
+        tus.append(model.make_tu(3, 3, levels, chroma=int(index % 3 == 2), dq=1, ctu_end=int(index % 6 == 5)))
+    return tus
+
+
+def case_reset():
+    rng = random.Random(1007)
+    shapes = [((2, 2), 10), ((3, 3), 30), ((4, 4), 15), ((4, 3), 8), ((3, 4), 8), ((5, 5), 3), ((2, 3), 4),
+              ((3, 2), 4)]
+    clock = CtuClock(rng, 2, 5)
+    tus = []
+    for _ in range(60):
+        log2w, log2h = pick(rng, shapes)
+        tus.append(natural_tu(rng, log2w, log2h, rng.randint(0, 1), int(rng.random() < 0.8), clock.tick()))
+    tus[-1].ctu_end = 1
+    return tus
+
+
+def case_empty_ctu():
+    rng = random.Random(1008)
+    tus = []
+
+    def normal(count):
+        for k in range(count):
+            log2 = rng.choice((2, 3, 4))
+            tus.append(natural_tu(rng, log2, log2, rng.randint(0, 1), 1, ctu_end=int(k == count - 1)))
+
+    normal(3)
+    tus.append(empty_tu(rng))
+    normal(2)
+    for _ in range(4):
+        tus.append(empty_tu(rng))
+    normal(1)
+    tus.append(empty_tu(rng))
+    normal(4)
+    tus.insert(len(tus) - 2, empty_tu(rng, ctu_end=0))
+    for _ in range(2):
+        tus.append(empty_tu(rng))
+    normal(2)
+    tus.append(empty_tu(rng))
+    return tus
+
+
+def case_regs():
+    rng = random.Random(1009)
+    tus = []
+    for index in range(20):
+        log2w, log2h = rng.choice(((2, 2), (3, 3), (2, 3), (3, 2)))
+        tus.append(natural_tu(rng, log2w, log2h, rng.randint(0, 1), rng.randint(0, 1),
+                              ctu_end=int(index % 4 != 1)))
+    tus[-1].ctu_end = 1
+    return tus
+
+
+CASE_BUILDERS = {
+    "workload": case_workload,
+    "stalls": case_stalls,
+    "sizes": case_sizes,
+    "budget": case_budget,
+    "directed": case_directed,
+    "long_short": case_long_short,
+    "reset": case_reset,
+    "empty_ctu": case_empty_ctu,
+    "regs": case_regs,
+}
+
+
+# bin buffer need behind one long TU
+
+def engine_cycles(tu):
+    if tu.empty:
+        return 1
+    cycles = 0
+    last_group = tu.scan_order().index((tu.last_x, tu.last_y)) // 16
+    groups = model.diagonal_scan(tu.coded_width >> 2, tu.coded_height >> 2)
+    for index in range(last_group + 1):
+        gx, gy = groups[index]
+        nonzero = any(tu.levels[4 * gy + y][4 * gx + x] for x in range(4) for y in range(4))
+        cycles += 16 if nonzero or index in (0, last_group) else 1
+    return cycles
+
+
+def static_round_robin(stream):
+    words = [0] * ENGINES
+    counts = [0] * ENGINES
+    for index, item in enumerate(stream.tus[1:], start=1):
+        words[index % ENGINES] += len(item.words)
+        counts[index % ENGINES] += 1
+    return counts, words
+
+
+def timed_distribution(stream):
+    beat_counts = [len(model.beats(item.tu)) for item in stream.tus]
+    costs = [engine_cycles(item.tu) for item in stream.tus]
+    word_counts = [len(item.words) for item in stream.tus]
+    count = len(stream.tus)
+    engine_of = [None] * count
+    arrived = [None] * count
+    finished = [None] * count
+    started = [None] * count
+    in_buffer = [0] * ENGINES
+    queue = [[] for _ in range(ENGINES)]
+    busy_until = [0] * ENGINES
+    produced = [0.0] * count
+    drained = [0] * count
+    occupancy = [0] * ENGINES
+    peak = [0] * ENGINES
+    order_peak = 0
+    taking = 0
+    beat = 0
+    previous = ENGINES - 1
+    head = 0
+    cycle = 0
+    while head < count:
+        # distributor
+        if taking < count:
+            if beat == 0 and engine_of[taking] is None:
+                for step in range(1, ENGINES + 1):
+                    engine = (previous + step) % ENGINES
+                    if in_buffer[engine] < 2:
+                        engine_of[taking] = engine
+                        in_buffer[engine] += 1
+                        previous = engine
+                        break
+            if engine_of[taking] is not None:
+                beat += 1
+                if beat == beat_counts[taking]:
+                    arrived[taking] = cycle
+                    queue[engine_of[taking]].append(taking)
+                    taking += 1
+                    beat = 0
+
+        # engines
+        for engine in range(ENGINES):
+            if queue[engine] and busy_until[engine] <= cycle and (started[queue[engine][0]] is None):
+                tu = queue[engine][0]
+                started[tu] = cycle
+                busy_until[engine] = cycle + costs[tu]
+            if queue[engine]:
+                tu = queue[engine][0]
+                if started[tu] is not None:
+                    done = min(1.0, (cycle + 1 - started[tu]) / costs[tu])
+                    produced[tu] = word_counts[tu] * done
+                    if done >= 1.0:
+                        finished[tu] = cycle
+                        queue[engine].pop(0)
+                        in_buffer[engine] -= 1
+
+        # merger
+        if head < count and drained[head] < int(produced[head]):
+            drained[head] += 1
+            if drained[head] == word_counts[head]:
+                head += 1
+
+        for engine in range(ENGINES):
+            occupancy[engine] = sum(int(produced[tu]) - drained[tu] for tu in range(count)
+                                    if engine_of[tu] == engine)
+            peak[engine] = max(peak[engine], occupancy[engine])
+        order_peak = max(order_peak, sum(1 for tu in range(count) if engine_of[tu] is not None) - head)
+        cycle += 1
+    return peak, order_peak, cycle, finished[0]
+
+
+# output
+
+def write_case(name, tus):
+    stream = model.run_stream(tus)
+    beat_lines = []
+    tu_lines = []
+    word_index = 0
+    nonzero = 0
+    total = 0
+    for item in stream.tus:
+        tu_beats = model.beats(item.tu)
+        tu_lines.append(f"{len(beat_lines)} {len(tu_beats)} {word_index} {len(item.words)} {item.rc_index} "
+                        f"{item.tu.ctu_end}\n")
+        beat_lines.extend(f"{value:024x}\n" for value in tu_beats)
+        word_index += len(item.words)
+        if not item.tu.empty:
+            total += coded_levels(item.tu)
+            nonzero += sum(1 for row in item.tu.levels for value in row if value)
+    back = model.tus_from_beats([int(line, 16) for line in beat_lines])
+    assert [(t.levels, t.last_x, t.last_y, t.ctu_end) for t in back] == [(t.levels, t.last_x, t.last_y, t.ctu_end)
+                                                                        for t in tus]
+
+    (CASES / f"{name}.in.hex").write_text("".join(beat_lines))
+    (CASES / f"{name}.ac.hex").write_text("".join(f"{last:x}{data:064x}\n" for last, data in stream.ac))
+    (CASES / f"{name}.rc.hex").write_text("".join(f"{word:08x}\n" for word in stream.rc))
+    (CASES / f"{name}.tus").write_text("".join(tu_lines))
+    (CASES / f"{name}.len").write_text(f"{len(beat_lines)} {len(stream.ac)} {len(stream.rc)} {len(tus)} "
+                                       f"{nonzero} {total}\n")
+
+    kinds = Counter()
+    for _, data in stream.ac:
+        for slot in range(8):
+            kinds[model.RECORD_NAMES[(data >> (32 * slot + 28)) & 15]] += 1
+    records = sum(kinds.values()) - kinds["NULL"]
+    by_type = " ".join(f"{kind}={kinds[kind]}" for kind in model.RECORD_NAMES)
+    share = 100.0 * nonzero / total if total else 0.0
+    print(f"{name}: {len(tus)} TUs, {len(beat_lines)} beats, {len(stream.ac)} words, {len(stream.rc)} rc words, "
+          f"{total} levels ({share:.1f}% nonzero)")
+    print(f"  records {by_type}")
+    print(f"  density {records / len(stream.ac):.2f} records per word, "
+          f"{total / records if records else 0:.2f} levels per record")
+    return stream
+
+
+def main():
+    CASES.mkdir(parents=True, exist_ok=True)
+    for name, build in CASE_BUILDERS.items():
+        stream = write_case(name, build())
+        if name == "long_short":
+            counts, words = static_round_robin(stream)
+            print(f"  round robin, nothing drained behind TU 0 ({len(stream.tus[0].words)} words): "
+                  + ", ".join(f"engine {e} {counts[e]} TUs {words[e]} words" for e in range(ENGINES))
+                  + f", largest {max(words)} of {BIN_BUFFER_WORDS}")
+            print(f"  TU order FIFO: {len(stream.tus)} TUs of {ORDER_DEPTH} entries")
+            peak, order_peak, cycles, long_done = timed_distribution(stream)
+            print(f"  timed estimate (one beat a cycle, one position a cycle, zero CG one cycle): bin buffer peak "
+                  + ", ".join(f"engine {e} {peak[e]}" for e in range(ENGINES))
+                  + f" words, TU order FIFO peak {order_peak}, TU 0 done at cycle {long_done}, "
+                  f"all drained at cycle {cycles}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
