@@ -583,6 +583,8 @@ def binarize(tu):
             cg_records.append(bins_record(SIGN, signs))
             bypass_bins += len(signs)
 
+        staged = sum(1 for record in cg_records if record >> 28 in (SBF, ZRUN, COEF))
+        claim(staged <= 17, f"CG ({xs}, {ys}) has more pass-1 records than the staging buffer holds")
         if not coded:
             claim(qstate == start_qstate_sb, f"skipped CG ({xs}, {ys}) changed the state")
             claim(len(cg_records) == 1, "a CG that is not coded gave more than its flag")
