@@ -32,4 +32,89 @@ package rbin_pkg;
   localparam int BIN_DEPTH    = 64;
   localparam int ORDER_DEPTH  = 64;
 
+  // engine: CG walk tokens
+  localparam logic [1:0] TOK_DATA  = 2'd0;
+  localparam logic [1:0] TOK_ZERO  = 2'd1;
+  localparam logic [1:0] TOK_SKIP  = 2'd2;
+  localparam logic [1:0] TOK_EMPTY = 2'd3;
+
+  typedef struct packed {
+    logic [1:0] kind;
+    logic [2:0] xs;
+    logic [2:0] ys;
+    logic       tu_first;
+    logic       tu_final;
+    logic       has_sbf;
+    logic [1:0] sbf_ctx;
+  } cg_token_t;
+
+  // engine: one position, or one CG or TU without positions, between pass-1 stages
+  localparam logic [1:0] ITEM_POS   = 2'd0;
+  localparam logic [1:0] ITEM_SKIP  = 2'd1;
+  localparam logic [1:0] ITEM_EMPTY = 2'd2;
+
+  typedef struct packed {
+    logic [1:0]  kind;
+    logic        tu_first;
+    logic        tu_final;
+    logic        cg_first;
+    logic        cg_final;
+    logic        last_pos;
+    logic        infer_dc;
+    logic        has_sbf;
+    logic [1:0]  sbf_ctx;
+    logic [15:0] level;
+    logic        sign;
+    logic [5:0]  diag;
+    logic [4:0]  sum1;
+    logic [2:0]  num_sig;
+    logic [8:0]  sum_abs;
+    tu_header_t  hdr;
+  } tpl_item_t;
+
+  typedef struct packed {
+    logic [1:0]  kind;
+    logic        tu_first;
+    logic        tu_final;
+    logic        cg_first;
+    logic        cg_final;
+    logic        pass1;
+    logic        sig_coded;
+    logic        run_close;
+    logic [5:0]  sig_ctx;
+    logic [4:0]  gtx_ctx;
+    logic        gt0;
+    logic        gt1;
+    logic        gt3;
+    logic        parity;
+    logic        sign;
+    logic        has_sbf;
+    logic [1:0]  sbf_ctx;
+    logic        byp_push;
+    logic [15:0] byp_value;
+    logic [1:0]  byp_rice;
+    tu_header_t  hdr;
+  } ctx_item_t;
+
+  // engine: one abs_remainder or dec_abs_level waiting for pass 2
+  typedef struct packed {
+    logic [15:0] value;
+    logic [1:0]  rice;
+    logic        split;
+  } byp_entry_t;
+
+  // engine: what one CG left for the output side
+  typedef struct packed {
+    logic [4:0]  records;
+    logic [4:0]  codewords;
+    logic [4:0]  sign_count;
+    logic [15:0] signs;
+    logic        tu_final;
+    logic        ctu_end;
+  } cg_group_t;
+
+  localparam int STAGE_DEPTH = 20;
+  localparam int BYP_DEPTH   = 20;
+  localparam int GROUP_DEPTH = 4;
+
 endpackage

@@ -1,0 +1,97 @@
+module rbin_engine_stage #(
+  parameter int DEPTH = 20,
+  localparam int PTR_W = $clog2(DEPTH),
+  localparam int HALF = DEPTH / 2,
+  localparam int INDEX_W = $clog2(HALF),
+  localparam int COUNT_W = $clog2(DEPTH + 1)
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+
+  input  logic [1:0]         wr_count,
+  input  logic [31:0]        wr_rec0,
+  input  logic [31:0]        wr_rec1,
+
+  input  logic [1:0]         rd_count,
+  output logic [31:0]        rd_rec0,
+  output logic [31:0]        rd_rec1,
+
+  output logic [COUNT_W-1:0] count
+);
+
+  // two banks of even and odd entries, so that two neighbours are written and read in one cycle
+  logic [31:0]        bank0 [HALF];
+  logic [31:0]        bank1 [HALF];
+  logic [PTR_W-1:0]   wr_ptr;
+  logic [PTR_W-1:0]   rd_ptr;
+
+  function automatic logic [PTR_W-1:0] advance(input logic [PTR_W-1:0] ptr, input logic [1:0] step);
+    logic [PTR_W:0] sum;
+    sum = {1'b0, ptr} + (PTR_W+1)'(step);
+    if (sum >= (PTR_W+1)'(DEPTH))
+      sum = sum - (PTR_W+1)'(DEPTH);
+    return sum[PTR_W-1:0];
+  endfunction
+
+  function automatic logic [INDEX_W-1:0] next_index(input logic [INDEX_W-1:0] index);
+    if (index == INDEX_W'(HALF - 1))
+      return '0;
+    return index + 1'b1;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wr_ptr <= '0;
+      rd_ptr <= '0;
+      count <= '0;
+    end else begin
+      wr_ptr <= advance(wr_ptr, wr_count);
+      rd_ptr <= advance(rd_ptr, rd_count);
+      count <= count + COUNT_W'(wr_count) - COUNT_W'(rd_count);
+    end
+  end
+
+  logic gclk_stage;
+
+  rbin_clock_gate u_gate_stage (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (wr_count != 2'd0),
+    .scan_en (scan_en),
+    .gclk    (gclk_stage)
+  );
+
+  logic [INDEX_W-1:0] wr_index;
+  logic               wr_odd;
+
+  assign wr_index = wr_ptr[PTR_W-1:1];
+  assign wr_odd = wr_ptr[0];
+
+  always_ff @(posedge gclk_stage) begin
+    if (!wr_odd) begin
+      if (wr_count != 2'd0)
+        bank0[wr_index] <= wr_rec0;
+      if (wr_count == 2'd2)
+        bank1[wr_index] <= wr_rec1;
+    end else begin
+      if (wr_count != 2'd0)
+        bank1[wr_index] <= wr_rec0;
+      if (wr_count == 2'd2)
+        bank0[next_index(wr_index)] <= wr_rec1;
+    end
+  end
+
+  logic [INDEX_W-1:0] rd_index;
+  logic               rd_odd;
+  logic [31:0]        even_head;
+  logic [31:0]        odd_head;
+
+  assign rd_index = rd_ptr[PTR_W-1:1];
+  assign rd_odd = rd_ptr[0];
+  assign even_head = bank0[rd_odd ? next_index(rd_index) : rd_index];
+  assign odd_head = bank1[rd_index];
+  assign rd_rec0 = rd_odd ? odd_head : even_head;
+  assign rd_rec1 = rd_odd ? even_head : odd_head;
+
+endmodule
