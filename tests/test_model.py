@@ -451,7 +451,10 @@ def test_rejects_broken_tu():
 CASES = Path(__file__).resolve().parent / "cases"
 
 
-@pytest.mark.parametrize("name", sorted(path.name[:-len(".in.hex")] for path in CASES.glob("*.in.hex")))
+CASE_NAMES = ("workload", "stalls", "sizes", "budget", "directed", "long_short", "reset", "empty_ctu", "regs")
+
+
+@pytest.mark.parametrize("name", CASE_NAMES)
 def test_case_files(name):
     beats = [int(line, 16) for line in (CASES / f"{name}.in.hex").read_text().split()]
     ac = [(int(line[0], 16), int(line[1:], 16)) for line in (CASES / f"{name}.ac.hex").read_text().split()]
