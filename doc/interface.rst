@@ -132,8 +132,9 @@ Requests that meet
 Resets
 ======
 
-A core reset (``core_rst_n`` = 0) empties every buffer and FIFO of the core
-and discards every TU in flight. While it is asserted, ``q_ready``,
+A core reset (``core_rst_n`` = 0) empties every buffer and FIFO of the core,
+discards every TU in flight, and clears the CTU counter's running sums and its
+CTU number. While it is asserted, ``q_ready``,
 ``ac_valid`` and ``rc_valid`` are 0. Words of a TU that were already taken on
 ``ac_`` stay taken. The next word after the reset is the first word of the
 first TU taken after it, so the coder drops a TU that it saw only part of.
