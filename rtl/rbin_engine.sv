@@ -151,9 +151,10 @@ module rbin_engine
   logic       byp_pop;
   byp_entry_t byp_head;
 
-  rbin_engine_fifo #(.WIDTH($bits(byp_entry_t)), .DEPTH(BYP_DEPTH)) u_bypass (
+  rbin_engine_fifo #(.WIDTH($bits(byp_entry_t)), .DEPTH(BYP_DEPTH), .GATED(1'b1)) u_bypass (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (byp_push),
     .push_data (byp_entry),
     .pop       (byp_pop),
@@ -164,9 +165,10 @@ module rbin_engine
   logic      group_pop;
   cg_group_t group_head;
 
-  rbin_engine_fifo #(.WIDTH($bits(cg_group_t)), .DEPTH(GROUP_DEPTH)) u_groups (
+  rbin_engine_fifo #(.WIDTH($bits(cg_group_t)), .DEPTH(GROUP_DEPTH), .GATED(1'b1)) u_groups (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (group_push),
     .push_data (group),
     .pop       (group_pop),

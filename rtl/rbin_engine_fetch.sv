@@ -112,6 +112,7 @@ module rbin_engine_fetch
   rbin_engine_fifo #(.WIDTH($bits(cg_token_t)), .DEPTH(4)) u_tokens (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (tok_push),
     .push_data (tok_new),
     .pop       (tok_pop),
@@ -122,6 +123,7 @@ module rbin_engine_fetch
   rbin_engine_fifo #(.WIDTH($bits(tu_header_t)), .DEPTH(2)) u_headers (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (hdr_push),
     .push_data (tu_hdr),
     .pop       (hdr_pop),

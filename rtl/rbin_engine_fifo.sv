@@ -1,11 +1,13 @@
 module rbin_engine_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 4,
+  parameter bit GATED = 1'b0,
   localparam int PTR_W = (DEPTH > 1) ? $clog2(DEPTH) : 1,
   localparam int COUNT_W = $clog2(DEPTH + 1)
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               push,
   input  logic [WIDTH-1:0]   push_data,
   input  logic               pop,
@@ -23,9 +25,28 @@ module rbin_engine_fifo #(
     return ptr + 1'b1;
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (push)
-      entry[wr_ptr] <= push_data;
+  // entries of a gated FIFO each have their own clock gate in place of a load enable
+  if (GATED) begin : gen_gated
+    for (genvar i = 0; i < DEPTH; i++) begin : gen_entry
+      logic gclk_entry;
+
+      rbin_clock_gate u_gate_entry (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .enable  (push && wr_ptr == PTR_W'(i)),
+        .scan_en (scan_en),
+        .gclk    (gclk_entry)
+      );
+
+      always_ff @(posedge gclk_entry) begin
+        entry[i] <= push_data;
+      end
+    end
+  end else begin : gen_plain
+    always_ff @(posedge clk) begin
+      if (push)
+        entry[wr_ptr] <= push_data;
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -24,8 +24,7 @@ module rbin_engine_loop
   end
 
   always_ff @(posedge gclk) begin
-    if (go)
-      t <= in_item;
+    t <= in_item;
   end
 
   // dependent quantization state and bin budget

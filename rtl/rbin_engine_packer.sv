@@ -38,7 +38,7 @@ module rbin_engine_packer
   logic [31:0]      trail_rec;
 
   // a full word leaves when the bin buffer has room, never in two cycles running
-  assign write = full && bb_wr_space && !wrote;
+  assign write = full && bb_wr_space && !wrote && rst_n;
   assign go = !full || write;
   assign take = go && in_valid;
   assign base = write ? {3'd0, spill} : fill;
@@ -83,28 +83,49 @@ module rbin_engine_packer
       spill_rec <= in_rec1;
   end
 
-  logic gclk_pack;
+  // slot selects are formed from registers first, so that the bin buffer's space flag arrives last
+  logic [7:0] at_fill;
+  logic [7:0] at_restart;
+  logic [7:0] put0;
+  logic [7:0] put1;
+  logic [7:0] put_trail;
+  logic [7:0] slot_load;
 
-  rbin_clock_gate u_gate_pack (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .enable  (take || write),
-    .scan_en (scan_en),
-    .gclk    (gclk_pack)
-  );
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      at_fill[s] = !full && fill == 4'(s);
+      at_restart[s] = full && (spill ? s == 1 : s == 0);
+    end
+    for (int s = 0; s < 8; s++) begin
+      put0[s] = in_valid && in_count != 2'd0 && (at_fill[s] || (write && at_restart[s]));
+      put1[s] = in_valid && in_count == 2'd2 && s > 0 && (at_fill[s-1] || (write && at_restart[s-1]));
+      put_trail[s] = in_valid && in_trail && s == 7 && go;
+      slot_load[s] = put0[s] || put1[s] || put_trail[s] || write;
+    end
+  end
 
   // slots not refilled in the cycle of a write become NULL
-  always_ff @(posedge gclk_pack) begin
-    for (int s = 0; s < 8; s++) begin
-      if (write && spill && s == 0)
+  for (genvar s = 0; s < 8; s++) begin : gen_slot
+    logic gclk_slot;
+
+    rbin_clock_gate u_gate_slot (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .enable  (slot_load[s]),
+      .scan_en (scan_en),
+      .gclk    (gclk_slot)
+    );
+
+    always_ff @(posedge gclk_slot) begin
+      if (s == 0 && write && spill)
         word[s] <= spill_rec;
-      else if (take && in_count != 2'd0 && base == 4'(s))
+      else if (put0[s])
         word[s] <= in_rec0;
-      else if (take && in_count == 2'd2 && base + 4'd1 == 4'(s))
+      else if (put1[s])
         word[s] <= in_rec1;
-      else if (take && in_trail && s == 7)
+      else if (put_trail[s])
         word[s] <= trail_rec;
-      else if (write || !rst_n)
+      else
         word[s] <= 32'd0;
     end
   end

@@ -29,8 +29,7 @@ module rbin_engine_pass1
   end
 
   always_ff @(posedge gclk) begin
-    if (go)
-      c <= in_item;
+    c <= in_item;
   end
 
   // last position prefix and suffix of one coordinate
@@ -175,20 +174,55 @@ module rbin_engine_pass1
   assign stage_rec0 = rec0;
   assign stage_rec1 = rec1;
 
-  // codewords for pass 2, marked when they take two BYP records
-  logic split;
+  // codeword for pass 2: a run of ones, then a field with the terminating zero or the Exp-Golomb suffix
+  logic [1:0]  rice;
+  logic [15:0] quotient;
+  logic [2:0]  low_bits;
+  logic        short_form;
+  logic [15:0] excess;
+  logic        escape;
+  logic [3:0]  top_bit;
+  logic [14:0] high_part;
+  logic [4:0]  ones;
+  logic [3:0]  field_length;
+  logic [14:0] field;
+
+  assign rice = c.byp_rice;
+  assign quotient = c.byp_value >> rice;
+  assign low_bits = c.byp_value[2:0] & ~(3'b111 << rice);
+  assign short_form = quotient < 16'd5;
+  assign excess = quotient - 16'd4;
+  assign escape = |excess[15:12];
 
   always_comb begin
-    case (c.byp_rice)
-      2'd0: split = c.byp_value >= 16'd516;
-      2'd1: split = c.byp_value >= 16'd1032;
-      2'd2: split = c.byp_value >= 16'd1040;
-      default: split = c.byp_value >= 16'd2080;
-    endcase
+    top_bit = 4'd0;
+    for (int i = 0; i < 12; i++)
+      if (excess[i])
+        top_bit = 4'(i);
+  end
+
+  always_comb begin
+    if (escape)
+      high_part = 15'(excess - 16'd4096);
+    else
+      high_part = excess[14:0] & ~(15'd1 << top_bit);
+    if (short_form) begin
+      ones = {2'b00, quotient[2:0]};
+      field_length = 4'(rice) + 4'd1;
+      field = 15'(low_bits);
+    end else if (escape) begin
+      ones = 5'd17;
+      field_length = 4'd15;
+      field = (high_part << rice) | 15'(low_bits);
+    end else begin
+      ones = 5'd5 + 5'(top_bit);
+      field_length = top_bit + 4'(rice) + 4'd1;
+      field = (high_part << rice) | 15'(low_bits);
+    end
   end
 
   assign byp_push = go && c_valid && c.byp_push;
-  assign byp_entry = '{value: c.byp_value, rice: c.byp_rice, split: split};
+  assign byp_entry = '{ones: ones, field: field, length: 6'(ones) + 6'(field_length)};
 
   // per-CG counts and signs
   logic [4:0]  rec_total;

@@ -91,7 +91,7 @@ module rbin_engine_pass2
       records_after = left_records - 5'(take);
     end else if (left_codewords != 5'd0) begin
       issue_kind = ISSUE_CODEWORD;
-      attach = left_codewords == 5'd1 && sign_pending && !byp_head.split;
+      attach = left_codewords == 5'd1 && sign_pending && byp_head.length <= 6'd23;
       codewords_after = left_codewords - 5'd1;
     end else if (sign_pending) begin
       issue_kind = ISSUE_SIGN;
@@ -139,179 +139,121 @@ module rbin_engine_pass2
     end
   end
 
-  // two stages of codeword formation behind the issue
+  // bins of the issued records, for the TRAIL
+  logic [5:0] rec0_ctx;
+  logic [5:0] rec1_ctx;
+  logic [5:0] rec0_byp;
+  logic [5:0] rec1_byp;
+  logic [5:0] sign_byp;
+  logic [5:0] issue_ctx;
+  logic [5:0] issue_byp;
+
+  assign rec0_ctx = context_bins(stage_rec0);
+  assign rec1_ctx = (take == 2'd2) ? context_bins(stage_rec1) : 6'd0;
+  assign rec0_byp = bypass_bins(stage_rec0);
+  assign rec1_byp = (take == 2'd2) ? bypass_bins(stage_rec1) : 6'd0;
+  assign sign_byp = (attach || issue_kind == ISSUE_SIGN) ? 6'(sign_rec[27:23]) : 6'd0;
+
+  always_comb begin
+    case (issue_kind)
+      ISSUE_STAGED: begin
+        issue_ctx = rec0_ctx + rec1_ctx;
+        issue_byp = rec0_byp + rec1_byp + sign_byp;
+      end
+      ISSUE_CODEWORD: begin
+        issue_ctx = 6'd0;
+        issue_byp = byp_head.length + sign_byp;
+      end
+      default: begin
+        issue_ctx = 6'd0;
+        issue_byp = sign_byp;
+      end
+    endcase
+  end
+
+  // issued item, with the codeword still as a run of ones and a field
   logic        o2_valid;
   issue_t      o2_kind;
   logic [1:0]  o2_count;
   logic [31:0] o2_rec0;
   logic [31:0] o2_rec1;
-  byp_entry_t  o2_entry;
   logic        o2_attach;
   logic        o2_ctu_end;
-
-  logic        o3_valid;
-  issue_t      o3_kind;
-  logic [1:0]  o3_count;
-  logic [31:0] o3_rec0;
-  logic [31:0] o3_rec1;
-  logic        o3_attach;
-  logic        o3_ctu_end;
-  logic [4:0]  o3_ones;
-  logic [14:0] o3_field;
-  logic [5:0]  o3_length;
-  logic [5:0]  o3_ctx_bins;
-  logic [5:0]  o3_byp_bins;
+  logic [5:0]  o2_ctx_bins;
+  logic [5:0]  o2_byp_bins;
 
   logic gclk_pass2;
 
   rbin_clock_gate u_gate_pass2 (
     .clk     (clk),
     .rst_n   (rst_n),
-    .enable  (go && (issue || o2_valid)),
+    .enable  (go && issue),
     .scan_en (scan_en),
     .gclk    (gclk_pass2)
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       o2_valid <= 1'b0;
-      o3_valid <= 1'b0;
-    end else if (go) begin
+    else if (go)
       o2_valid <= issue;
-      o3_valid <= o2_valid;
-    end
   end
 
   always_ff @(posedge gclk_pass2) begin
-    if (go) begin
-      o2_kind <= issue_kind;
-      o2_attach <= attach;
-      o2_ctu_end <= ctu_end;
-      o2_entry <= byp_head;
-      o2_rec1 <= attach ? sign_rec : stage_rec1;
-      case (issue_kind)
-        ISSUE_STAGED: begin
-          o2_rec0 <= stage_rec0;
-          o2_count <= take + 2'(attach);
-        end
-        ISSUE_SIGN: begin
-          o2_rec0 <= sign_rec;
-          o2_count <= 2'd1;
-        end
-        default: begin
-          o2_rec0 <= stage_rec0;
-          o2_count <= 2'd0;
-        end
-      endcase
-    end
-  end
-
-  // codeword: prefix of ones, then a field holding the terminating zero or the Exp-Golomb suffix
-  logic [15:0] quotient;
-  logic [2:0]  low_bits;
-  logic        short_form;
-  logic [15:0] excess;
-  logic        escape;
-  logic [3:0]  top_bit;
-  logic [14:0] high_part;
-  logic [4:0]  ones;
-  logic [3:0]  field_length;
-  logic [14:0] field;
-  logic [1:0]  rice;
-
-  assign rice = o2_entry.rice;
-  assign quotient = o2_entry.value >> rice;
-  assign low_bits = o2_entry.value[2:0] & ~(3'b111 << rice);
-  assign short_form = quotient < 16'd5;
-  assign excess = quotient - 16'd4;
-  assign escape = |excess[15:12];
-
-  always_comb begin
-    top_bit = 4'd0;
-    for (int i = 0; i < 12; i++)
-      if (excess[i])
-        top_bit = 4'(i);
-  end
-
-  always_comb begin
-    if (escape)
-      high_part = 15'(excess - 16'd4096);
-    else
-      high_part = excess[14:0] & ~(15'd1 << top_bit);
-    if (short_form) begin
-      ones = {2'b00, quotient[2:0]};
-      field_length = 4'(rice) + 4'd1;
-      field = 15'(low_bits);
-    end else if (escape) begin
-      ones = 5'd17;
-      field_length = 4'd15;
-      field = (high_part << rice) | 15'(low_bits);
-    end else begin
-      ones = 5'd5 + 5'(top_bit);
-      field_length = top_bit + 4'(rice) + 4'd1;
-      field = (high_part << rice) | 15'(low_bits);
-    end
-  end
-
-  logic [5:0] length;
-  logic [5:0] rec0_ctx;
-  logic [5:0] rec1_ctx;
-  logic [5:0] rec0_byp;
-  logic [5:0] rec1_byp;
-
-  assign length = 6'(ones) + 6'(field_length);
-  assign rec0_ctx = (o2_count != 2'd0) ? context_bins(o2_rec0) : 6'd0;
-  assign rec1_ctx = (o2_count == 2'd2) ? context_bins(o2_rec1) : 6'd0;
-  assign rec0_byp = (o2_count != 2'd0) ? bypass_bins(o2_rec0) : 6'd0;
-  assign rec1_byp = (o2_count == 2'd2 || o2_attach) ? bypass_bins(o2_rec1) : 6'd0;
-
-  always_ff @(posedge gclk_pass2) begin
-    if (go) begin
-      o3_kind <= o2_kind;
-      o3_count <= o2_count;
-      o3_rec0 <= o2_rec0;
-      o3_rec1 <= o2_rec1;
-      o3_attach <= o2_attach;
-      o3_ctu_end <= o2_ctu_end;
-      o3_ones <= ones;
-      o3_field <= field;
-      o3_length <= length;
-      if (o2_kind == ISSUE_CODEWORD) begin
-        o3_ctx_bins <= 6'd0;
-        o3_byp_bins <= length + rec1_byp;
-      end else begin
-        o3_ctx_bins <= rec0_ctx + rec1_ctx;
-        o3_byp_bins <= rec0_byp + rec1_byp;
+    o2_kind <= issue_kind;
+    o2_attach <= attach;
+    o2_ctu_end <= ctu_end;
+    o2_ctx_bins <= issue_ctx;
+    o2_byp_bins <= issue_byp;
+    o2_rec1 <= attach ? sign_rec : stage_rec1;
+    case (issue_kind)
+      ISSUE_STAGED: begin
+        o2_rec0 <= stage_rec0;
+        o2_count <= take + 2'(attach);
       end
-    end
+      ISSUE_CODEWORD: begin
+        o2_rec0 <= 32'(byp_head);
+        o2_count <= 2'd0;
+      end
+      ISSUE_SIGN: begin
+        o2_rec0 <= sign_rec;
+        o2_count <= 2'd1;
+      end
+      default: begin
+        o2_rec0 <= stage_rec0;
+        o2_count <= 2'd0;
+      end
+    endcase
   end
 
   // BYP records, the second one holding bins 24 to 32
+  byp_entry_t  cw;
   logic [31:0] codeword;
   logic        two_parts;
 
-  assign codeword = ~(32'hFFFF_FFFF >> o3_ones) | ({17'd0, o3_field} << (6'd32 - o3_length));
-  assign two_parts = o3_length > 6'd23;
+  assign cw = byp_entry_t'(o2_rec0[$bits(byp_entry_t)-1:0]);
+  assign codeword = ~(32'hFFFF_FFFF >> cw.ones) | ({17'd0, cw.field} << (6'd32 - cw.length));
+  assign two_parts = cw.length > 6'd23;
 
   always_comb begin
-    out_valid = o3_valid;
-    out_trail = o3_valid && o3_kind == ISSUE_TRAIL;
-    out_ctu_end = o3_ctu_end;
-    out_ctx_bins = o3_ctx_bins;
-    out_byp_bins = o3_byp_bins;
-    out_rec0 = o3_rec0;
-    out_rec1 = o3_rec1;
-    out_count = o3_count;
-    if (o3_kind == ISSUE_CODEWORD) begin
-      out_rec0 = {REC_BYP, two_parts ? 5'd23 : o3_length[4:0], codeword[31:9]};
+    out_valid = o2_valid;
+    out_trail = o2_valid && o2_kind == ISSUE_TRAIL;
+    out_ctu_end = o2_ctu_end;
+    out_ctx_bins = o2_ctx_bins;
+    out_byp_bins = o2_byp_bins;
+    out_rec0 = o2_rec0;
+    out_rec1 = o2_rec1;
+    out_count = o2_count;
+    if (o2_kind == ISSUE_CODEWORD) begin
+      out_rec0 = {REC_BYP, two_parts ? 5'd23 : cw.length[4:0], codeword[31:9]};
       if (two_parts) begin
-        out_rec1 = {REC_BYP, 5'(o3_length - 6'd23), codeword[8:0], 14'd0};
+        out_rec1 = {REC_BYP, 5'(cw.length - 6'd23), codeword[8:0], 14'd0};
         out_count = 2'd2;
       end else begin
-        out_count = o3_attach ? 2'd2 : 2'd1;
+        out_count = o2_attach ? 2'd2 : 2'd1;
       end
     end
-    if (!o3_valid)
+    if (!o2_valid)
       out_count = 2'd0;
   end
 

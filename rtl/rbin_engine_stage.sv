@@ -52,33 +52,57 @@ module rbin_engine_stage #(
     end
   end
 
-  logic gclk_stage;
-
-  rbin_clock_gate u_gate_stage (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .enable  (wr_count != 2'd0),
-    .scan_en (scan_en),
-    .gclk    (gclk_stage)
-  );
-
+  // each bank takes at most one record a cycle
   logic [INDEX_W-1:0] wr_index;
   logic               wr_odd;
+  logic [31:0]        even_data;
+  logic [31:0]        odd_data;
+  logic [HALF-1:0]    even_load;
+  logic [HALF-1:0]    odd_load;
 
   assign wr_index = wr_ptr[PTR_W-1:1];
   assign wr_odd = wr_ptr[0];
+  assign even_data = wr_odd ? wr_rec1 : wr_rec0;
+  assign odd_data = wr_odd ? wr_rec0 : wr_rec1;
 
-  always_ff @(posedge gclk_stage) begin
-    if (!wr_odd) begin
-      if (wr_count != 2'd0)
-        bank0[wr_index] <= wr_rec0;
-      if (wr_count == 2'd2)
-        bank1[wr_index] <= wr_rec1;
-    end else begin
-      if (wr_count != 2'd0)
-        bank1[wr_index] <= wr_rec0;
-      if (wr_count == 2'd2)
-        bank0[next_index(wr_index)] <= wr_rec1;
+  always_comb begin
+    for (int j = 0; j < HALF; j++) begin
+      if (wr_odd) begin
+        even_load[j] = wr_count == 2'd2 && next_index(wr_index) == INDEX_W'(j);
+        odd_load[j] = wr_count != 2'd0 && wr_index == INDEX_W'(j);
+      end else begin
+        even_load[j] = wr_count != 2'd0 && wr_index == INDEX_W'(j);
+        odd_load[j] = wr_count == 2'd2 && wr_index == INDEX_W'(j);
+      end
+    end
+  end
+
+  for (genvar j = 0; j < HALF; j++) begin : gen_entry
+    logic gclk_even;
+    logic gclk_odd;
+
+    rbin_clock_gate u_gate_even (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .enable  (even_load[j]),
+      .scan_en (scan_en),
+      .gclk    (gclk_even)
+    );
+
+    rbin_clock_gate u_gate_odd (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .enable  (odd_load[j]),
+      .scan_en (scan_en),
+      .gclk    (gclk_odd)
+    );
+
+    always_ff @(posedge gclk_even) begin
+      bank0[j] <= even_data;
+    end
+
+    always_ff @(posedge gclk_odd) begin
+      bank1[j] <= odd_data;
     end
   end
 

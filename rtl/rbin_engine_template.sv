@@ -36,10 +36,10 @@ module rbin_engine_template
     return level[2:0];
   endfunction
 
-  // current CG
+  // current CG, with the scan position held one-hot
   logic        cg_valid;
   logic [1:0]  kind;
-  logic [3:0]  n;
+  logic [15:0] pos;
   logic        cg_first;
   logic [2:0]  xs;
   logic [2:0]  ys;
@@ -50,16 +50,13 @@ module rbin_engine_template
   logic        only_dc;
   tu_header_t  cur_hdr;
 
-  logic [15:0][15:0] level;
-  logic [15:0]       sign;
-
   logic can_load;
   logic cg_done;
   logic load;
   logic load_levels;
 
   assign can_load = tok_valid && (tok.kind != TOK_DATA || cg_ready);
-  assign cg_done = cg_valid && (kind != ITEM_POS || n == 4'd0);
+  assign cg_done = cg_valid && (kind != ITEM_POS || pos[0]);
   assign load = go && (!cg_valid || cg_done) && can_load;
   assign load_levels = load && (tok.kind == TOK_DATA || tok.kind == TOK_ZERO);
   assign tok_pop = load;
@@ -85,7 +82,7 @@ module rbin_engine_template
         TOK_SKIP:  kind <= ITEM_SKIP;
         default:   kind <= ITEM_POS;
       endcase
-      n <= tok.tu_first ? last_scan : 4'd15;
+      pos <= 16'd1 << (tok.tu_first ? last_scan : 4'd15);
       cg_first <= 1'b1;
       xs <= tok.xs;
       ys <= tok.ys;
@@ -96,43 +93,12 @@ module rbin_engine_template
       if (tok.tu_first)
         cur_hdr <= hdr;
     end else if (go && cg_valid) begin
-      n <= n - 4'd1;
+      pos <= pos >> 1;
       cg_first <= 1'b0;
     end
   end
 
-  // CG levels, zero past the last position
-  logic gclk_cg;
-
-  rbin_clock_gate u_gate_cg (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .enable  (load_levels),
-    .scan_en (scan_en),
-    .gclk    (gclk_cg)
-  );
-
-  logic [15:0] keep;
-  logic        rest_zero;
-
-  always_comb begin
-    rest_zero = 1'b1;
-    for (int p = 0; p < 16; p++) begin
-      keep[p] = (tok.kind == TOK_DATA) && (!tok.tu_first || SCAN_INDEX[p] <= last_scan);
-      if (p != 0 && cg_level[p] != 16'd0)
-        rest_zero = 1'b0;
-    end
-  end
-
-  always_ff @(posedge gclk_cg) begin
-    for (int p = 0; p < 16; p++) begin
-      level[p] <= keep[p] ? cg_level[p] : 16'd0;
-      sign[p] <= keep[p] && cg_sign[p];
-    end
-    only_dc <= rest_zero;
-  end
-
-  // template store
+  // template store, one entry per CG row and per CG column, cleared at each TU by its valid bits
   logic [7:0][7:0][5:0] row_store;
   logic [7:0][7:0][5:0] col_store;
   logic [14:0][5:0]     corner_store;
@@ -161,38 +127,131 @@ module rbin_engine_template
     end
   end
 
-  logic gclk_store;
+  // CG levels, zero past the last position
+  logic [15:0][15:0] level;
+  logic [15:0]       sign;
+  logic [7:0][5:0]   left_cols;
+  logic [7:0][5:0]   top_rows;
 
-  rbin_clock_gate u_gate_store (
+  always_comb begin
+    for (int y = 0; y < 4; y++)
+      for (int x = 0; x < 2; x++)
+        left_cols[2*y+x] = stored(level[4*y+x]);
+    for (int y = 0; y < 2; y++)
+      for (int x = 0; x < 4; x++)
+        top_rows[4*y+x] = stored(level[4*y+x]);
+  end
+
+  for (genvar i = 0; i < 8; i++) begin : gen_store
+    logic gclk_row;
+    logic gclk_col;
+
+    rbin_clock_gate u_gate_row (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .enable  (store_write && ys == 3'(i)),
+      .scan_en (scan_en),
+      .gclk    (gclk_row)
+    );
+
+    rbin_clock_gate u_gate_col (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .enable  (store_write && xs == 3'(i)),
+      .scan_en (scan_en),
+      .gclk    (gclk_col)
+    );
+
+    always_ff @(posedge gclk_row) begin
+      row_store[i] <= left_cols;
+    end
+
+    always_ff @(posedge gclk_col) begin
+      col_store[i] <= top_rows;
+    end
+  end
+
+  logic gclk_corner;
+
+  rbin_clock_gate u_gate_corner (
     .clk     (clk),
     .rst_n   (rst_n),
     .enable  (store_write),
     .scan_en (scan_en),
-    .gclk    (gclk_store)
+    .gclk    (gclk_corner)
   );
 
-  always_ff @(posedge gclk_store) begin
-    if (store_write) begin
-      for (int y = 0; y < 4; y++)
-        for (int x = 0; x < 2; x++)
-          row_store[ys][2*y+x] <= stored(level[4*y+x]);
-      for (int y = 0; y < 2; y++)
-        for (int x = 0; x < 4; x++)
-          col_store[xs][4*y+x] <= stored(level[4*y+x]);
-      corner_store[corner_index] <= stored(level[0]);
+  always_ff @(posedge gclk_corner) begin
+    corner_store[corner_index] <= stored(level[0]);
+  end
+
+  // the CG that finishes in the same cycle writes what the next one reads as its neighbour
+  logic            same_row;
+  logic            same_col;
+  logic [3:0]      next_corner;
+  logic [7:0][5:0] right_next;
+  logic [7:0][5:0] below_next;
+  logic [5:0]      corner_next;
+
+  assign same_row = cg_valid && cg_done && ys == tok.ys;
+  assign same_col = cg_valid && cg_done && xs == tok.xs;
+  assign next_corner = 4'd7 + {1'b0, tok.xs} - {1'b0, tok.ys};
+
+  always_comb begin
+    right_next = row_ok[tok.ys] ? row_store[tok.ys] : '0;
+    below_next = col_ok[tok.xs] ? col_store[tok.xs] : '0;
+    corner_next = corner_ok[next_corner] ? corner_store[next_corner] : 6'd0;
+    if (same_row)
+      right_next = (kind == ITEM_POS) ? left_cols : '0;
+    if (same_col)
+      below_next = (kind == ITEM_POS) ? top_rows : '0;
+    if (tok.tu_first) begin
+      right_next = '0;
+      below_next = '0;
+      corner_next = 6'd0;
     end
   end
 
-  // neighbourhood of the CG: its own levels, two columns on the right, two rows below, one corner
-  logic [5:0] grid [6][6];
+  logic gclk_cg;
+
+  rbin_clock_gate u_gate_cg (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (load_levels),
+    .scan_en (scan_en),
+    .gclk    (gclk_cg)
+  );
+
+  logic [15:0]     keep;
+  logic            rest_zero;
   logic [7:0][5:0] right;
   logic [7:0][5:0] below;
   logic [5:0]      corner;
 
   always_comb begin
-    right = row_ok[ys] ? row_store[ys] : '0;
-    below = col_ok[xs] ? col_store[xs] : '0;
-    corner = corner_ok[corner_index] ? corner_store[corner_index] : 6'd0;
+    rest_zero = 1'b1;
+    for (int p = 0; p < 16; p++) begin
+      keep[p] = (tok.kind == TOK_DATA) && (!tok.tu_first || SCAN_INDEX[p] <= last_scan);
+      if (p != 0 && cg_level[p] != 16'd0)
+        rest_zero = 1'b0;
+    end
+  end
+
+  always_ff @(posedge gclk_cg) begin
+    for (int p = 0; p < 16; p++) begin
+      level[p] <= keep[p] ? cg_level[p] : 16'd0;
+      sign[p] <= keep[p] && cg_sign[p];
+    end
+    only_dc <= rest_zero;
+    right <= right_next;
+    below <= below_next;
+    corner <= corner_next;
+  end
+
+  // neighbourhood of the CG: its own levels, two columns on the right, two rows below, one corner
+  logic [5:0] grid [6][6];
+
+  always_comb begin
     for (int x = 0; x < 6; x++)
       for (int y = 0; y < 6; y++)
         grid[x][y] = 6'd0;
@@ -222,17 +281,15 @@ module rbin_engine_template
     pos_x = '0;
     pos_y = '0;
     for (int k = 0; k < 16; k++) begin
-      if (n == 4'(k)) begin
-        neighbour[0] = grid[3'(SCAN_X[k]) + 3'd1][3'(SCAN_Y[k])];
-        neighbour[1] = grid[3'(SCAN_X[k]) + 3'd2][3'(SCAN_Y[k])];
-        neighbour[2] = grid[3'(SCAN_X[k])][3'(SCAN_Y[k]) + 3'd1];
-        neighbour[3] = grid[3'(SCAN_X[k])][3'(SCAN_Y[k]) + 3'd2];
-        neighbour[4] = grid[3'(SCAN_X[k]) + 3'd1][3'(SCAN_Y[k]) + 3'd1];
-        pos_level = level[4*SCAN_Y[k]+SCAN_X[k]];
-        pos_sign = sign[4*SCAN_Y[k]+SCAN_X[k]];
-        pos_x = SCAN_X[k];
-        pos_y = SCAN_Y[k];
-      end
+      neighbour[0] |= {6{pos[k]}} & grid[3'(SCAN_X[k]) + 3'd1][3'(SCAN_Y[k])];
+      neighbour[1] |= {6{pos[k]}} & grid[3'(SCAN_X[k]) + 3'd2][3'(SCAN_Y[k])];
+      neighbour[2] |= {6{pos[k]}} & grid[3'(SCAN_X[k])][3'(SCAN_Y[k]) + 3'd1];
+      neighbour[3] |= {6{pos[k]}} & grid[3'(SCAN_X[k])][3'(SCAN_Y[k]) + 3'd2];
+      neighbour[4] |= {6{pos[k]}} & grid[3'(SCAN_X[k]) + 3'd1][3'(SCAN_Y[k]) + 3'd1];
+      pos_level |= {16{pos[k]}} & level[4*SCAN_Y[k]+SCAN_X[k]];
+      pos_sign |= pos[k] & sign[4*SCAN_Y[k]+SCAN_X[k]];
+      pos_x |= {2{pos[k]}} & SCAN_X[k];
+      pos_y |= {2{pos[k]}} & SCAN_Y[k];
     end
   end
 
@@ -259,7 +316,7 @@ module rbin_engine_template
     item.cg_first = cg_first;
     item.cg_final = cg_done;
     item.last_pos = kind == ITEM_POS && tu_first && cg_first;
-    item.infer_dc = has_sbf && only_dc && n == 4'd0;
+    item.infer_dc = has_sbf && only_dc && pos[0];
     item.has_sbf = has_sbf;
     item.sbf_ctx = sbf_ctx;
     item.level = pos_level;

@@ -96,11 +96,11 @@ package rbin_pkg;
     tu_header_t  hdr;
   } ctx_item_t;
 
-  // engine: one abs_remainder or dec_abs_level waiting for pass 2
+  // engine: one abs_remainder or dec_abs_level codeword, as a run of ones and a field after it
   typedef struct packed {
-    logic [15:0] value;
-    logic [1:0]  rice;
-    logic        split;
+    logic [4:0]  ones;
+    logic [14:0] field;
+    logic [5:0]  length;
   } byp_entry_t;
 
   // engine: what one CG left for the output side

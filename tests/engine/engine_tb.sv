@@ -1,9 +1,9 @@
 module engine_tb;
 
-  import rbin_pkg::*;
-
   timeunit 1ns;
   timeprecision 1ps;
+
+  import rbin_pkg::*;
 
   localparam int MAX_BEATS = 65536;
   localparam int MAX_WORDS = 65536;
@@ -192,7 +192,11 @@ module engine_tb;
       $display("  slot %0d got %08x want %08x  %s", s, got[32*s +: 32], want[32*s +: 32], describe(want[32*s +: 32]));
   endtask
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
+    if (rst_n && $isunknown({bb_wr_en, rd_en, tu_release})) begin
+      $display("ERROR cycle %0d: engine control output unknown", cycle);
+      errors++;
+    end
     if (rst_n && bb_wr_en) begin
       if (!bb_wr_space) begin
         $display("ERROR cycle %0d: bin buffer write without space", cycle);
@@ -212,14 +216,14 @@ module engine_tb;
           errors++;
         end
         next_word++;
-        last_progress <= cycle;
-        done_cycle <= cycle;
+        last_progress = cycle;
+        done_cycle = cycle;
       end
     end
     wrote_before <= rst_n && bb_wr_en;
   end
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (rd_en && !tu_valid) begin
       $display("ERROR cycle %0d: read with no TU", cycle);
       errors++;
