@@ -1,0 +1,353 @@
+module rbin_tu_distributor
+  import rbin_pkg::*;
+#(
+  parameter int NUM_ENGINES = 4,
+  parameter int NEAR_ENGINE = 1
+) (
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          scan_en,
+
+  input  logic                          q_valid,
+  output logic                          q_ready_q,
+  input  logic [63:0]                   q_data,
+  input  logic                          q_first,
+  input  logic [2:0]                    q_tu_log2w,
+  input  logic [2:0]                    q_tu_log2h,
+  input  logic [2:0]                    q_tu_log2zw,
+  input  logic [2:0]                    q_tu_log2zh,
+  input  logic                          q_tu_chroma,
+  input  logic                          q_tu_dq,
+  input  logic [4:0]                    q_tu_last_x,
+  input  logic [4:0]                    q_tu_last_y,
+  input  logic                          q_tu_ctu_end,
+  input  logic                          q_tu_empty,
+
+  input  logic                          cfg_ready,
+  input  logic [3:0]                    cfg_engine_mask,
+
+  input  logic [NUM_ENGINES-1:0]        cb_free,
+  output logic [NUM_ENGINES-1:0]        cb_hdr_en,
+  output tu_header_t [NUM_ENGINES-1:0]  cb_hdr,
+  output logic [NUM_ENGINES-1:0]        cb_wr_en,
+  output logic [NUM_ENGINES-1:0][7:0]   cb_wr_addr,
+  output logic [NUM_ENGINES-1:0][63:0]  cb_wr_data,
+  output logic [NUM_ENGINES-1:0]        cb_commit,
+
+  output logic                          order_push,
+  output logic [2:0]                    order_engine,
+  input  logic                          order_full
+);
+
+  typedef struct packed {
+    logic        first;
+    tu_header_t  hdr;
+    logic [63:0] data;
+  } beat_t;
+
+  beat_t                   in_beat;
+  logic                    in_valid;
+  logic                    in_taken;
+  logic                    in_beat_valid;
+
+  beat_t                   skid [2];
+  logic                    skid_write_ptr;
+  logic                    skid_read_ptr;
+  logic [1:0]              skid_count;
+  logic [1:0]              skid_count_next;
+  logic                    skid_push;
+  logic                    skid_pop;
+
+  beat_t                   head;
+  logic                    head_from_skid;
+  logic                    head_valid;
+  logic                    head_start;
+  logic                    head_go;
+  logic                    head_write;
+  logic                    head_last;
+  logic                    head_commit;
+  logic [2:0]              head_engine;
+  logic [2:0]              head_x;
+  logic [4:0]              head_y;
+  logic [2:0]              head_x_max;
+  logic [4:0]              head_y_max;
+
+  logic                    active;
+  logic [2:0]              engine;
+  logic [2:0]              previous_engine;
+  logic [2:0]              column;
+  logic [4:0]              row;
+  logic [2:0]              column_max;
+  logic [4:0]              row_max;
+
+  logic [NUM_ENGINES-1:0]  enabled;
+  logic [NUM_ENGINES-1:0]  holdoff;
+  logic [NUM_ENGINES-1:0]  candidate;
+  logic                    pick_found;
+  logic [2:0]              pick;
+
+  logic                    out_write;
+  logic [NUM_ENGINES-1:0]  out_hdr_en;
+  logic [NUM_ENGINES-1:0]  out_wr_en;
+  logic [NUM_ENGINES-1:0]  out_commit;
+  tu_header_t              out_hdr;
+  logic [7:0]              out_addr;
+  logic [63:0]             out_data;
+  logic                    out_gclk;
+
+  // input registers, nothing in front of them
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+      in_taken <= 1'b0;
+    end else begin
+      in_valid <= q_valid;
+      in_taken <= q_ready_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_beat.first       <= q_first;
+    in_beat.hdr.log2w   <= q_tu_log2w;
+    in_beat.hdr.log2h   <= q_tu_log2h;
+    in_beat.hdr.log2zw  <= q_tu_log2zw;
+    in_beat.hdr.log2zh  <= q_tu_log2zh;
+    in_beat.hdr.chroma  <= q_tu_chroma;
+    in_beat.hdr.dq      <= q_tu_dq;
+    in_beat.hdr.last_x  <= q_tu_last_x;
+    in_beat.hdr.last_y  <= q_tu_last_y;
+    in_beat.hdr.ctu_end <= q_tu_ctu_end;
+    in_beat.hdr.empty   <= q_tu_empty;
+    in_beat.data        <= q_data;
+  end
+
+  assign in_beat_valid = in_valid && in_taken;
+
+  // two-beat skid for the beats already on their way when a tu start stalls
+  assign head_from_skid = skid_count != 2'd0;
+  assign head           = head_from_skid ? skid[skid_read_ptr] : in_beat;
+  assign head_valid     = head_from_skid || in_beat_valid;
+
+  assign skid_push       = in_beat_valid && (head_from_skid || !head_go);
+  assign skid_pop        = head_from_skid && head_go;
+  assign skid_count_next = skid_count + {1'b0, skid_push} - {1'b0, skid_pop};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_write_ptr <= 1'b0;
+      skid_read_ptr  <= 1'b0;
+      skid_count     <= '0;
+    end else begin
+      if (skid_push) begin
+        skid_write_ptr <= !skid_write_ptr;
+      end
+      if (skid_pop) begin
+        skid_read_ptr <= !skid_read_ptr;
+      end
+      skid_count <= skid_count_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (skid_push) begin
+      skid[skid_write_ptr] <= in_beat;
+    end
+  end
+
+  // ready counts the beat that may be taken at this edge
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      q_ready_q <= 1'b0;
+    end else begin
+      q_ready_q <= cfg_ready && ({1'b0, skid_count_next} + {2'd0, q_ready_q} < 3'd2);
+    end
+  end
+
+  // engine choice
+  always_comb begin
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      enabled[e] = cfg_engine_mask[e < 4 ? e : 3];
+    end
+    if (enabled == '0) begin
+      enabled[0] = 1'b1;
+    end
+  end
+
+  // a start needs a few cycles to show in cb_free
+  always_comb begin
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      if (e == NEAR_ENGINE) begin
+        holdoff[e] = out_hdr_en[e];
+      end else begin
+        holdoff[e] = out_hdr_en[e] || cb_hdr_en[e];
+      end
+    end
+  end
+
+  assign candidate = cb_free & enabled & ~holdoff;
+
+  always_comb begin
+    int index;
+    pick_found = 1'b0;
+    pick       = '0;
+    for (int step = 1; step <= NUM_ENGINES; step++) begin
+      index = int'(previous_engine) + step;
+      if (index >= NUM_ENGINES) begin
+        index = index - NUM_ENGINES;
+      end
+      if (!pick_found && candidate[index]) begin
+        pick_found = 1'b1;
+        pick       = 3'(index);
+      end
+    end
+  end
+
+  // beat position over the coded region
+  always_comb begin
+    case (head.hdr.log2zw)
+      3'd3:    head_x_max = 3'd1;
+      3'd4:    head_x_max = 3'd3;
+      3'd5:    head_x_max = 3'd7;
+      3'd6:    head_x_max = 3'd7;
+      3'd7:    head_x_max = 3'd7;
+      default: head_x_max = 3'd0;
+    endcase
+    case (head.hdr.log2zh)
+      3'd3:    head_y_max = 5'd7;
+      3'd4:    head_y_max = 5'd15;
+      3'd5:    head_y_max = 5'd31;
+      3'd6:    head_y_max = 5'd31;
+      3'd7:    head_y_max = 5'd31;
+      default: head_y_max = 5'd3;
+    endcase
+    if (!head.first) begin
+      head_x_max = column_max;
+      head_y_max = row_max;
+    end
+  end
+
+  assign head_x      = head.first ? 3'd0 : column;
+  assign head_y      = head.first ? 5'd0 : row;
+  assign head_engine = head.first ? pick : engine;
+  assign head_last   = (head_x == head_x_max) && (head_y == head_y_max);
+
+  // dispatch
+  assign head_start  = head_valid && head.first;
+  assign head_go     = head_valid && (!head.first || (cfg_ready && !order_full && pick_found));
+  assign head_write  = head_go && (head.first ? !head.hdr.empty : active);
+  assign head_commit = head_go && (head.first ? (head.hdr.empty || head_last) : (active && head_last));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active          <= 1'b0;
+      engine          <= '0;
+      previous_engine <= 3'(NUM_ENGINES - 1);
+      column          <= '0;
+      row             <= '0;
+      column_max      <= '0;
+      row_max         <= '0;
+    end else if (head_go) begin
+      if (head.first) begin
+        engine          <= pick;
+        previous_engine <= pick;
+        column_max      <= head_x_max;
+        row_max         <= head_y_max;
+      end
+      if (head_write) begin
+        active <= !head_last;
+        column <= (head_x == head_x_max) ? 3'd0 : head_x + 3'd1;
+        row    <= (head_x == head_x_max) ? head_y + 5'd1 : head_y;
+      end else begin
+        active <= 1'b0;
+      end
+    end
+  end
+
+  // shared output stage
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_hdr_en   <= '0;
+      out_wr_en    <= '0;
+      out_commit   <= '0;
+      order_push   <= 1'b0;
+      order_engine <= '0;
+    end else begin
+      for (int e = 0; e < NUM_ENGINES; e++) begin
+        out_hdr_en[e] <= head_go && head_start && (pick == 3'(e));
+        out_wr_en[e]  <= head_write && (head_engine == 3'(e));
+        out_commit[e] <= head_commit && (head_engine == 3'(e));
+      end
+      order_push <= head_go && head_start;
+      if (head_go && head_start) begin
+        order_engine <= pick;
+      end
+    end
+  end
+
+  assign out_write = head_go;
+
+  rbin_clock_gate u_out_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (out_write),
+    .scan_en (scan_en),
+    .gclk    (out_gclk)
+  );
+
+  always_ff @(posedge out_gclk) begin
+    out_hdr  <= head.hdr;
+    out_addr <= {head_y, head_x};
+    out_data <= head.data;
+  end
+
+  // engine 1 sits beside the distributor, the others get one more stage
+  for (genvar e = 0; e < NUM_ENGINES; e++) begin : gen_port
+    if (e == NEAR_ENGINE) begin : gen_near
+      assign cb_hdr_en[e]  = out_hdr_en[e];
+      assign cb_wr_en[e]   = out_wr_en[e];
+      assign cb_commit[e]  = out_commit[e];
+      assign cb_hdr[e]     = out_hdr;
+      assign cb_wr_addr[e] = out_addr;
+      assign cb_wr_data[e] = out_data;
+    end else begin : gen_far
+      logic        pipe_load;
+      logic        pipe_gclk;
+      tu_header_t  pipe_hdr;
+      logic [7:0]  pipe_addr;
+      logic [63:0] pipe_data;
+
+      assign pipe_load = out_hdr_en[e] || out_wr_en[e];
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          cb_hdr_en[e] <= 1'b0;
+          cb_wr_en[e]  <= 1'b0;
+          cb_commit[e] <= 1'b0;
+        end else begin
+          cb_hdr_en[e] <= out_hdr_en[e];
+          cb_wr_en[e]  <= out_wr_en[e];
+          cb_commit[e] <= out_commit[e];
+        end
+      end
+
+      rbin_clock_gate u_pipe_gate (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .enable  (pipe_load),
+        .scan_en (scan_en),
+        .gclk    (pipe_gclk)
+      );
+
+      always_ff @(posedge pipe_gclk) begin
+        pipe_hdr  <= out_hdr;
+        pipe_addr <= out_addr;
+        pipe_data <= out_data;
+      end
+
+      assign cb_hdr[e]     = pipe_hdr;
+      assign cb_wr_addr[e] = pipe_addr;
+      assign cb_wr_data[e] = pipe_data;
+    end
+  end
+
+endmodule
