@@ -204,6 +204,7 @@ module rbin_engine_fetch
     end
   end
 
+  // release only once no read is in flight, so that no row comes from the other buffer of the pair
   assign tu_release = state == WALK_DRAIN && drained;
 
   // coefficient buffer reads, one row a cycle from registers

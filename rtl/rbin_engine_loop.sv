@@ -142,7 +142,7 @@ module rbin_engine_loop
     end
   end
 
-  // rice parameters, abs_remainder from sum_abs - 20 and dec_abs_level from sum_abs
+  // rice parameters of both codeword kinds
   logic [1:0] rice_rem;
   logic [1:0] rice_dec;
 

@@ -74,7 +74,7 @@ module rbin_engine_pass1
   assign last_rec = {REC_LAST, x_code[6:3], y_code[6:3], x_zero, y_zero, x_code[2:0], y_code[2:0],
                      c.hdr.log2w, c.hdr.log2h, c.hdr.chroma, 5'd0};
 
-  // records of this position in coding order: LAST or SBF, a closed zero run, COEF
+  // records of one position, in coding order
   logic        is_pos;
   logic        head_valid;
   logic [31:0] head_rec;
@@ -174,7 +174,7 @@ module rbin_engine_pass1
   assign stage_rec0 = rec0;
   assign stage_rec1 = rec1;
 
-  // codeword for pass 2: a run of ones, then a field with the terminating zero or the Exp-Golomb suffix
+  // pass-2 codeword as a run of ones and the field after it
   logic [1:0]  rice;
   logic [15:0] quotient;
   logic [2:0]  low_bits;

@@ -98,7 +98,7 @@ module rbin_engine_template
     end
   end
 
-  // template store, one entry per CG row and per CG column, cleared at each TU by its valid bits
+  // template store, cleared at each TU through its valid bits
   logic [7:0][7:0][5:0] row_store;
   logic [7:0][7:0][5:0] col_store;
   logic [14:0][5:0]     corner_store;
@@ -248,7 +248,7 @@ module rbin_engine_template
     corner <= corner_next;
   end
 
-  // neighbourhood of the CG: its own levels, two columns on the right, two rows below, one corner
+  // levels around the CG
   logic [5:0] grid [6][6];
 
   always_comb begin

@@ -32,7 +32,7 @@ package rbin_pkg;
   localparam int BIN_DEPTH    = 64;
   localparam int ORDER_DEPTH  = 64;
 
-  // engine: CG walk tokens
+  // engine CG walk tokens
   localparam logic [1:0] TOK_DATA  = 2'd0;
   localparam logic [1:0] TOK_ZERO  = 2'd1;
   localparam logic [1:0] TOK_SKIP  = 2'd2;
@@ -48,7 +48,7 @@ package rbin_pkg;
     logic [1:0] sbf_ctx;
   } cg_token_t;
 
-  // engine: one position, or one CG or TU without positions, between pass-1 stages
+  // engine items between the pass-1 stages
   localparam logic [1:0] ITEM_POS   = 2'd0;
   localparam logic [1:0] ITEM_SKIP  = 2'd1;
   localparam logic [1:0] ITEM_EMPTY = 2'd2;
@@ -96,14 +96,14 @@ package rbin_pkg;
     tu_header_t  hdr;
   } ctx_item_t;
 
-  // engine: one abs_remainder or dec_abs_level codeword, as a run of ones and a field after it
+  // engine pass-2 codeword, a run of ones and the field after it
   typedef struct packed {
     logic [4:0]  ones;
     logic [14:0] field;
     logic [5:0]  length;
   } byp_entry_t;
 
-  // engine: what one CG left for the output side
+  // engine CG group for the output side
   typedef struct packed {
     logic [4:0]  records;
     logic [4:0]  codewords;
@@ -113,6 +113,7 @@ package rbin_pkg;
     logic        ctu_end;
   } cg_group_t;
 
+  // engine buffer depths, at least 18 staged records and 16 codewords or pass 1 can block its own CG
   localparam int STAGE_DEPTH = 20;
   localparam int BYP_DEPTH   = 20;
   localparam int GROUP_DEPTH = 4;
