@@ -1,0 +1,2 @@
+source $::env(FLOW_DIR)/checks.tcl
+rbin_check_macros
