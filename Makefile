@@ -20,13 +20,16 @@ SYNTH_HIER_NETLIST := $(SYNTH_DIR)/$(TOP).hier.v
 EQ_DIR := $(BUILD)/eqcheck
 
 # the layout flow reads the synthesized netlist and the functional constraints
-export FLOW_NETLIST := $(abspath $(SYNTH_NETLIST))
-export FLOW_SDC := $(abspath constraints/func.sdc)
+FLOW_NETLIST := $(abspath $(SYNTH_NETLIST))
+FLOW_SDC := $(abspath constraints/func.sdc)
+FLOW_THREADS := $(THREADS)
 
 -include flow/flow.mk
 
-PLACED_NETLIST ?= $(BUILD)/flow/placed.v
-PLACED_DEF ?= $(BUILD)/flow/placed.def
+FLOW_RESULTS ?= $(BUILD)/flow/results
+PLACED_ODB := $(FLOW_RESULTS)/3_place.odb
+PLACED_DEF := $(FLOW_RESULTS)/3_place.def
+PLACED_NETLIST := $(FLOW_RESULTS)/3_place.v
 NETLIST ?= $(PLACED_NETLIST)
 
 BENCH_CHECKS := lock,design,bench
@@ -42,7 +45,7 @@ test:
 	$(call step,place)
 	$(call step,eqcheck)
 	$(call step,early)
-	$(call step,check-layout)
+	$(call step,check_floorplan)
 	@cat $(BUILD)/test_times.txt
 
 # runs one target and notes its wall time
@@ -55,6 +58,8 @@ model-test:
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(BENCH_CHECKS) --out $(BUILD)/signoff-bench
 
+$(PLACED_DEF): $(PLACED_ODB) ;
+
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
 
@@ -63,6 +68,8 @@ validate:
 	signoff validate $(SIGNOFF_CONFIG)
 
 synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/cell_count.txt
+
+$(FLOW_NETLIST): $(SYNTH_NETLIST) ;
 
 $(SYNTH_DIR)/dont_use.txt: scripts/platform.mk $(FLOW_HOME)/platforms/asap7/config.mk
 	@mkdir -p $(@D)

@@ -2,12 +2,13 @@ include = "signoff/whitefish_rbin.limits.toml"
 design = "design.json"
 
 [vars]
-layout = "build/flow/results/asap7/whitefish_rbin/base"
+layout = "build/flow/results"
+stage = "6_final"
 
 [files]
 synth = "build/synth/whitefish_rbin.v"
-def = "$layout/6_final.def"
-gds = "$layout/6_final.gds"
+def = "$layout/$stage.def"
+gds = "$layout/$stage.gds"
 
 [[mode]]
 name = "func"
@@ -95,3 +96,67 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops become scan flops and the chains are stitched after global placement; with scan_en low the netlist is the functional one"
+
+# Crossings. Both handshakes are the same module: u_cfg_cdc carries CONFIG from hclk to core_clk
+# and u_snap_cdc carries the CTU snapshot back.
+[[crossing]]
+scheme = "reset"
+from = ["cross_rst_n"]
+modes = ["func"]
+reason = "the registered core reset reaches the fabric side only through the two-flop synchronizer behind STATUS.CORE_RESET"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.src_request", "u_cfg_cdc.dst_request", "u_cfg_cdc.u_src_request_sync.q", "u_cfg_cdc.u_dst_request_sync.q",
+        "u_snap_cdc.src_request", "u_snap_cdc.dst_request", "u_snap_cdc.u_src_request_sync.q", "u_snap_cdc.u_dst_request_sync.q"]
+modes = ["func"]
+reason = "each half's reset request, and its echo of the other half's request, is one flop that a two-flop synchronizer takes across"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.src_toggle"]
+gated_by = ["u_cfg_cdc.dst_request", "u_cfg_cdc.dst_release", "u_cfg_cdc.u_src_request_sync.q"]
+modes = ["func"]
+reason = "the event toggle goes through a two-flop synchronizer that the destination half clears while it holds for a reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.dst_toggle"]
+gated_by = ["u_cfg_cdc.src_request", "u_cfg_cdc.src_release", "u_cfg_cdc.u_dst_request_sync.q"]
+modes = ["func"]
+reason = "the acknowledge toggle goes through a two-flop synchronizer that the source half clears while it holds for a reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_snap_cdc.src_toggle"]
+gated_by = ["u_snap_cdc.dst_request", "u_snap_cdc.dst_release", "u_snap_cdc.u_src_request_sync.q"]
+modes = ["func"]
+reason = "the event toggle goes through a two-flop synchronizer that the destination half clears while it holds for a reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_snap_cdc.dst_toggle"]
+gated_by = ["u_snap_cdc.src_request", "u_snap_cdc.src_release", "u_snap_cdc.u_dst_request_sync.q"]
+modes = ["func"]
+reason = "the acknowledge toggle goes through a two-flop synchronizer that the source half clears while it holds for a reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.src_data_q", "u_snap_cdc.src_data_q"]
+modes = ["func"]
+reason = "the word is held from its toggle until the acknowledge returns, and the destination loads it only on the synchronized toggle"
+
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out*"]
+modes = ["func"]
+reason = "with scan_en low the chain ends carry no data that a receiver samples; the shift mode times them on the one tester clock"
+
+# IR feed points. They stand for the chip's bumps. Each rail has one every 50 um in both directions,
+# the ground bumps are moved by 25 um, and each bump feeds the nearest M9 strap of its rail
+# (scripts/power_sources.py on the placed DEF). Feeding every strap would show far less drop than
+# the chip's grid gives.
+[power]
+sources.VDD = [["M9", 29.340, 25.000], ["M9", 29.340, 75.000], ["M9", 29.340, 125.000], ["M9", 29.340, 175.000], ["M9", 72.540, 25.000], ["M9", 72.540, 75.000], ["M9", 72.540, 125.000], ["M9", 72.540, 175.000], ["M9", 115.740, 25.000], ["M9", 115.740, 75.000], ["M9", 115.740, 125.000], ["M9", 115.740, 175.000], ["M9", 180.540, 25.000], ["M9", 180.540, 75.000], ["M9", 223.740, 25.000], ["M9", 223.740, 75.000]]
+sources.VSS = [["M9", 47.740, 25.000], ["M9", 47.740, 75.000], ["M9", 47.740, 125.000], ["M9", 47.740, 175.000], ["M9", 90.940, 25.000], ["M9", 90.940, 75.000], ["M9", 90.940, 125.000], ["M9", 90.940, 175.000], ["M9", 155.740, 25.000], ["M9", 155.740, 75.000], ["M9", 155.740, 125.000], ["M9", 155.740, 175.000], ["M9", 198.940, 25.000], ["M9", 198.940, 75.000], ["M9", 242.140, 25.000], ["M9", 242.140, 75.000]]
