@@ -1,4 +1,4 @@
-export OPENROAD_EXE := $(shell command -v laypnr)
+PNR_EXE := $(shell command -v laypnr)
 
 # synthesis
 $(SYNTH_NETLIST) $(SYNTH_HIER_NETLIST) &: tools/synth.tcl constraints/func.sdc $(RTL) $(SYNTH_DIR)/dont_use.txt
@@ -7,6 +7,11 @@ $(SYNTH_NETLIST) $(SYNTH_HIER_NETLIST) &: tools/synth.tcl constraints/func.sdc $
 	  SYNTH_DONT_USE=$(SYNTH_DIR)/dont_use.txt SYNTH_SOURCES="$(RTL)" SYNTH_SDC=constraints/func.sdc \
 	  gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E "FLOW-04[0-2]|PROOF-001" $(SYNTH_DIR)/synth.log
+
+# netlist of the placed design, without the cells that have no function
+$(PLACED_NETLIST): $(PLACED_ODB) tools/write_netlist.tcl
+	LAYOUT=$(PLACED_ODB) NETLIST=$@ $(PNR_EXE) -exit tools/write_netlist.tcl > $(@:.v=.netlist.log) 2>&1 \
+	  || { tail -n 20 $(@:.v=.netlist.log); exit 1; }
 
 # equivalence of a netlist with the RTL; the checker refuses paths through the build link
 EQ_LIBS = $(ALL_SLOW_LIBS) $(MACRO_LIBS)
