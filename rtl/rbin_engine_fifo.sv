@@ -38,9 +38,13 @@ module rbin_engine_fifo #(
         .gclk    (gclk_entry)
       );
 
+      logic [WIDTH-1:0] entry_q;
+
       always_ff @(posedge gclk_entry) begin
-        entry[i] <= push_data;
+        entry_q <= push_data;
       end
+
+      assign entry[i] = entry_q;
     end
   end else begin : gen_plain
     always_ff @(posedge clk) begin

@@ -116,18 +116,22 @@ module rbin_engine_packer
       .gclk    (gclk_slot)
     );
 
+    logic [31:0] slot;
+
     always_ff @(posedge gclk_slot) begin
       if (s == 0 && write && spill)
-        word[s] <= spill_rec;
+        slot <= spill_rec;
       else if (put0[s])
-        word[s] <= in_rec0;
+        slot <= in_rec0;
       else if (put1[s])
-        word[s] <= in_rec1;
+        slot <= in_rec1;
       else if (put_trail[s])
-        word[s] <= trail_rec;
+        slot <= trail_rec;
       else
-        word[s] <= 32'd0;
+        slot <= 32'd0;
     end
+
+    assign word[s] = slot;
   end
 
   assign bb_wr_en = write;

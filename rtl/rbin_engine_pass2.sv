@@ -139,38 +139,6 @@ module rbin_engine_pass2
     end
   end
 
-  // bins of the issued records, for the TRAIL
-  logic [5:0] rec0_ctx;
-  logic [5:0] rec1_ctx;
-  logic [5:0] rec0_byp;
-  logic [5:0] rec1_byp;
-  logic [5:0] sign_byp;
-  logic [5:0] issue_ctx;
-  logic [5:0] issue_byp;
-
-  assign rec0_ctx = context_bins(stage_rec0);
-  assign rec1_ctx = (take == 2'd2) ? context_bins(stage_rec1) : 6'd0;
-  assign rec0_byp = bypass_bins(stage_rec0);
-  assign rec1_byp = (take == 2'd2) ? bypass_bins(stage_rec1) : 6'd0;
-  assign sign_byp = (attach || issue_kind == ISSUE_SIGN) ? 6'(sign_rec[27:23]) : 6'd0;
-
-  always_comb begin
-    case (issue_kind)
-      ISSUE_STAGED: begin
-        issue_ctx = rec0_ctx + rec1_ctx;
-        issue_byp = rec0_byp + rec1_byp + sign_byp;
-      end
-      ISSUE_CODEWORD: begin
-        issue_ctx = 6'd0;
-        issue_byp = byp_head.length + sign_byp;
-      end
-      default: begin
-        issue_ctx = 6'd0;
-        issue_byp = sign_byp;
-      end
-    endcase
-  end
-
   // issued item, with the codeword still as a run of ones and a field
   logic        o2_valid;
   issue_t      o2_kind;
@@ -179,8 +147,6 @@ module rbin_engine_pass2
   logic [31:0] o2_rec1;
   logic        o2_attach;
   logic        o2_ctu_end;
-  logic [5:0]  o2_ctx_bins;
-  logic [5:0]  o2_byp_bins;
 
   logic gclk_pass2;
 
@@ -203,8 +169,6 @@ module rbin_engine_pass2
     o2_kind <= issue_kind;
     o2_attach <= attach;
     o2_ctu_end <= ctu_end;
-    o2_ctx_bins <= issue_ctx;
-    o2_byp_bins <= issue_byp;
     o2_rec1 <= attach ? sign_rec : stage_rec1;
     case (issue_kind)
       ISSUE_STAGED: begin
@@ -239,8 +203,6 @@ module rbin_engine_pass2
     out_valid = o2_valid;
     out_trail = o2_valid && o2_kind == ISSUE_TRAIL;
     out_ctu_end = o2_ctu_end;
-    out_ctx_bins = o2_ctx_bins;
-    out_byp_bins = o2_byp_bins;
     out_rec0 = o2_rec0;
     out_rec1 = o2_rec1;
     out_count = o2_count;
@@ -255,6 +217,26 @@ module rbin_engine_pass2
     end
     if (!o2_valid)
       out_count = 2'd0;
+  end
+
+  // bins of the item, for the TRAIL
+  logic [5:0] rec0_ctx;
+  logic [5:0] rec1_ctx;
+  logic [5:0] rec0_byp;
+  logic [5:0] rec1_byp;
+  logic       rec1_counts;
+
+  assign rec1_counts = o2_count == 2'd2 || o2_attach;
+  assign rec0_ctx = (o2_kind == ISSUE_STAGED) ? context_bins(o2_rec0) : 6'd0;
+  assign rec1_ctx = (o2_kind == ISSUE_STAGED && o2_count == 2'd2) ? context_bins(o2_rec1) : 6'd0;
+  assign rec0_byp = (o2_kind == ISSUE_STAGED || o2_kind == ISSUE_SIGN) ? bypass_bins(o2_rec0) : 6'd0;
+  assign rec1_byp = rec1_counts ? bypass_bins(o2_rec1) : 6'd0;
+
+  always_comb begin
+    out_ctx_bins = rec0_ctx + rec1_ctx;
+    out_byp_bins = rec0_byp + rec1_byp;
+    if (o2_kind == ISSUE_CODEWORD)
+      out_byp_bins = cw.length + rec1_byp;
   end
 
 endmodule

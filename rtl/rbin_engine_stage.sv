@@ -97,13 +97,19 @@ module rbin_engine_stage #(
       .gclk    (gclk_odd)
     );
 
+    logic [31:0] even_entry;
+    logic [31:0] odd_entry;
+
     always_ff @(posedge gclk_even) begin
-      bank0[j] <= even_data;
+      even_entry <= even_data;
     end
 
     always_ff @(posedge gclk_odd) begin
-      bank1[j] <= odd_data;
+      odd_entry <= odd_data;
     end
+
+    assign bank0[j] = even_entry;
+    assign bank1[j] = odd_entry;
   end
 
   logic [INDEX_W-1:0] rd_index;

@@ -162,13 +162,19 @@ module rbin_engine_template
       .gclk    (gclk_col)
     );
 
+    logic [7:0][5:0] row_entry;
+    logic [7:0][5:0] col_entry;
+
     always_ff @(posedge gclk_row) begin
-      row_store[i] <= left_cols;
+      row_entry <= left_cols;
     end
 
     always_ff @(posedge gclk_col) begin
-      col_store[i] <= top_rows;
+      col_entry <= top_rows;
     end
+
+    assign row_store[i] = row_entry;
+    assign col_store[i] = col_entry;
   end
 
   logic gclk_corner;
