@@ -40,8 +40,13 @@ module rbin_engine_fetch
   logic [7:0]  col_coded;
   logic        reading;
   logic [1:0]  phase;
-  logic        data_busy;
+  logic [1:0]  slot_busy;
+  logic [1:0]  slot_ready;
+  logic        fill_slot;
+  logic        read_slot;
+  logic        rd_slot;
   logic        capture;
+  logic        capture_slot;
   logic [1:0]  capture_count;
 
   logic [2:0]  tok_count;
@@ -73,7 +78,7 @@ module rbin_engine_fetch
   assign tok_space = tok_count < 3'd4;
 
   assign take_tu = (state == WALK_IDLE) && tu_valid && tok_space && (hdr_count < 2'd2);
-  assign start_read = (state == WALK_CG) && !reading && need_data && !data_busy && tok_space;
+  assign start_read = (state == WALK_CG) && !reading && need_data && !slot_busy[fill_slot] && tok_space;
   assign push_plain = (state == WALK_CG) && !reading && !need_data && tok_space;
   assign push_read = reading && (phase == 2'd3);
   assign cg_step = push_plain || push_read;
@@ -219,40 +224,47 @@ module rbin_engine_fetch
   end
 
   always_ff @(posedge clk) begin
-    rd_addr <= {ys, start_read ? 2'd0 : phase, xs};
+    rd_slot <= fill_slot;
+    capture_slot <= rd_slot;
   end
 
   always_ff @(posedge clk) begin
+    rd_addr <= {ys, start_read ? 2'd0 : phase, xs};
+  end
+
+  // two CG registers, filled and emptied in turn
+  logic pop_data;
+
+  assign pop_data = tok_pop && tok.kind == TOK_DATA;
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      data_busy <= 1'b0;
-      cg_ready <= 1'b0;
+      slot_busy <= 2'b00;
+      slot_ready <= 2'b00;
+      fill_slot <= 1'b0;
+      read_slot <= 1'b0;
       capture_count <= 2'd0;
     end else begin
       if (capture) begin
         capture_count <= capture_count + 2'd1;
         if (capture_count == 2'd3)
-          cg_ready <= 1'b1;
+          slot_ready[capture_slot] <= 1'b1;
       end
       if (start_read)
-        data_busy <= 1'b1;
-      if (tok_pop && tok.kind == TOK_DATA) begin
-        data_busy <= 1'b0;
-        cg_ready <= 1'b0;
+        slot_busy[fill_slot] <= 1'b1;
+      if (push_read)
+        fill_slot <= !fill_slot;
+      if (pop_data) begin
+        slot_busy[read_slot] <= 1'b0;
+        slot_ready[read_slot] <= 1'b0;
+        read_slot <= !read_slot;
       end
     end
   end
 
-  // CG register, filled as a shift of rows
-  logic gclk_fetch;
+  assign cg_ready = slot_ready[read_slot];
 
-  rbin_clock_gate u_gate_fetch (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .enable  (capture),
-    .scan_en (scan_en),
-    .gclk    (gclk_fetch)
-  );
-
+  // CG registers, each filled as a shift of rows
   logic [3:0][15:0] row_level;
   logic [3:0]       row_sign;
 
@@ -263,13 +275,36 @@ module rbin_engine_fetch
     end
   end
 
-  always_ff @(posedge gclk_fetch) begin
-    for (int r = 0; r < 3; r++) begin
-      cg_level[4*r +: 4] <= cg_level[4*(r+1) +: 4];
-      cg_sign[4*r +: 4] <= cg_sign[4*(r+1) +: 4];
+  logic [1:0][15:0][15:0] slot_level;
+  logic [1:0][15:0]       slot_sign;
+
+  for (genvar k = 0; k < 2; k++) begin : gen_slot
+    logic              gclk_slot;
+    logic [15:0][15:0] level_q;
+    logic [15:0]       sign_q;
+
+    rbin_clock_gate u_gate_fetch (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .enable  (capture && capture_slot == k[0]),
+      .scan_en (scan_en),
+      .gclk    (gclk_slot)
+    );
+
+    always_ff @(posedge gclk_slot) begin
+      for (int r = 0; r < 3; r++) begin
+        level_q[4*r +: 4] <= level_q[4*(r+1) +: 4];
+        sign_q[4*r +: 4] <= sign_q[4*(r+1) +: 4];
+      end
+      level_q[12 +: 4] <= row_level;
+      sign_q[12 +: 4] <= row_sign;
     end
-    cg_level[12 +: 4] <= row_level;
-    cg_sign[12 +: 4] <= row_sign;
+
+    assign slot_level[k] = level_q;
+    assign slot_sign[k] = sign_q;
   end
+
+  assign cg_level = slot_level[read_slot];
+  assign cg_sign = slot_sign[read_slot];
 
 endmodule
