@@ -67,6 +67,11 @@ module rbin_engine_fifo #(
     end
   end
 
-  assign head = entry[rd_ptr];
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < DEPTH; i++)
+      if (rd_ptr == PTR_W'(i))
+        head = entry[i];
+  end
 
 endmodule

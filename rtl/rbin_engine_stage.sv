@@ -119,8 +119,20 @@ module rbin_engine_stage #(
 
   assign rd_index = rd_ptr[PTR_W-1:1];
   assign rd_odd = rd_ptr[0];
-  assign even_head = bank0[rd_odd ? next_index(rd_index) : rd_index];
-  assign odd_head = bank1[rd_index];
+  logic [INDEX_W-1:0] even_index;
+
+  assign even_index = rd_odd ? next_index(rd_index) : rd_index;
+
+  always_comb begin
+    even_head = '0;
+    odd_head = '0;
+    for (int j = 0; j < HALF; j++) begin
+      if (even_index == INDEX_W'(j))
+        even_head = bank0[j];
+      if (rd_index == INDEX_W'(j))
+        odd_head = bank1[j];
+    end
+  end
   assign rd_rec0 = rd_odd ? odd_head : even_head;
   assign rd_rec1 = rd_odd ? even_head : odd_head;
 
