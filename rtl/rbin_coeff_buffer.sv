@@ -1,44 +1,44 @@
 module rbin_coeff_buffer
   import rbin_pkg::*;
 (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
 
-  output logic        cb_free,
-  input  logic        cb_hdr_en,
-  input  tu_header_t  cb_hdr,
-  input  logic        cb_wr_en,
-  input  logic [7:0]  cb_wr_addr,
-  input  logic [63:0] cb_wr_data,
-  input  logic        cb_commit,
+  output logic                    cb_free,
+  input  logic                    cb_hdr_en,
+  input  tu_header_t              cb_hdr,
+  input  logic                    cb_wr_en,
+  input  logic [COEFF_ADDR_W-1:0] cb_wr_addr,
+  input  logic [COEFF_DATA_W-1:0] cb_wr_data,
+  input  logic                    cb_commit,
 
-  output logic        tu_valid,
-  output tu_header_t  tu_hdr,
-  output logic [63:0] tu_cg_nz,
-  input  logic        rd_en,
-  input  logic [7:0]  rd_addr,
-  output logic [63:0] rd_data,
-  input  logic        tu_release
+  output logic                    tu_valid,
+  output tu_header_t              tu_hdr,
+  output logic [63:0]             tu_cg_nz,
+  input  logic                    rd_en,
+  input  logic [COEFF_ADDR_W-1:0] rd_addr,
+  output logic [COEFF_DATA_W-1:0] rd_data,
+  input  logic                    tu_release
 );
 
-  logic              fill_sel;
-  logic              read_sel;
-  logic              read_sel_q;
-  logic [1:0]        used;
-  logic [1:0]        used_next;
-  logic [1:0]        committed;
+  logic                         fill_sel;
+  logic                         read_sel;
+  logic                         read_sel_q;
+  logic [1:0]                   used;
+  logic [1:0]                   used_next;
+  logic [1:0]                   committed;
 
-  logic [5:0]        write_cg;
-  logic [63:0]       write_flag;
+  logic [5:0]                   write_cg;
+  logic [63:0]                  write_flag;
 
-  tu_header_t        header [2];
-  logic [63:0]       cg_nz [2];
-  logic [1:0]        ram_write;
-  logic [1:0]        ram_read;
-  logic [1:0]        ram_ce;
-  logic [1:0][7:0]   ram_addr;
-  logic [1:0][63:0]  ram_rdata;
+  tu_header_t                   header [2];
+  logic [63:0]                  cg_nz [2];
+  logic [1:0]                   ram_write;
+  logic [1:0]                   ram_read;
+  logic [1:0]                   ram_ce;
+  logic [1:0][COEFF_ADDR_W-1:0] ram_addr;
+  logic [1:0][COEFF_DATA_W-1:0] ram_rdata;
 
   // buffer pair
   assign used_next = used + {1'b0, cb_hdr_en} - {1'b0, tu_release};

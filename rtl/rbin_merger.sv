@@ -10,7 +10,10 @@ module rbin_merger #(
   input  logic [2:0]                        order_engine,
   output logic                              order_full,
 
+  // verilator lint_off UNUSEDSIGNAL
+  // the grant already holds it, and a request that waits for it would cross the die twice
   input  logic [NUM_ENGINES-1:0]            bb_avail,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic [NUM_ENGINES-1:0]            bb_head_last,
   output logic [NUM_ENGINES-1:0]            bb_rd_req,
   input  logic [NUM_ENGINES-1:0]            bb_rd_grant,
@@ -100,7 +103,7 @@ module rbin_merger #(
 
   always_comb begin
     for (int e = 0; e < NUM_ENGINES; e++) begin
-      bb_rd_req[e] = active && (engine == 3'(e)) && (credits != '0) && bb_avail[e];
+      bb_rd_req[e] = active && (engine == 3'(e)) && (credits != '0);
     end
   end
 

@@ -43,11 +43,16 @@ module rbin_tu_distributor
     logic        first;
     tu_header_t  hdr;
     logic [63:0] data;
+    logic [2:0]  column_max;
+    logic [4:0]  row_max;
   } beat_t;
 
-  beat_t                   in_beat;
   logic                    in_valid;
   logic                    in_taken;
+  logic                    in_first;
+  tu_header_t              in_hdr;
+  logic [63:0]             in_data;
+  beat_t                   in_beat;
   logic                    in_beat_valid;
 
   beat_t                   skid [2];
@@ -55,30 +60,31 @@ module rbin_tu_distributor
   logic                    skid_read_ptr;
   logic [1:0]              skid_count;
   logic [1:0]              skid_count_next;
+  logic                    skid_filled;
   logic                    skid_push;
   logic                    skid_pop;
 
   beat_t                   head;
-  logic                    head_from_skid;
   logic                    head_valid;
-  logic                    head_start;
   logic                    head_go;
   logic                    head_write;
-  logic                    head_last;
   logic                    head_commit;
   logic [2:0]              head_engine;
-  logic [2:0]              head_x;
-  logic [4:0]              head_y;
-  logic [2:0]              head_x_max;
-  logic [4:0]              head_y_max;
+  logic [2:0]              head_column;
+  logic [4:0]              head_row;
 
   logic                    active;
+  logic                    at_end;
   logic [2:0]              engine;
   logic [2:0]              previous_engine;
   logic [2:0]              column;
   logic [4:0]              row;
   logic [2:0]              column_max;
   logic [4:0]              row_max;
+  logic [2:0]              next_column;
+  logic [4:0]              next_row;
+  logic [2:0]              next_column_max;
+  logic [4:0]              next_row_max;
 
   logic [NUM_ENGINES-1:0]  enabled;
   logic [NUM_ENGINES-1:0]  holdoff;
@@ -86,7 +92,6 @@ module rbin_tu_distributor
   logic                    pick_found;
   logic [2:0]              pick;
 
-  logic                    out_write;
   logic [NUM_ENGINES-1:0]  out_hdr_en;
   logic [NUM_ENGINES-1:0]  out_wr_en;
   logic [NUM_ENGINES-1:0]  out_commit;
@@ -107,29 +112,51 @@ module rbin_tu_distributor
   end
 
   always_ff @(posedge clk) begin
-    in_beat.first       <= q_first;
-    in_beat.hdr.log2w   <= q_tu_log2w;
-    in_beat.hdr.log2h   <= q_tu_log2h;
-    in_beat.hdr.log2zw  <= q_tu_log2zw;
-    in_beat.hdr.log2zh  <= q_tu_log2zh;
-    in_beat.hdr.chroma  <= q_tu_chroma;
-    in_beat.hdr.dq      <= q_tu_dq;
-    in_beat.hdr.last_x  <= q_tu_last_x;
-    in_beat.hdr.last_y  <= q_tu_last_y;
-    in_beat.hdr.ctu_end <= q_tu_ctu_end;
-    in_beat.hdr.empty   <= q_tu_empty;
-    in_beat.data        <= q_data;
+    in_first       <= q_first;
+    in_hdr.log2w   <= q_tu_log2w;
+    in_hdr.log2h   <= q_tu_log2h;
+    in_hdr.log2zw  <= q_tu_log2zw;
+    in_hdr.log2zh  <= q_tu_log2zh;
+    in_hdr.chroma  <= q_tu_chroma;
+    in_hdr.dq      <= q_tu_dq;
+    in_hdr.last_x  <= q_tu_last_x;
+    in_hdr.last_y  <= q_tu_last_y;
+    in_hdr.ctu_end <= q_tu_ctu_end;
+    in_hdr.empty   <= q_tu_empty;
+    in_data        <= q_data;
   end
 
   assign in_beat_valid = in_valid && in_taken;
 
-  // two-beat skid for the beats already on their way when a tu start stalls
-  assign head_from_skid = skid_count != 2'd0;
-  assign head           = head_from_skid ? skid[skid_read_ptr] : in_beat;
-  assign head_valid     = head_from_skid || in_beat_valid;
+  // last beat position of the coded region, decoded before the skid
+  always_comb begin
+    in_beat.first = in_first;
+    in_beat.hdr   = in_hdr;
+    in_beat.data  = in_data;
+    case (in_hdr.log2zw)
+      3'd3:    in_beat.column_max = 3'd1;
+      3'd4:    in_beat.column_max = 3'd3;
+      3'd5:    in_beat.column_max = 3'd7;
+      3'd6:    in_beat.column_max = 3'd7;
+      3'd7:    in_beat.column_max = 3'd7;
+      default: in_beat.column_max = 3'd0;
+    endcase
+    case (in_hdr.log2zh)
+      3'd3:    in_beat.row_max = 5'd7;
+      3'd4:    in_beat.row_max = 5'd15;
+      3'd5:    in_beat.row_max = 5'd31;
+      3'd6:    in_beat.row_max = 5'd31;
+      3'd7:    in_beat.row_max = 5'd31;
+      default: in_beat.row_max = 5'd3;
+    endcase
+  end
 
-  assign skid_push       = in_beat_valid && (head_from_skid || !head_go);
-  assign skid_pop        = head_from_skid && head_go;
+  // two-beat skid for the beats already on their way when a tu start stalls
+  assign head       = skid_filled ? skid[skid_read_ptr] : in_beat;
+  assign head_valid = skid_filled || in_beat_valid;
+
+  assign skid_push       = in_beat_valid && (skid_filled || !head_go);
+  assign skid_pop        = skid_filled && head_go;
   assign skid_count_next = skid_count + {1'b0, skid_push} - {1'b0, skid_pop};
 
   always_ff @(posedge clk) begin
@@ -137,6 +164,7 @@ module rbin_tu_distributor
       skid_write_ptr <= 1'b0;
       skid_read_ptr  <= 1'b0;
       skid_count     <= '0;
+      skid_filled    <= 1'b0;
     end else begin
       if (skid_push) begin
         skid_write_ptr <= !skid_write_ptr;
@@ -144,7 +172,8 @@ module rbin_tu_distributor
       if (skid_pop) begin
         skid_read_ptr <= !skid_read_ptr;
       end
-      skid_count <= skid_count_next;
+      skid_count  <= skid_count_next;
+      skid_filled <= skid_count_next != 2'd0;
     end
   end
 
@@ -203,43 +232,24 @@ module rbin_tu_distributor
   end
 
   // beat position over the coded region
-  always_comb begin
-    case (head.hdr.log2zw)
-      3'd3:    head_x_max = 3'd1;
-      3'd4:    head_x_max = 3'd3;
-      3'd5:    head_x_max = 3'd7;
-      3'd6:    head_x_max = 3'd7;
-      3'd7:    head_x_max = 3'd7;
-      default: head_x_max = 3'd0;
-    endcase
-    case (head.hdr.log2zh)
-      3'd3:    head_y_max = 5'd7;
-      3'd4:    head_y_max = 5'd15;
-      3'd5:    head_y_max = 5'd31;
-      3'd6:    head_y_max = 5'd31;
-      3'd7:    head_y_max = 5'd31;
-      default: head_y_max = 5'd3;
-    endcase
-    if (!head.first) begin
-      head_x_max = column_max;
-      head_y_max = row_max;
-    end
-  end
-
-  assign head_x      = head.first ? 3'd0 : column;
-  assign head_y      = head.first ? 5'd0 : row;
+  assign head_column = head.first ? 3'd0 : column;
+  assign head_row    = head.first ? 5'd0 : row;
   assign head_engine = head.first ? pick : engine;
-  assign head_last   = (head_x == head_x_max) && (head_y == head_y_max);
+
+  assign next_column_max = head.first ? head.column_max : column_max;
+  assign next_row_max    = head.first ? head.row_max : row_max;
+  assign next_column     = (head_column == next_column_max) ? 3'd0 : head_column + 3'd1;
+  assign next_row        = (head_column == next_column_max) ? head_row + 5'd1 : head_row;
 
   // dispatch
-  assign head_start  = head_valid && head.first;
   assign head_go     = head_valid && (!head.first || (cfg_ready && !order_full && pick_found));
   assign head_write  = head_go && (head.first ? !head.hdr.empty : active);
-  assign head_commit = head_go && (head.first ? (head.hdr.empty || head_last) : (active && head_last));
+  assign head_commit = head_go && (head.first ? head.hdr.empty : (active && at_end));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active          <= 1'b0;
+      at_end          <= 1'b0;
       engine          <= '0;
       previous_engine <= 3'(NUM_ENGINES - 1);
       column          <= '0;
@@ -250,16 +260,13 @@ module rbin_tu_distributor
       if (head.first) begin
         engine          <= pick;
         previous_engine <= pick;
-        column_max      <= head_x_max;
-        row_max         <= head_y_max;
+        column_max      <= head.column_max;
+        row_max         <= head.row_max;
       end
-      if (head_write) begin
-        active <= !head_last;
-        column <= (head_x == head_x_max) ? 3'd0 : head_x + 3'd1;
-        row    <= (head_x == head_x_max) ? head_y + 5'd1 : head_y;
-      end else begin
-        active <= 1'b0;
-      end
+      active <= head_write && !head_commit;
+      column <= next_column;
+      row    <= next_row;
+      at_end <= (next_column == next_column_max) && (next_row == next_row_max);
     end
   end
 
@@ -273,30 +280,28 @@ module rbin_tu_distributor
       order_engine <= '0;
     end else begin
       for (int e = 0; e < NUM_ENGINES; e++) begin
-        out_hdr_en[e] <= head_go && head_start && (pick == 3'(e));
+        out_hdr_en[e] <= head_go && head.first && (pick == 3'(e));
         out_wr_en[e]  <= head_write && (head_engine == 3'(e));
         out_commit[e] <= head_commit && (head_engine == 3'(e));
       end
-      order_push <= head_go && head_start;
-      if (head_go && head_start) begin
+      order_push <= head_go && head.first;
+      if (head_go && head.first) begin
         order_engine <= pick;
       end
     end
   end
 
-  assign out_write = head_go;
-
   rbin_clock_gate u_out_gate (
     .clk     (clk),
     .rst_n   (rst_n),
-    .enable  (out_write),
+    .enable  (head_go),
     .scan_en (scan_en),
     .gclk    (out_gclk)
   );
 
   always_ff @(posedge out_gclk) begin
     out_hdr  <= head.hdr;
-    out_addr <= {head_y, head_x};
+    out_addr <= {head_row, head_column};
     out_data <= head.data;
   end
 
