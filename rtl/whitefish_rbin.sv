@@ -113,10 +113,12 @@ module whitefish_rbin
     cross_rst_n   <= core_rst_n;
   end
 
-  // handshakes gated by the reset pin
-  assign q_ready  = q_ready_q && core_rst_n;
-  assign ac_valid = ac_valid_q && core_rst_n;
-  assign rc_valid = rc_valid_q && core_rst_n;
+  // The pin closes the handshakes at the first edge of a reset, and the
+  // registered copy keeps them closed in the cycle after a one-cycle pulse,
+  // while the units still take their reset.
+  assign q_ready  = q_ready_q && core_rst_n && dist_rst_n;
+  assign ac_valid = ac_valid_q && core_rst_n && merger_rst_n;
+  assign rc_valid = rc_valid_q && core_rst_n && counter_rst_n;
   assign scan_out = '0;
 
   // distributor
