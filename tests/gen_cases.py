@@ -30,7 +30,7 @@ def sbt_sizes(log2w, log2h):
     return log2zw, log2zh
 
 
-def natural_tu(rng, log2w, log2h, chroma, dq, ctu_end=0, spread=None, sbt=False):
+def natural_tu(rng, log2w, log2h, chroma, dq, ctu_end=0, spread=None, sbt=False, cutoff=None):
     log2zw, log2zh = sbt_sizes(log2w, log2h) if sbt else (min(log2w, 5), min(log2h, 5))
     width = 1 << log2zw
     height = 1 << log2zh
@@ -41,7 +41,10 @@ def natural_tu(rng, log2w, log2h, chroma, dq, ctu_end=0, spread=None, sbt=False)
     for y in range(height):
         for x in range(width):
             frequency = x / (1 << log2w) + y / (1 << log2h)
-            if rng.random() >= peak * math.exp(-spread * frequency):
+            if cutoff is not None and frequency > cutoff:
+                continue
+            scale = 1.0 if cutoff is None else cutoff
+            if rng.random() >= peak * math.exp(-spread * frequency / scale):
                 continue
             keep = 0.55 * math.exp(-1.2 * frequency)
             magnitude = 1
@@ -123,7 +126,11 @@ def case_workload():
     while total < 40000:
         log2w, log2h = pick(rng, shapes)
         chroma = int(rng.random() < 0.35 and log2w < 6 and log2h < 6)
-        tu = natural_tu(rng, log2w, log2h, chroma, int(rng.random() < 0.85), clock.tick())
+        # the quantizer's rate-distortion choice of the last position leaves no level past a cutoff
+        # frequency, and larger transforms are chosen for flatter blocks, so their cutoff is lower
+        cutoff = rng.uniform(0.75, 1.5) / (1 + 0.1 * (log2w + log2h - 6))
+        spread = rng.uniform(0.5, 1.5)
+        tu = natural_tu(rng, log2w, log2h, chroma, int(rng.random() < 0.85), clock.tick(), spread=spread, cutoff=cutoff)
         tus.append(tu)
         total += coded_levels(tu)
     tus[-1].ctu_end = 1
