@@ -25,7 +25,7 @@ export RBIN_MERGER_CLEARANCE   = 30.0
 export RBIN_DIST_WIDTH         = 12.0
 export RBIN_AC_PINS            = $(FLOW_DIR)/ac_pins.csv
 export RBIN_NUM_CHAINS         = 8
-export RBIN_LOOP_REGISTERS     = *u_engine.u_loop.budget* *u_engine.u_loop.state*
+export RBIN_LOOP_REGISTERS     = *u_engine.u_loop.budget* *u_engine.u_loop.state* *u_engine.u_loop.pass1_mode*
 
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl

@@ -26,6 +26,6 @@ add_pdn_connect -grid {core} -layers {M8 M9} -cut_pitch {0.114}
 define_pdn_grid -name {macros} -voltage_domains {CORE} -macro \
   -cells {fakeram_256x64 fakeram7_64x256} -orient {R0 R180 MX MY} \
   -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid {macros} -layer {M5} -width {0.12} -spacing {0.072} -pitch {2.16} -offset {0.6}
+add_pdn_stripe -grid {macros} -layer {M5} -width {0.12} -spacing {0.072} -pitch {2.16} -offset {0.4}
 add_pdn_connect -grid {macros} -layers {M4 M5}
 add_pdn_connect -grid {macros} -layers {M5 M6}

@@ -12,7 +12,7 @@ set width [expr { [[$block getDieArea] dx] / double([$block getDbUnitsPerMicron]
 set ::picture_resolution [expr { $width / 800.0 }]
 set ::picture_file $::env(FLOW_WORK)/reports/place.png
 
-# cells, macros and pins only, since the grid would cover them
+# cells, macros and pins only, since the grid would cover them; engines and shared units in colours
 gui::show {
   gui::fit
   gui::set_display_controls "*" visible false
@@ -25,5 +25,16 @@ gui::show {
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::set_display_controls "Misc/Detailed view" visible true
+  gui::set_display_controls "Misc/Highlight selected" visible true
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if { [regexp {^gen_engine\W+([0-3])\W} $name -> engine] } {
+      gui::highlight_inst $name $engine
+    } elseif { [string match u_dist.* $name] } {
+      gui::highlight_inst $name 4
+    } elseif { [string match u_merger.* $name] } {
+      gui::highlight_inst $name 5
+    }
+  }
   save_image -resolution $::picture_resolution $::picture_file
 } false
