@@ -6,6 +6,7 @@ module rbin_cdc_handshake #(
   input  logic             src_send,
   input  logic [WIDTH-1:0] src_data,
   output logic             src_idle,
+  output logic             src_busy,
   output logic             src_in_reset,
 
   input  logic             dst_clk,
@@ -69,6 +70,9 @@ module rbin_cdc_handshake #(
   assign src_clear    = (src_request && src_sees_dst_ack) || src_sees_dst_request;
   assign src_idle     = !src_hold && (src_toggle == src_toggle_ack);
   assign src_in_reset = src_hold;
+
+  // from flops only, for status reads
+  assign src_busy = src_request || src_release || src_sees_dst_request || (src_toggle != src_toggle_ack);
 
   // source toggle and held data
   always_ff @(posedge src_clk) begin

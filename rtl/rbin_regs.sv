@@ -19,6 +19,7 @@ module rbin_regs (
   output logic        cfg_send,
   output logic [4:0]  cfg_data,
   input  logic        cfg_idle,
+  input  logic        cfg_busy,
   input  logic        cfg_in_reset,
 
   input  logic        core_in_reset,
@@ -43,7 +44,6 @@ module rbin_regs (
   logic [3:0]  config_engine_mask;
   logic        config_pending;
   logic        config_busy;
-  logic        config_busy_q;
 
   logic        ctu_seen;
   logic [15:0] snap_number;
@@ -105,16 +105,7 @@ module rbin_regs (
 
   assign cfg_send    = config_pending && cfg_idle;
   assign cfg_data    = {config_engine_mask, config_rc_en};
-  assign config_busy = config_pending || !cfg_idle;
-
-  // registered, because the crossing's idle follows hresetn without a flop
-  always_ff @(posedge hclk) begin
-    if (!hresetn) begin
-      config_busy_q <= 1'b1;
-    end else begin
-      config_busy_q <= config_busy;
-    end
-  end
+  assign config_busy = config_pending || cfg_busy;
 
   // snapshot
   always_ff @(posedge hclk) begin
@@ -140,7 +131,7 @@ module rbin_regs (
   end
 
   // read mux
-  assign status = {29'd0, ctu_seen, config_busy_q, core_in_reset};
+  assign status = {29'd0, ctu_seen, config_busy, core_in_reset};
 
   always_comb begin
     case (data_addr)

@@ -83,8 +83,7 @@ module rbin_tu_distributor
   logic [4:0]              row_max;
   logic [2:0]              next_column;
   logic [4:0]              next_row;
-  logic [2:0]              next_column_max;
-  logic [4:0]              next_row_max;
+  logic                    next_at_end;
 
   logic [NUM_ENGINES-1:0]  enabled;
   logic [NUM_ENGINES-1:0]  holdoff;
@@ -231,15 +230,15 @@ module rbin_tu_distributor
     end
   end
 
-  // beat position over the coded region
+  // beat position over the coded region; a coded region holds at least four
+  // beats, so the beat after a first beat is never the last
   assign head_column = head.first ? 3'd0 : column;
   assign head_row    = head.first ? 5'd0 : row;
   assign head_engine = head.first ? pick : engine;
 
-  assign next_column_max = head.first ? head.column_max : column_max;
-  assign next_row_max    = head.first ? head.row_max : row_max;
-  assign next_column     = (head_column == next_column_max) ? 3'd0 : head_column + 3'd1;
-  assign next_row        = (head_column == next_column_max) ? head_row + 5'd1 : head_row;
+  assign next_column = (column == column_max) ? 3'd0 : column + 3'd1;
+  assign next_row    = (column == column_max) ? row + 5'd1 : row;
+  assign next_at_end = (next_column == column_max) && (next_row == row_max);
 
   // dispatch
   assign head_go     = head_valid && (!head.first || (cfg_ready && !order_full && pick_found));
@@ -257,16 +256,20 @@ module rbin_tu_distributor
       column_max      <= '0;
       row_max         <= '0;
     end else if (head_go) begin
+      active <= head_write && !head_commit;
       if (head.first) begin
         engine          <= pick;
         previous_engine <= pick;
         column_max      <= head.column_max;
         row_max         <= head.row_max;
+        column          <= (head.column_max == 3'd0) ? 3'd0 : 3'd1;
+        row             <= (head.column_max == 3'd0) ? 5'd1 : 5'd0;
+        at_end          <= 1'b0;
+      end else begin
+        column <= next_column;
+        row    <= next_row;
+        at_end <= next_at_end;
       end
-      active <= head_write && !head_commit;
-      column <= next_column;
-      row    <= next_row;
-      at_end <= (next_column == next_column_max) && (next_row == next_row_max);
     end
   end
 

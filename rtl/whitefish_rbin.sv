@@ -91,6 +91,7 @@ module whitefish_rbin
   logic                          cfg_send;
   logic [4:0]                    cfg_data;
   logic                          cfg_idle;
+  logic                          cfg_busy;
   logic                          cfg_in_reset;
   logic                          cfg_valid;
   logic [4:0]                    cfg_value;
@@ -98,6 +99,10 @@ module whitefish_rbin
   logic                          snap_send;
   logic [47:0]                   snap_data;
   logic                          snap_idle;
+  // verilator lint_off UNUSEDSIGNAL
+  // the counter sends on idle alone
+  logic                          snap_busy;
+  // verilator lint_on UNUSEDSIGNAL
   logic                          snap_in_reset;
   logic                          snap_valid;
   logic [47:0]                   snap_value;
@@ -282,6 +287,7 @@ module whitefish_rbin
     .cfg_send      (cfg_send),
     .cfg_data      (cfg_data),
     .cfg_idle      (cfg_idle),
+    .cfg_busy      (cfg_busy),
     .cfg_in_reset  (cfg_in_reset),
     .core_in_reset (core_in_reset),
     .snap_valid    (snap_valid),
@@ -297,6 +303,7 @@ module whitefish_rbin
     .src_send     (cfg_send),
     .src_data     (cfg_data),
     .src_idle     (cfg_idle),
+    .src_busy     (cfg_busy),
     .src_in_reset (cfg_in_reset),
     .dst_clk      (core_clk),
     .dst_rst_n    (cross_rst_n),
@@ -312,6 +319,7 @@ module whitefish_rbin
     .src_send     (snap_send),
     .src_data     (snap_data),
     .src_idle     (snap_idle),
+    .src_busy     (snap_busy),
     .src_in_reset (snap_in_reset),
     .dst_clk      (hclk),
     .dst_rst_n    (hresetn),

@@ -1,5 +1,3 @@
-// stands in for rbin_cdc_sync in crossing tests: a changing input is sampled
-// late by one cycle at random, as a metastable first flop may resolve
 module rbin_cdc_sync #(
   parameter int               WIDTH       = 1,
   parameter logic [WIDTH-1:0] RESET_VALUE = '0
@@ -12,6 +10,8 @@ module rbin_cdc_sync #(
 
   logic [WIDTH-1:0] meta;
 
+  // A changing input is taken one cycle late at random, as a metastable
+  // first flop may resolve, so that crossing tests see both outcomes.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       meta <= RESET_VALUE;

@@ -1,5 +1,4 @@
 #!/bin/bash
-# builds and runs every unit test in Verilator; prints a summary line
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${UNIT_BUILD:-$root/build/rtl/unit}
@@ -12,14 +11,16 @@ rtl_files="rtl/rbin_pkg.sv rtl/rbin_cdc_sync.sv rtl/rbin_cdc_handshake.sv rtl/rb
   rtl/rbin_regs.sv rtl/macros/fakeram_256x64.sv rtl/macros/fakeram7_64x256.sv
   rtl/macros/ICGx1_ASAP7_75t_R.sv"
 
+# crossing tests take the synchronizer that resolves late at random
+jitter_tests="tb_cdc_handshake"
+
 tests=${*:-$(cd tests/unit && ls tb_*.sv | sed 's/\.sv$//')}
 passed=0
 failed=0
 for test in $tests; do
   log=$build/$test.log
   files=$rtl_files
-  # crossing tests take the synchronizer that resolves late at random
-  if [ -f "tests/unit/$test.jitter" ]; then
+  if [[ " $jitter_tests " == *" $test "* ]]; then
     files="$(echo $rtl_files | sed 's#rtl/rbin_cdc_sync.sv#tests/unit/cdc_sync_jitter.sv#')"
   fi
   if verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \

@@ -8,6 +8,7 @@ module tb_cdc_handshake;
   logic        src_send;
   logic [15:0] src_data;
   logic        src_idle;
+  logic        src_busy;
   logic        src_in_reset;
   logic        dst_valid;
   logic [15:0] dst_data;
@@ -35,6 +36,7 @@ module tb_cdc_handshake;
     .src_send     (src_send),
     .src_data     (src_data),
     .src_idle     (src_idle),
+    .src_busy     (src_busy),
     .src_in_reset (src_in_reset),
     .dst_clk      (dst_clk),
     .dst_rst_n    (dst_rst_n),
@@ -56,6 +58,10 @@ module tb_cdc_handshake;
     // a value may be dropped only where the source goes through reset
     if (src_in_reset) begin
       clean <= 1'b0;
+    end
+    if (src_rst_n && src_busy == src_idle) begin
+      $display("FAIL busy %b and idle %b out of reset", src_busy, src_idle);
+      errors++;
     end
     if (src_send && src_idle) begin
       if (src_in_reset) begin

@@ -15,6 +15,7 @@ module tb_regs;
   logic        cfg_send;
   logic [4:0]  cfg_data;
   logic        cfg_idle = 1'b0;
+  logic        cfg_busy = 1'b1;
   logic        cfg_in_reset = 1'b1;
   logic        core_in_reset = 1'b0;
   logic        snap_valid = 1'b0;
@@ -40,6 +41,7 @@ module tb_regs;
     .cfg_send      (cfg_send),
     .cfg_data      (cfg_data),
     .cfg_idle      (cfg_idle),
+    .cfg_busy      (cfg_busy),
     .cfg_in_reset  (cfg_in_reset),
     .core_in_reset (core_in_reset),
     .snap_valid    (snap_valid),
@@ -136,6 +138,7 @@ module tb_regs;
 
     // configuration reaches the crossing
     cfg_idle = 1'b1;
+    cfg_busy = 1'b0;
     repeat (2) @(negedge hclk);
     if (sends != 1 || last_send !== 5'b1111_1) begin
       $display("FAIL reset value sent %0d times as %b", sends, last_send);
@@ -144,7 +147,14 @@ module tb_regs;
     check_read(12'h008, 32'h0000_0000, "STATUS idle");
     write_word(12'h004, 32'hFFFF_FF5A);
     check_read(12'h004, 32'h0000_0050, "CONFIG writable bits");
-    if (sends != 2 || last_send !== 5'b0101_0) begin
+    cfg_idle = 1'b0;
+    cfg_busy = 1'b1;
+    write_word(12'h004, 32'h0000_0050);
+    check_read(12'h008, 32'h0000_0002, "STATUS in the read right after a CONFIG write");
+    cfg_idle = 1'b1;
+    cfg_busy = 1'b0;
+    repeat (2) @(negedge hclk);
+    if (sends != 3 || last_send !== 5'b0101_0) begin
       $display("FAIL written value sent %0d times as %b", sends, last_send);
       errors++;
     end
@@ -165,11 +175,13 @@ module tb_regs;
 
     // a write while the crossing is busy is sent once it is idle
     cfg_idle = 1'b0;
+    cfg_busy = 1'b1;
     write_word(12'h004, 32'h0000_0081);
     check_read(12'h008, 32'h0000_0002, "STATUS busy");
     cfg_idle = 1'b1;
+    cfg_busy = 1'b0;
     repeat (2) @(negedge hclk);
-    if (sends != 3 || last_send !== 5'b1000_1) begin
+    if (sends != 4 || last_send !== 5'b1000_1) begin
       $display("FAIL delayed value sent %0d times as %b", sends, last_send);
       errors++;
     end
@@ -177,11 +189,13 @@ module tb_regs;
     // crossing reset asks for the value again
     cfg_in_reset = 1'b1;
     cfg_idle     = 1'b0;
+    cfg_busy     = 1'b1;
     repeat (3) @(negedge hclk);
     cfg_in_reset = 1'b0;
     cfg_idle     = 1'b1;
+    cfg_busy     = 1'b0;
     repeat (2) @(negedge hclk);
-    if (sends != 4 || last_send !== 5'b1000_1) begin
+    if (sends != 5 || last_send !== 5'b1000_1) begin
       $display("FAIL value not sent again after a crossing reset (%0d sends)", sends);
       errors++;
     end
