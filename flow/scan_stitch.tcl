@@ -78,6 +78,21 @@ proc place_beside { inst other } {
   $inst setPlacementStatus PLACED
 }
 
+proc place_at_port { inst port } {
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set core [[ord::get_db_block] getCoreArea]
+  set x [expr { min(max([$box xMin], [$core xMin]), [$core xMax] - 1000) }]
+  set y [expr { min(max([$box yMin], [$core yMin]), [$core yMax] - 1000) }]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+proc distance { a b } {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr { abs($ax - $bx) + abs($ay - $by) }]
+}
+
 # scan flops by clock
 set core_flops {}
 set fabric_flops {}
@@ -173,7 +188,7 @@ for { set k 0 } { $k < $chain_count } { incr k } {
   set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$k"]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect [odb::dbNet_create $block "scan_in_buffered_$k"]
-  place_beside $buffer $first
+  place_at_port $buffer $port
   set serial [[$buffer findITerm Y] getNet]
 
   set members $chain
@@ -181,6 +196,7 @@ for { set k 0 } { $k < $chain_count } { incr k } {
     lappend members LOCKUP {*}$fabric_order
   }
   set position 0
+  set wire 0
   set previous $buffer
   foreach inst $members {
     if { $inst == "LOCKUP" } {
@@ -193,6 +209,7 @@ for { set k 0 } { $k < $chain_count } { incr k } {
       set previous $latch
       continue
     }
+    set wire [expr { $wire + [distance $previous $inst] }]
     [$inst findITerm SI] connect $serial
     set serial [output_net $inst QN]
     set previous $inst
@@ -225,9 +242,10 @@ for { set k 0 } { $k < $chain_count } { incr k } {
     set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$k"]
     [$buffer findITerm A] connect $serial
     [$buffer findITerm Y] connect $net
-    place_beside $buffer $previous
+    place_at_port $buffer $port
   }
-  lappend summary [format "chain %d: %5d flops, from %s to %s" $k $position [$first getName] [$previous getName]]
+  lappend summary [format "chain %d: %5d flops, %6.0f um from flop to flop, from %s to %s" $k $position \
+    [expr { $wire / double($dbu) }] [$first getName] [$previous getName]]
 }
 close $csv
 
@@ -254,6 +272,22 @@ while { $removed } {
       set removed 1
     }
   }
+}
+
+# one buffer at the scan_en port, ahead of the tree that placement built
+set port [$block findBTerm scan_en]
+set port_net [$port getNet]
+set enable_loads [$port_net getITerms]
+if { [llength $enable_loads] != 1 || ![is_buffer_like [[[lindex $enable_loads 0] getInst] getMaster]] } {
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] scan_en_buffer]
+  set tree_net [odb::dbNet_create $block scan_en_buffered]
+  foreach iterm $enable_loads {
+    $iterm disconnect
+    $iterm connect $tree_net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $tree_net
+  place_at_port $buffer $port
 }
 
 global_connect
