@@ -24,7 +24,9 @@ module rbin_order_fifo #(
   assign empty      = count == '0;
   assign head       = entries[read_ptr];
 
-  // full leaves one entry for the push still on its way from the distributor
+  // Full leaves one entry for the push still on its way from the distributor.
+  // It ignores the pop of the same cycle, which arrives late from the bin
+  // buffers, and so may clear one cycle later than it could.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ptr <= '0;
@@ -39,7 +41,7 @@ module rbin_order_fifo #(
         read_ptr <= read_ptr + 1'b1;
       end
       count <= count_next;
-      full  <= count_next >= (PTR_W + 1)'(DEPTH - 1);
+      full  <= count + (PTR_W + 1)'(push) >= (PTR_W + 1)'(DEPTH - 1);
     end
   end
 
