@@ -258,6 +258,10 @@ def main():
                f"{100 * utilization:.1f}% ({cell_area:.0f} of {l_area - blocked:.0f} um2; "
                f"from {100 * (target - 0.02):.0f}% to {100 * ceiling:.0f}%)")
 
+    outside = [name for name, _, _, box in cells if not inside_l(box, width, height, corner_x, corner_y)]
+    checks.add("cells inside the L", not outside,
+               f"{len(outside)} cells outside the die or in the notch" + (f", such as {outside[0]}" if outside else ""))
+
     # keep-outs
     halos = [halo_box(b, o, pin_halo, other_halo) for _, _, o, b in macros]
     intruders = [name for name, _, _, box in cells if any(overlap(box, halo) > 1e-9 for halo in halos)]
