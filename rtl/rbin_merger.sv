@@ -1,5 +1,9 @@
-module rbin_merger #(
+module rbin_merger
+  import rbin_pkg::*;
+#(
   parameter int NUM_ENGINES = 4,
+  // A credit takes six cycles from a grant to the output register and back,
+  // so six words of output stage let the merger read one word a cycle.
   parameter int OUT_DEPTH   = 6
 ) (
   input  logic                              clk,
@@ -29,8 +33,6 @@ module rbin_merger #(
   output logic                              trail_valid,
   output logic [31:0]                       trail_record
 );
-
-  import rbin_pkg::*;
 
   localparam int WEST_COUNT  = NUM_ENGINES < 3 ? NUM_ENGINES : 3;
   localparam int SKID_DEPTH  = OUT_DEPTH - 1;

@@ -191,7 +191,7 @@ module rbin_tu_distributor
     end
   end
 
-  // engine choice
+  // engine choice; an engine past the mask's four bits follows bit 3
   always_comb begin
     for (int e = 0; e < NUM_ENGINES; e++) begin
       enabled[e] = cfg_engine_mask[e < 4 ? e : 3];
