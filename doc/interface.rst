@@ -81,7 +81,8 @@ word of zero.
 Registers
 =========
 
-Registers are 32 bits wide at word addresses. Only word accesses are defined.
+Registers are 32 bits wide at word addresses, decoded from ``ahb_haddr[11:2]``.
+Only word accesses are defined.
 A write of another size is ignored, and a read of another size returns the
 whole word. Unmapped addresses read as zero and ignore writes. Every transfer
 completes with no wait state and an OKAY response.
@@ -94,10 +95,11 @@ completes with no wait state and an OKAY response.
    0x000   ID           RO    0x5242_0100   block identifier and version
    0x004   CONFIG       RW    0x0000_00F1   [0] RC_EN, send ``rc_`` words; [7:4] ENGINE_MASK,
                                             engines that may take a TU (0 counts as 0x1)
-   0x008   STATUS       RO    0x0000_0000   [0] CORE_RESET, the core is in reset;
+   0x008   STATUS       RO    see fields    [0] CORE_RESET, the core is in reset;
                                             [1] CONFIG_BUSY, a CONFIG value is on its way to
-                                            the core; [2] CTU_SEEN, a CTU count has arrived
-                                            since the fabric reset
+                                            the core, 1 after a fabric reset until CONFIG's
+                                            reset value has arrived; [2] CTU_SEEN, a CTU
+                                            count has arrived since the fabric reset
    0x00C   CTU_NUMBER   RO    0x0000_0000   [15:0] number of CTUs closed since the core reset,
                                             as of the last snapshot; a read also copies the
                                             snapshot's counts into CTU_BINS
@@ -105,9 +107,12 @@ completes with no wait state and an OKAY response.
                                             read, in the ``rc_data`` layout
    ======  ===========  ====  ============  ====================================================
 
-The core sends a new snapshot whenever a CTU closes and the previous one has
-been taken, so CTU_NUMBER can skip numbers when CTUs close faster than the
-crossing.
+The core keeps the latest closed CTU and sends it whenever the crossing is
+idle, so CTU_NUMBER can skip numbers when CTUs close faster than the crossing,
+and shows the last CTU once traffic stops. CTU_NUMBER wraps at 16 bits. A read
+of CTU_NUMBER of any size copies the counts into CTU_BINS. ENGINE_MASK bits of
+engines that the block does not have are ignored, and a mask that leaves no
+engine selects engine 0.
 
 Requests that meet
 ==================
@@ -131,6 +136,10 @@ Requests that meet
 
 Resets
 ======
+
+``q_ready``, ``ac_valid`` and ``rc_valid`` are gated by the ``core_rst_n`` pin
+and by the core's registered copy of it, so no transfer completes at the first
+edge of a core reset, nor in the cycle after a reset pulse of one cycle.
 
 A core reset (``core_rst_n`` = 0) empties every buffer and FIFO of the core,
 discards every TU in flight, and clears the CTU counter's running sums and its

@@ -278,8 +278,8 @@ the engine after the one that took the previous TU, that has a free
 coefficient buffer. It pushes the engine number into the TU order FIFO and
 writes the TU's beats into that buffer at address 8 y + (x / 4), with x and y
 counted over the coded region. The buffer is handed to the engine after the
-TU's last beat. The distributor computes each CG's nonzero flag as the beats
-pass. ``q_ready`` is a register, deasserted when no engine can take the next
+TU's last beat. The coefficient buffer sets each CG's nonzero flag as the
+beats are written. ``q_ready`` is a register, deasserted when no engine can take the next
 beat. An empty TU only writes its header, and is handed over at once.
 
 The TU order FIFO holds 64 engine numbers. Write data reaches engines 0, 2 and
@@ -354,7 +354,8 @@ Clocks, resets and crossings
 Resets are synchronous and active low, one per domain, and each can be
 asserted alone. Inside the core, ``core_rst_n`` is registered once before it
 reaches the logic, so that its tree gets a whole cycle. ``q_ready``,
-``ac_valid`` and ``rc_valid`` are gated by the pin itself. The AHB-Lite slave
+``ac_valid`` and ``rc_valid`` are gated by the pin itself and by that
+registered copy. The AHB-Lite slave
 uses ``hresetn`` directly.
 
 Configuration lives only in the ``hclk`` registers. A toggle handshake carries
