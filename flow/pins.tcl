@@ -33,9 +33,35 @@ proc compare_ports { a b } {
   return [expr { ($index_a == "" ? 0 : $index_a) - ($index_b == "" ? 0 : $index_b) }]
 }
 
+# each pin lies inside the outline with one end on its edge
 set ::rbin_placed_pins {}
-proc put_pin { port layer x y } {
-  place_pin -pin_name $port -layer $layer -location [list $x $y]
+proc put_pin { port edge position } {
+  set length 0.084
+  set half [expr { $length / 2.0 }]
+  set regions [rbin_regions]
+  switch $edge {
+    west {
+      set layer M4
+      set location [list $half $position]
+    }
+    south {
+      set layer M5
+      set location [list $position $half]
+    }
+    floor {
+      set layer M5
+      set location [list $position [expr { [dict get $regions corner_y] - $half }]]
+    }
+    wall {
+      set layer M4
+      set location [list [expr { [dict get $regions corner_x] - $half }] $position]
+    }
+  }
+  set size [list 0.024 $length]
+  if { $layer == "M4" } {
+    set size [list $length 0.024]
+  }
+  place_pin -pin_name $port -layer $layer -location $location -pin_size $size
   lappend ::rbin_placed_pins $port
 }
 
@@ -52,13 +78,13 @@ while { [gets $table line] >= 0 } {
     if { $x >= $width } {
       error "$port at $offset um runs past the notch floor"
     }
-    put_pin $port M5 $x $corner_y
+    put_pin $port floor $x
   } elseif { $edge == "wall" } {
     set y [on_track [expr { $corner_y + $offset }]]
     if { $y >= $height } {
       error "$port at $offset um runs past the notch wall"
     }
-    put_pin $port M4 $corner_x $y
+    put_pin $port wall $y
   } else {
     error "unknown edge $edge for $port in $::env(RBIN_AC_PINS)"
   }
@@ -73,7 +99,7 @@ foreach pattern {q_valid q_ready q_first q_tu_* q_data*} {
 set q_pitch 0.48
 set y [expr { $height / 2.0 - $q_pitch * ([llength $q_ports] - 1) / 2.0 }]
 foreach port $q_ports {
-  put_pin $port M4 0 [on_track $y]
+  put_pin $port west [on_track $y]
   set y [expr { $y + $q_pitch }]
 }
 
@@ -82,7 +108,7 @@ set south_pitch 0.576
 set x [expr { $width - 2.0 }]
 foreach pattern {ahb_* hclk hresetn rc_*} {
   foreach port [ports_of $pattern] {
-    put_pin $port M5 [on_track $x] 0
+    put_pin $port south [on_track $x]
     set x [expr { $x - $south_pitch }]
   }
 }
@@ -90,12 +116,12 @@ foreach pattern {ahb_* hclk hresetn rc_*} {
 # core clock below the centroid of the L, its reset and scan beside it
 set x [expr { 0.43 * $width }]
 foreach port {core_clk core_rst_n} {
-  put_pin $port M5 [on_track $x] 0
+  put_pin $port south [on_track $x]
   set x [expr { $x - $south_pitch }]
 }
 foreach pattern {scan_en scan_in* scan_out*} {
   foreach port [ports_of $pattern] {
-    put_pin $port M5 [on_track $x] 0
+    put_pin $port south [on_track $x]
     set x [expr { $x - $south_pitch }]
   }
 }

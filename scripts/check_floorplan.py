@@ -86,13 +86,16 @@ def parse_section(design, section, body):
             else:
                 design["components"][name] = (words[2], None, None, None)
         elif section == "PINS":
-            layer = re.search(r"\+ LAYER (\w+)", text)
-            place = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text)
+            layer = re.search(r"\+ LAYER (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+            place = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ", text + " ")
             if "+ SPECIAL" in text:
                 continue
-            design["pins"][name] = (layer.group(1) if layer else None,
-                                    int(place.group(2)) if place else None,
-                                    int(place.group(3)) if place else None)
+            if layer and place:
+                x, y = int(place.group(2)), int(place.group(3))
+                shape = tuple(int(layer.group(i)) + (x if i % 2 == 0 else y) for i in range(2, 6))
+                design["pins"][name] = (layer.group(1), x, y, shape)
+            else:
+                design["pins"][name] = (layer.group(1) if layer else None, None, None, None)
         elif section == "NETS":
             head = text.split("+")[0]
             design["nets"][name] = [(inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", head)]
@@ -268,40 +271,52 @@ def main():
     checks.add("halos free of cells", not intruders,
                f"{len(intruders)} cells in halos" + (f", such as {intruders[0]}" if intruders else ""))
 
-    # pins
+    # pins, each inside the L with one end on its edge
     faults = []
+    edges = {
+        "west": ("M4", lambda r: r[0] == 0),
+        "south": ("M5", lambda r: r[1] == 0),
+        "floor": ("M5", lambda r: abs(r[3] / dbu - corner_y) < 0.001 and r[0] / dbu > corner_x),
+        "wall": ("M4", lambda r: abs(r[2] / dbu - corner_x) < 0.001 and r[1] / dbu > corner_y),
+    }
+
+    def on_edge(port, edge):
+        layer, _, _, shape = design["pins"][port]
+        box = tuple(v / dbu for v in shape)
+        return layer == edges[edge][0] and edges[edge][1](shape) and inside_l(box, width, height, corner_x, corner_y)
+
     table = list(csv.DictReader(open(settings["RBIN_AC_PINS"])))
-    for edge, layer in (("floor", "M5"), ("wall", "M4")):
+    for edge in ("floor", "wall"):
         rows = [row for row in table if row["edge"] == edge]
         placed = []
         for row in rows:
             pin = design["pins"].get(row["port"])
-            if pin is None or pin[1] is None:
+            if pin is None or pin[3] is None:
                 faults.append(f"{row['port']} missing")
                 continue
-            x, y = pin[1] / dbu, pin[2] / dbu
-            on_edge = abs(y - corner_y) < 0.01 and x > corner_x if edge == "floor" else abs(x - corner_x) < 0.01 and y > corner_y
-            offset = x - corner_x if edge == "floor" else y - corner_y
-            if not on_edge or pin[0] != layer:
-                faults.append(f"{row['port']} off the notch {edge} or not on {layer}")
+            if not on_edge(row["port"], edge):
+                faults.append(f"{row['port']} off the notch {edge} or not on {edges[edge][0]}")
+            offset = (pin[1] / dbu - corner_x) if edge == "floor" else (pin[2] / dbu - corner_y)
             if abs(offset - float(row["offset_um"])) > 0.03:
                 faults.append(f"{row['port']} at {offset:.3f} um, not {row['offset_um']}")
             placed.append((offset, row["port"]))
         if [port for _, port in sorted(placed)] != [row["port"] for row in rows]:
             faults.append(f"notch {edge} out of order")
-    for port, (layer, x, y) in design["pins"].items():
+    for port, pin in design["pins"].items():
         if port.startswith("ac_"):
             continue
-        if port.startswith("q_"):
-            if x != 0 or layer != "M4":
+        if pin[3] is None:
+            faults.append(f"{port} unplaced")
+        elif port.startswith("q_"):
+            if not on_edge(port, "west"):
                 faults.append(f"{port} not on the west edge in M4")
         elif SOUTH_PORTS.match(port):
-            if y != 0 or layer != "M5":
+            if not on_edge(port, "south"):
                 faults.append(f"{port} not on the south edge in M5")
         else:
             faults.append(f"{port} has no edge")
     clock = design["pins"].get("core_clk")
-    if clock is None or abs(clock[1] / dbu - 0.43 * width) > 0.02 * width:
+    if clock is None or clock[1] is None or abs(clock[1] / dbu - 0.43 * width) > 0.02 * width:
         faults.append("core_clk not below the centroid")
     checks.add("pin sides and the coder's order", not faults,
                f"{len(design['pins'])} pins, {len(table)} in the order table; " + ("; ".join(faults[:4]) or "no fault"))
@@ -329,7 +344,7 @@ def main():
     highest = settings.get("MAX_ROUTING_LAYER", "M7")
     signal_layers = {f"M{i}" for i in range(1, 8)}
     layer_number = lambda name: int(name[1:]) if re.match(r"^M\d$", name) else 99
-    pin_layers = {layer for layer, _, _ in design["pins"].values()}
+    pin_layers = {pin[0] for pin in design["pins"].values()}
     passed = (1 <= layer_number(lowest) <= layer_number(highest) <= 7
               and design["wire_layers"] <= signal_layers and pin_layers <= {"M4", "M5"})
     checks.add("signal layers M1 to M7", passed,
