@@ -48,3 +48,6 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place_reports.tcl
 
 export SKIP_REPORT_METRICS = 1
+
+# later stages
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/supply_rc.tcl

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/checks.tcl
+source $::env(FLOW_DIR)/supply_rc.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
