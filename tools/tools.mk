@@ -10,6 +10,7 @@ $(SYNTH_NETLIST) $(SYNTH_HIER_NETLIST) &: tools/synth.tcl constraints/func.sdc $
 
 # netlist of the placed design, without the cells that have no function
 $(PLACED_NETLIST): $(PLACED_ODB) tools/write_netlist.tcl
+	@mkdir -p $(@D)
 	LAYOUT=$(PLACED_ODB) NETLIST=$@ $(PNR_EXE) -exit tools/write_netlist.tcl > $(@:.v=.netlist.log) 2>&1 \
 	  || { tail -n 20 $(@:.v=.netlist.log); exit 1; }
 
@@ -18,17 +19,17 @@ EQ_LIBS = $(ALL_SLOW_LIBS) $(MACRO_LIBS)
 EQ_HOLDS_X = ^(x|undriven|full_case|parallel_case)\b
 
 eqcheck: $(NETLIST) $(SYNTH_NETLIST)
-	rm -rf $(EQ_DIR)
-	mkdir -p $(EQ_DIR)/in
+	rm -rf $(EQ_RUN)
+	mkdir -p $(EQ_RUN)/in
 	gatesyn ref --top $(TOP) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
-	  --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(RTL) > $(EQ_DIR)/ref.log 2>&1 \
-	  || { cat $(EQ_DIR)/ref.log; exit 1; }
-	$(PYTHON) scripts/drop_ports.py $(NETLIST) $(EQ_DIR)/in/net.v --top $(TOP) --port scan_out
-	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
-	golden_x=$$(grep -qE '$(EQ_HOLDS_X)' $(EQ_DIR)/in/ref.findings && echo dont_care || echo free); \
+	  --findings $(EQ_RUN)/in/ref.findings -o $(EQ_RUN)/in/ref.v $(RTL) > $(EQ_RUN)/ref.log 2>&1 \
+	  || { cat $(EQ_RUN)/ref.log; exit 1; }
+	$(PYTHON) scripts/drop_ports.py $(NETLIST) $(EQ_RUN)/in/net.v --top $(TOP) --port scan_out
+	cp -r $(SYNTH_DIR)/stages $(EQ_RUN)/in/stages
+	golden_x=$$(grep -qE '$(EQ_HOLDS_X)' $(EQ_RUN)/in/ref.findings && echo dont_care || echo free); \
 	sed -e "s|@LIBERTY_FILES@|$(foreach lib,$(EQ_LIBS),'$(lib)',)|; s|,\]|]|" \
-	  -e "s|@GOLDEN_X@|$$golden_x|" -e "s|@THREADS@|$(THREADS)|" tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
-	cd $$(realpath $(EQ_DIR)) && { eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	  -e "s|@GOLDEN_X@|$$golden_x|" -e "s|@THREADS@|$(THREADS)|" tools/eqcheck.yaml > $(EQ_RUN)/job.yaml
+	cd $$(realpath $(EQ_RUN)) && { eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 	  grep -E "Verdict|error" eqcheck.out | tail -n 5; exit $$status; }
 
 # simulation of the testbench
