@@ -18,6 +18,7 @@ SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_HIER_NETLIST := $(SYNTH_DIR)/$(TOP).hier.v
 EQ_DIR := $(BUILD)/eqcheck
+EQ_RUN := $(EQ_DIR)/run
 
 # the layout flow reads the synthesized netlist and the functional constraints
 FLOW_NETLIST := $(abspath $(SYNTH_NETLIST))
@@ -29,7 +30,7 @@ FLOW_THREADS := $(THREADS)
 FLOW_RESULTS ?= $(BUILD)/flow/results
 PLACED_ODB := $(FLOW_RESULTS)/3_place.odb
 PLACED_DEF := $(FLOW_RESULTS)/3_place.def
-PLACED_NETLIST := $(FLOW_RESULTS)/3_place.v
+PLACED_NETLIST := $(EQ_DIR)/3_place.v
 NETLIST ?= $(PLACED_NETLIST)
 
 BENCH_CHECKS := lock,design,bench
