@@ -361,6 +361,7 @@ module whitefish_rbin_tb;
   logic [255:0] hold_data = '0;
   logic hold_last = 1'b0;
   int reset_edges = 0;
+  logic reset_before = 1'b1;
   logic core_checks_on = 1'b0;
   int q_stall_cycles = 0;
   int idle_cycles = 0;
@@ -395,6 +396,7 @@ module whitefish_rbin_tb;
 
     core_cycle <= core_cycle + 1;
 
+    reset_before <= !core_rst_n;
     if (!core_rst_n) begin
       reset_edges <= reset_edges + 1;
       if (reset_edges >= RESET_SETTLE)
@@ -418,6 +420,11 @@ module whitefish_rbin_tb;
       hold_pending <= 1'b0;
       idle_cycles <= 0;
     end else begin
+      // the registered reset still gates the first cycle after it
+      if (reset_before && core_checks_on && (q_ready !== 1'b0 || ac_valid !== 1'b0 || rc_valid !== 1'b0))
+        report_error($sformatf("handshake open in the first cycle after a core reset: q_ready %b ac_valid %b rc_valid %b",
+                               q_ready, ac_valid, rc_valid));
+
       // a presented word stays until taken
       if (hold_pending && (ac_valid !== 1'b1 || ac_data !== hold_data || ac_tu_last !== hold_last))
         report_error($sformatf("ac_ word changed or withdrawn before it was taken (stream word %0d)", expect_word));
@@ -583,14 +590,13 @@ module whitefish_rbin_tb;
   // snapshot pairs against the rc_ stream since the last core reset
   int snapshot_last = 0;
   int snapshot_reads = 0;
-  int snapshot_nonzero = 0;
 
-  task automatic check_snapshot(output int number);
+  task automatic check_snapshot(output int number, input logic [2:0] number_size = SIZE_WORD);
     logic [31:0] counts;
     int index;
 
     @(negedge hclk);
-    queue_transfer(1'b0, ADDR_CTU_NUMBER, '0, SIZE_WORD);
+    queue_transfer(1'b0, ADDR_CTU_NUMBER, '0, number_size);
     queue_transfer(1'b0, ADDR_CTU_BINS, '0, SIZE_WORD);
     run_transfers();
     number = int'(transfer_rdata[0][15:0]);
@@ -603,7 +609,6 @@ module whitefish_rbin_tb;
       if (counts !== '0)
         report_error($sformatf("CTU_BINS %08h with CTU_NUMBER 0", counts));
     end else begin
-      snapshot_nonzero++;
       index = tu_next_rc[restart_tu] + number - 1;
       if (index >= rc_total)
         report_error($sformatf("CTU_NUMBER %0d beyond the %0d CTUs of the case", number, rc_total));
@@ -615,6 +620,19 @@ module whitefish_rbin_tb;
     if (number < snapshot_last)
       report_error($sformatf("CTU_NUMBER went back from %0d to %0d", snapshot_last, number));
     snapshot_last = number;
+  endtask
+
+  // once traffic stops, the snapshot names the last CTU closed
+  task automatic expect_final_snapshot();
+    int number;
+    int polls;
+    polls = 0;
+    do begin
+      check_snapshot(number);
+      polls++;
+    end while (number != ctus_closed && polls < POLL_LIMIT);
+    if (number != ctus_closed)
+      report_error($sformatf("CTU_NUMBER %0d once traffic stopped, with %0d CTUs closed since the core reset", number, ctus_closed));
   endtask
 
   // CONFIG write, followed across the crossing until the core has it
@@ -739,6 +757,14 @@ module whitefish_rbin_tb;
     cycle_limit = 30000 + 8 * beat_total + 8 * word_total;
     $display("case %s: %0d TUs, %0d beats, %0d words, %0d rc_ words", name, tu_total, beat_total, word_total, rc_total);
   endtask
+
+  function automatic int first_ctu_start(input int from);
+    int tu;
+    tu = from;
+    while (tu > 0 && tu < tu_total && tu_rc_index[tu - 1] < 0)
+      tu++;
+    return tu;
+  endfunction
 
   // run steps
   //
@@ -874,9 +900,7 @@ module whitefish_rbin_tb;
       abort_run("core_reset: the source ran dry before the reset; the case is too short");
 
     // the source restarts at the first CTU that starts past two fifths
-    restart = tu_total * 2 / 5;
-    while (restart < tu_total && tu_rc_index[restart - 1] < 0)
-      restart++;
+    restart = first_ctu_start(tu_total * 2 / 5);
     if (restart >= tu_total - 4)
       abort_run("core_reset: no CTU boundary left to restart at");
     $display("core reset after %0d words with TU %0d offered, restart at TU %0d", expect_word, tu_taken_next, restart);
@@ -913,9 +937,29 @@ module whitefish_rbin_tb;
       report_error("core_reset: fewer than two CTUs closed after the reset");
     write_config(CONFIG_RESET, 1'b1);
     rc_before = rc_checked;
-    finish_traffic();
+    while (rc_checked == rc_before && expect_word < word_total)
+      @(negedge core_clk);
     if (rc_checked == rc_before)
       report_error("core_reset: no rc_ word after RC_EN was set again");
+
+    // a reset pulse of one cycle while words flow
+    restart = first_ctu_start(tu_total * 3 / 4);
+    if (restart >= tu_total - 1)
+      abort_run("core_reset: no CTU boundary left for the reset pulse");
+    $display("core reset pulse after %0d words, restart at TU %0d", expect_word, restart);
+    core_rst_n = 1'b0;
+    restart_tu = restart;
+    rc_strict_tu = restart;
+    rc_mode = RC_ON;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    @(negedge core_clk);
+    wait_ready();
+    finish_traffic();
+
+    // the snapshot counts CTUs from the core reset on
+    snapshot_last = 0;
+    expect_final_snapshot();
   endtask
 
   // fabric reset timed just after a CTU closes, while its snapshot crosses;
@@ -999,6 +1043,7 @@ module whitefish_rbin_tb;
     end
 
     finish_traffic();
+    expect_final_snapshot();
   endtask
 
   task automatic test_empty_ctu();
@@ -1109,18 +1154,16 @@ module whitefish_rbin_tb;
         write_config(phases[phase], 1'b1);
       source_stop = boundary < tu_total ? tu_first_beat[boundary] : beat_total;
       while (expect_word < (boundary < tu_total ? tu_first_word[boundary] : word_total)) begin
-        check_snapshot(number);
+        check_snapshot(number, phase[0] ? SIZE_BYTE : SIZE_WORD);
         repeat (5) @(negedge hclk);
       end
       $display("regs: CONFIG %08h carried TUs up to %0d, %0d rc_ words checked so far", phases[phase], boundary, rc_checked);
+      expect_final_snapshot();
     end
     finish_traffic();
-    check_snapshot(number);
     read_status(status);
     if (status[CTU_SEEN_BIT] !== 1'b1)
       report_error($sformatf("STATUS.CTU_SEEN clear at the end (STATUS %08h)", status));
-    if (snapshot_nonzero == 0)
-      report_error("regs: no snapshot read named a CTU");
   endtask
 
   initial begin : test_sequence
