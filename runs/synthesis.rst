@@ -1,0 +1,84 @@
+===============================
+Synthesis of the complete RTL
+===============================
+
+The first synthesis of the whole block ran at commit a58602f with ``make
+synth``, on the slow-corner LVT and RVT libraries and the functional
+constraints. Registers keep their RTL names and polarity, and the units are
+kept apart only so that their cells can be counted. The figures below come
+from the clean checkout that the CI run built.
+
+Results
+=======
+
+.. table:: Whole block
+
+   =====================================  ===========================
+   Figure                                 Value
+   =====================================  ===========================
+   cells, SRAM macros included            58,577
+   standard cells                         58,565
+   registers                              21,768
+   standard-cell area                     10,053 um2
+   total area with the 12 SRAM macros     21,626 um2
+   core_clk by the layout estimate        met, 3 ps to spare
+   hclk by the layout estimate            met
+   worst slack before repair              -604 ps (ideal clocks,
+                                          wires by fan-out only)
+   run time                               12 s on 4 threads
+   =====================================  ===========================
+
+The layout estimate includes the buffering of high-fanout nets that
+placement adds. The figure before repair does not, and its worst paths run
+from the pass-1 registers through unbuffered select nets into the engine's
+bypass FIFO. The run through placement on this netlist reached 54.1%
+utilization over the L less the macros and their halos.
+
+.. table:: Cells per unit
+
+   ===================  ======  ======  ==============  ======
+   Unit                 Cells   Flops   Area (um2)      Macros
+   ===================  ======  ======  ==============  ======
+   engines (four)       44,352  16,060  7,558.0         0
+   distributor          1,348   738     285.2           0
+   merger               5,474   2,546   1,048.6         0
+   CTU counter          304     82      47.0            0
+   control registers    253     101     45.2            0
+   crossings            209     91      38.3            0
+   coefficient buffers  2,126   752     360.1           8
+   bin buffers          2,731   1,384   533.9           4
+   top level            1,768   14      136.7           0
+   total                58,565  21,768  10,053.1        12
+   ===================  ======  ======  ==============  ======
+
+The planned size is 102,000 cells, so synthesis stands at 57% of it.
+
+What the first run found
+========================
+
+An earlier run missed hclk by 120 ps on a path from
+``hresetn`` to ``ahb_hrdata``. STATUS.CONFIG_BUSY was read from the
+handshake's combinational idle term, which ``hresetn`` clears, so the reset
+reached the read data in the same cycle. With 1,250 ps budgeted outside at
+each end, nothing was left for the path. The RTL now reads CONFIG_BUSY from
+flops (commit 9a693f0), and hclk is met.
+
+Equivalence and early sign-off
+==============================
+
+The equivalence checker proved both the synthesized netlist and the netlist
+after global placement, with its scan flops and stitched chains, equal to
+the RTL, with ``scan_en`` held low. The reference reads past the ends of a
+few arrays (the distributor's engine candidates, the merger's skid buffer and
+the engine's staging and FIFO banks), so unknown values of the RTL are taken
+as free. The placed proof took 30 s.
+
+The early sign-off run on the placed DEF passed the constraint, exception
+and tap checks in both modes in 522 s.
+
+Not run
+=======
+
+Clock tree synthesis, routing and the full sign-off were not run, so no
+figure here rests on extracted parasitics, and every path through the SRAM
+macros rests on their typical-only timing view.
