@@ -33,7 +33,7 @@ PLACED_DEF := $(FLOW_RESULTS)/3_place.def
 PLACED_NETLIST := $(EQ_DIR)/3_place.v
 NETLIST ?= $(PLACED_NETLIST)
 
-BENCH_CHECKS := lock,design,bench
+BENCH_CHECKS := lock,design,bench,mutants
 
 .PHONY: test model-test bench synth eqcheck early validate sim
 
