@@ -206,7 +206,6 @@ module whitefish_rbin_tb;
   int source_offered = 0;
   int source_gap = 0;
   int tu_taken_next = 0;
-  int beats_taken = 0;
   int levels_taken = 0;
   int nonzero_taken = 0;
   int first_take_cycle = -1;
@@ -252,7 +251,6 @@ module whitefish_rbin_tb;
     // the beat taken at this edge
     if (q_valid && q_ready === 1'b1 && core_rst_n) begin
       beat = beat_memory[source_offered];
-      beats_taken <= beats_taken + 1;
       if (first_take_cycle < 0)
         first_take_cycle <= core_cycle;
       last_take_cycle <= core_cycle;
