@@ -26,9 +26,10 @@ model = ["rtl/macros/fakeram_256x64.sv"]
 name = "fakeram7_64x256"
 model = ["rtl/macros/fakeram7_64x256.sv"]
 
-# Reset budgets. core_rst_n is registered on entry but also gates q_ready, ac_valid and rc_valid
-# on its way through, so it must arrive early enough for the 650 ps rc_valid budget. hresetn comes
-# from the fabric's reset logic alongside the bus signals and takes the AHB-Lite budget.
+# Reset budgets. core_rst_n is registered on entry, and it also gates q_ready, ac_valid and
+# rc_valid directly, so it must arrive early enough to leave rc_valid its 650 ps output budget.
+# hresetn comes from the fabric's reset logic alongside the bus signals and takes the AHB-Lite
+# budget.
 [[timing.port]]
 name = ["core_rst_n"]
 modes = ["func", "shift"]
