@@ -1,0 +1,20 @@
+====
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is at the slow
+corner (SS) in the func mode, in ps. Hold is at the fast corner (FF) once a
+clock tree exists. Area is the standard-cell area in um2. A record of each run
+is in this folder, named in the last column.
+
+.. table:: Runs
+
+   ====  =======  ===================  ======  =====  =====  ========  =====  ======  ==========================
+   Run   Commit   Stage reached        WNS     TNS    Hold   Overflow  DRC    Area    Record
+   ====  =======  ===================  ======  =====  =====  ========  =====  ======  ==========================
+   S1    a58602f  synthesis            (+3)    --     --     --        --     10,053  synthesis.rst
+   P1    deb07b4  global placement     +30.5   0      --     --        --     11,640  placement.rst
+   ====  =======  ===================  ======  =====  =====  ========  =====  ======  ==========================
+
+The synthesis slack in parentheses is synthesis's own layout estimate. The
+placement area is that of the scan netlist, which sets the outline.
