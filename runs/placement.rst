@@ -43,8 +43,9 @@ Placed timing at SS in the func mode, with ideal clocks, scan flops, clock
 gates, 5% OCV, the locked uncertainty and the 10% derate on the SRAMs, meets
 with 30.5 ps to spare and no failing endpoint. The ten worst paths run from
 the template stage into the loop stage's neighbour sums in engines 1 and 3
-(30.5 to 98.3 ps), and from the merger's output register into the CTU
-counter's saturating adder (98.6 to 99.7 ps)::
+(30.5 to 94.1 ps), and from the merger's output register into the CTU
+counter's saturating adder (98.3 to 99.7 ps). The worst hclk path, from the
+registered address to ``ahb_hrdata``, has 696.8 ps::
 
    Startpoint: gen_engine[1].u_engine.u_template.level[57]$_DFF_P_
    Endpoint: gen_engine[1].u_engine.u_loop.t[33]$_DFF_P_
