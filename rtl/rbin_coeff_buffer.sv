@@ -6,6 +6,7 @@ module rbin_coeff_buffer
   input  logic                    scan_en,
 
   output logic                    cb_free,
+  output logic                    cb_release,
   input  logic                    cb_hdr_en,
   input  tu_header_t              cb_hdr,
   input  logic                    cb_wr_en,
@@ -45,14 +46,16 @@ module rbin_coeff_buffer
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fill_sel  <= 1'b0;
-      read_sel  <= 1'b0;
-      used      <= '0;
-      committed <= '0;
-      cb_free   <= 1'b0;
+      fill_sel   <= 1'b0;
+      read_sel   <= 1'b0;
+      used       <= '0;
+      committed  <= '0;
+      cb_free    <= 1'b0;
+      cb_release <= 1'b0;
     end else begin
-      used    <= used_next;
-      cb_free <= used_next != 2'd2;
+      used       <= used_next;
+      cb_free    <= used_next != 2'd2;
+      cb_release <= tu_release;
       if (cb_commit) begin
         fill_sel <= !fill_sel;
       end

@@ -27,6 +27,7 @@ module rbin_tu_distributor
   input  logic [3:0]                    cfg_engine_mask,
 
   input  logic [NUM_ENGINES-1:0]        cb_free,
+  input  logic [NUM_ENGINES-1:0]        cb_release,
   output logic [NUM_ENGINES-1:0]        cb_hdr_en,
   output tu_header_t [NUM_ENGINES-1:0]  cb_hdr,
   output logic [NUM_ENGINES-1:0]        cb_wr_en,
@@ -46,6 +47,54 @@ module rbin_tu_distributor
     logic [2:0]  column_max;
     logic [4:0]  row_max;
   } beat_t;
+
+  // steps from the engine after the previous pick
+  function automatic int rotation(int e, logic [2:0] previous);
+    int step;
+    step = e - int'(previous) - 1;
+    if (step < 0) begin
+      step = step + NUM_ENGINES;
+    end
+    return step;
+  endfunction
+
+  // log2 of the coded region's width or height in coefficient groups
+  function automatic logic [1:0] grid_log2(logic [2:0] log2z);
+    if (log2z >= 3'd5) begin
+      return 2'd3;
+    end
+    if (log2z <= 3'd2) begin
+      return 2'd0;
+    end
+    return 2'(log2z - 3'd2);
+  endfunction
+
+  // scan index plus one of each coefficient group in up-right diagonal order,
+  // for each grid size; at the last group it bounds the engine's visits in
+  // units of 16 positions
+  typedef logic [3:0][3:0][7:0][7:0][6:0] scan_count_t;
+
+  function automatic scan_count_t scan_count_table();
+    scan_count_t table_out;
+    int          count;
+    table_out = '0;
+    for (int columns_log2 = 0; columns_log2 < 4; columns_log2++) begin
+      for (int rows_log2 = 0; rows_log2 < 4; rows_log2++) begin
+        count = 0;
+        for (int diagonal = 0; diagonal < (1 << columns_log2) + (1 << rows_log2) - 1; diagonal++) begin
+          for (int y = (1 << rows_log2) - 1; y >= 0; y--) begin
+            if (diagonal - y >= 0 && diagonal - y < (1 << columns_log2)) begin
+              count++;
+              table_out[columns_log2][rows_log2][diagonal - y][y] = 7'(count);
+            end
+          end
+        end
+      end
+    end
+    return table_out;
+  endfunction
+
+  localparam scan_count_t SCAN_COUNT = scan_count_table();
 
   logic                    in_valid;
   logic                    in_taken;
@@ -88,8 +137,21 @@ module rbin_tu_distributor
   logic [NUM_ENGINES-1:0]  enabled;
   logic [NUM_ENGINES-1:0]  holdoff;
   logic [NUM_ENGINES-1:0]  candidate;
+  logic [NUM_ENGINES-1:0]  winner;
   logic                    pick_found;
   logic [2:0]              pick;
+
+  logic [NUM_ENGINES-1:0]  released;
+  logic [NUM_ENGINES-1:0]  fill_slot;
+  logic [NUM_ENGINES-1:0]  drain_slot;
+  logic [6:0]              work [NUM_ENGINES][2];
+  logic [7:0]              queued [NUM_ENGINES];
+  logic [NUM_ENGINES-1:0]  start_early;
+  logic [NUM_ENGINES-1:0]  start_late;
+  logic [1:0]              start_columns_log2;
+  logic [1:0]              start_rows_log2;
+  logic [6:0]              start_work;
+  logic [NUM_ENGINES-1:0][NUM_ENGINES-1:0] ahead;
 
   logic [NUM_ENGINES-1:0]  out_hdr_en;
   logic [NUM_ENGINES-1:0]  out_wr_en;
@@ -205,30 +267,40 @@ module rbin_tu_distributor
   always_comb begin
     for (int e = 0; e < NUM_ENGINES; e++) begin
       if (e == NEAR_ENGINE) begin
-        holdoff[e] = out_hdr_en[e];
+        holdoff[e] = start_early[e];
       end else begin
-        holdoff[e] = out_hdr_en[e] || cb_hdr_en[e];
+        holdoff[e] = start_early[e] || start_late[e];
       end
     end
   end
 
   assign candidate = cb_free & enabled & ~holdoff;
 
+  // the candidate ahead of every other candidate
   always_comb begin
-    int index;
-    pick_found = 1'b0;
-    pick       = '0;
-    for (int step = 1; step <= NUM_ENGINES; step++) begin
-      index = int'(previous_engine) + step;
-      if (index >= NUM_ENGINES) begin
-        index = index - NUM_ENGINES;
-      end
-      if (!pick_found && candidate[index]) begin
-        pick_found = 1'b1;
-        pick       = 3'(index);
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      winner[e] = candidate[e];
+      for (int other = 0; other < NUM_ENGINES; other++) begin
+        if (other < e && candidate[other] && ahead[other][e]) begin
+          winner[e] = 1'b0;
+        end
+        if (other > e && candidate[other] && !ahead[e][other]) begin
+          winner[e] = 1'b0;
+        end
       end
     end
   end
+
+  always_comb begin
+    pick = '0;
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      if (winner[e]) begin
+        pick = pick | 3'(e);
+      end
+    end
+  end
+
+  assign pick_found = candidate != '0;
 
   // beat position over the coded region; a coded region holds at least four
   // beats, so the beat after a first beat is never the last
@@ -306,6 +378,80 @@ module rbin_tu_distributor
     out_hdr  <= head.hdr;
     out_addr <= {head_row, head_column};
     out_data <= head.data;
+  end
+
+  // copies of out_hdr_en and the far cb_hdr_en, so that the holdoff does not
+  // wait on nets that fan out into the buffers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_early <= '0;
+      start_late  <= '0;
+    end else begin
+      for (int e = 0; e < NUM_ENGINES; e++) begin
+        start_early[e] <= head_go && head.first && (pick == 3'(e));
+      end
+      start_late <= start_early;
+    end
+  end
+
+  // the estimate takes a stage of its own, off the dispatch path
+  assign start_columns_log2 = grid_log2(out_hdr.log2zw);
+  assign start_rows_log2    = grid_log2(out_hdr.log2zh);
+
+  always_ff @(posedge clk) begin
+    if (out_hdr.empty) begin
+      start_work <= '0;
+    end else begin
+      start_work <= SCAN_COUNT[start_columns_log2][start_rows_log2][out_hdr.last_x[4:2]][out_hdr.last_y[4:2]];
+    end
+  end
+
+  // queued work per engine, in coefficient groups
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      released   <= '0;
+      fill_slot  <= '0;
+      drain_slot <= '0;
+      for (int e = 0; e < NUM_ENGINES; e++) begin
+        work[e][0] <= '0;
+        work[e][1] <= '0;
+      end
+    end else begin
+      released <= cb_release;
+      for (int e = 0; e < NUM_ENGINES; e++) begin
+        if (released[e]) begin
+          drain_slot[e]          <= !drain_slot[e];
+          work[e][drain_slot[e]] <= '0;
+        end
+        // a start may refill the slot that empties in the same cycle
+        if (start_late[e]) begin
+          fill_slot[e]          <= !fill_slot[e];
+          work[e][fill_slot[e]] <= start_work;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      queued[e] = {1'b0, work[e][0]} + {1'b0, work[e][1]};
+    end
+  end
+
+  // engine order for the next pick, least queued work then round robin;
+  // ahead[e][other] is kept for e < other only
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      for (int other = e + 1; other < NUM_ENGINES; other++) begin
+        if (!rst_n) begin
+          ahead[e][other] <= 1'b1;
+        end else begin
+          ahead[e][other] <= queued[e] < queued[other]
+                             || (queued[e] == queued[other]
+                                 && rotation(e, previous_engine) < rotation(other, previous_engine));
+        end
+      end
+    end
   end
 
   // engine 1 sits beside the distributor, the others get one more stage

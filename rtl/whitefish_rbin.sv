@@ -66,6 +66,7 @@ module whitefish_rbin
   logic [3:0]                    cfg_engine_mask;
 
   logic [NUM_ENGINES-1:0]        cb_free;
+  logic [NUM_ENGINES-1:0]        cb_release;
   logic [NUM_ENGINES-1:0]        cb_hdr_en;
   tu_header_t [NUM_ENGINES-1:0]  cb_hdr;
   logic [NUM_ENGINES-1:0]        cb_wr_en;
@@ -150,6 +151,7 @@ module whitefish_rbin
     .cfg_ready       (cfg_ready),
     .cfg_engine_mask (cfg_engine_mask),
     .cb_free         (cb_free),
+    .cb_release      (cb_release),
     .cb_hdr_en       (cb_hdr_en),
     .cb_hdr          (cb_hdr),
     .cb_wr_en        (cb_wr_en),
@@ -180,6 +182,7 @@ module whitefish_rbin
       .rst_n      (engine_rst_n[e]),
       .scan_en    (scan_en),
       .cb_free    (cb_free[e]),
+      .cb_release (cb_release[e]),
       .cb_hdr_en  (cb_hdr_en[e]),
       .cb_hdr     (cb_hdr[e]),
       .cb_wr_en   (cb_wr_en[e]),

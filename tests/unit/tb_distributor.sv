@@ -16,6 +16,7 @@ module tb_distributor;
   logic [3:0]                    cfg_mask = 4'hF;
 
   logic [ENGINES-1:0]            cb_free;
+  logic [ENGINES-1:0]            cb_release;
   logic [ENGINES-1:0]            cb_hdr_en;
   tu_header_t [ENGINES-1:0]      cb_hdr;
   logic [ENGINES-1:0]            cb_wr_en;
@@ -53,10 +54,14 @@ module tb_distributor;
   int                            release_delay = 3;
   int                            order_pop_percent = 50;
   logic [2:0]                    last_push_engine = 3'(ENGINES - 1);
-  int                            rotation_errors = 0;
-  logic                          check_rotation = 1'b0;
+  int                            choice_errors = 0;
+  int                            choices_checked = 0;
+  int                            choices_passing_over = 0;
+  logic                          check_choice = 1'b0;
   logic [ENGINES-1:0]            free_before;
-  logic [1:0][ENGINES-1:0]       pushed_before = '0;
+  int                            held_work [ENGINES][$];
+  int                            cycles_since_push = 0;
+  int                            cycles_since_release = 0;
 
   rbin_tu_distributor #(
     .NUM_ENGINES (ENGINES)
@@ -81,6 +86,7 @@ module tb_distributor;
     .cfg_ready       (cfg_ready),
     .cfg_engine_mask (cfg_mask),
     .cb_free         (cb_free),
+    .cb_release      (cb_release),
     .cb_hdr_en       (cb_hdr_en),
     .cb_hdr          (cb_hdr),
     .cb_wr_en        (cb_wr_en),
@@ -112,6 +118,7 @@ module tb_distributor;
       .rst_n      (rst_n),
       .scan_en    (1'b0),
       .cb_free    (cb_free[e]),
+      .cb_release (cb_release[e]),
       .cb_hdr_en  (cb_hdr_en[e]),
       .cb_hdr     (cb_hdr[e]),
       .cb_wr_en   (cb_wr_en[e]),
@@ -150,6 +157,43 @@ module tb_distributor;
       end
     end
     return tu;
+  endfunction
+
+  // coefficient groups from the first up to the one holding the last position, in diagonal scan
+  function automatic int scan_groups(tu_header_t hdr);
+    int columns;
+    int rows;
+    int count;
+    if (hdr.empty) begin
+      return 0;
+    end
+    columns = 1 << (hdr.log2zw - 2);
+    rows    = 1 << (hdr.log2zh - 2);
+    count   = 0;
+    for (int diagonal = 0; diagonal < columns + rows - 1; diagonal++) begin
+      for (int y = rows - 1; y >= 0; y--) begin
+        if (diagonal - y >= 0 && diagonal - y < columns) begin
+          count++;
+          if (diagonal - y == hdr.last_x / 4 && y == hdr.last_y / 4) begin
+            return count;
+          end
+        end
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic int queued_work(int e);
+    int sum;
+    sum = 0;
+    foreach (held_work[e][i]) begin
+      sum += held_work[e][i];
+    end
+    return sum;
+  endfunction
+
+  function automatic int rotation_step(int e, int previous);
+    return (e - previous - 1 + ENGINES) % ENGINES;
   endfunction
 
   // quantizer: holds each beat until taken
@@ -210,25 +254,42 @@ module tb_distributor;
         $display("FAIL tu given to engine %0d outside mask %h", order_engine, cfg_mask);
         errors++;
       end
-      // every engine passed over was busy or had just been given a tu
-      if (check_rotation) begin
-        for (int step = 1; step < ENGINES; step++) begin
-          int skipped;
-          skipped = (int'(last_push_engine) + step) % ENGINES;
-          if (skipped == int'(order_engine)) begin
-            break;
-          end
-          if (cfg_mask[skipped] && free_before[skipped] && !pushed_before[0][skipped]
-              && !(skipped != 1 && pushed_before[1][skipped])) begin
-            rotation_errors++;
+      // the engine taken has the least queued work of those free, ties going
+      // to the first after the previous one; checked once the counts have
+      // settled (a start counts from three cycles after its push, a release
+      // from four cycles after it)
+      if (check_choice && cycles_since_push >= 3 && cycles_since_release >= 4) begin
+        int chosen;
+        int chosen_work;
+        chosen = int'(order_engine);
+        chosen_work = queued_work(chosen);
+        choices_checked++;
+        for (int other = 0; other < ENGINES; other++) begin
+          if (other != chosen && cfg_mask[other] && free_before[other]) begin
+            if (rotation_step(other, last_push_engine) < rotation_step(chosen, last_push_engine)) begin
+              choices_passing_over++;
+            end
+            if (queued_work(other) < chosen_work
+                || (queued_work(other) == chosen_work
+                    && rotation_step(other, last_push_engine) < rotation_step(chosen, last_push_engine))) begin
+              $display("FAIL tu %0d to engine %0d with work %0d, engine %0d was free with work %0d",
+                       tus_pushed, chosen, chosen_work, other, queued_work(other));
+              choice_errors++;
+            end
           end
         end
       end
+      held_work[order_engine].push_back(scan_groups(tus[tus_pushed].hdr));
       last_push_engine <= order_engine;
     end
-    free_before      <= cb_free;
-    pushed_before[1] <= pushed_before[0];
-    pushed_before[0] <= order_push ? ENGINES'(1) << order_engine : '0;
+    for (int e = 0; e < ENGINES; e++) begin
+      if (tu_release[e]) begin
+        void'(held_work[e].pop_front());
+      end
+    end
+    cycles_since_push    <= order_push ? 0 : cycles_since_push + 1;
+    cycles_since_release <= tu_release != '0 ? 0 : cycles_since_release + 1;
+    free_before          <= cb_free;
   end
 
   always @(negedge clk) begin
@@ -311,28 +372,31 @@ module tb_distributor;
     cfg_ready = 1'b1;
 
     // slow engines, random input
-    check_rotation = 1'b1;
+    check_choice = 1'b1;
     release_delay = 200;
     repeat (20000) @(posedge clk);
 
-    // fast engines, input every cycle, all engines free: strict rotation
+    // fast engines, input every cycle
     release_delay = 0;
     valid_percent = 100;
     order_pop_percent = 100;
-    check_rotation = 1'b1;
     taken_before = beats_taken;
     repeat (5000) @(posedge clk);
     $display("full rate: %0d beats in 5000 cycles", beats_taken - taken_before);
 
-    // masks
+    // masks, changed away from the clock edge as the registered mask would be
+    @(negedge clk);
     cfg_mask = 4'h5;
     repeat (5000) @(posedge clk);
+    @(negedge clk);
     cfg_mask = 4'h0;
     repeat (5000) @(posedge clk);
+    @(negedge clk);
     cfg_mask = 4'h8;
     release_delay = 20;
     valid_percent = 70;
     repeat (5000) @(posedge clk);
+    @(negedge clk);
     cfg_mask = 4'hF;
 
     // order fifo full
@@ -345,15 +409,21 @@ module tb_distributor;
     order_pop_percent = 50;
     repeat (3000) @(posedge clk);
 
-    if (rotation_errors != 0) begin
-      $display("FAIL %0d tus passed over a free engine", rotation_errors);
+    if (choice_errors != 0) begin
+      $display("FAIL %0d tus passed over a free engine with less work", choice_errors);
+      errors++;
+    end
+    if (choices_checked < 300 || choices_passing_over < 50) begin
+      $display("FAIL only %0d engine choices checked, %0d passing over a free engine",
+               choices_checked, choices_passing_over);
       errors++;
     end
     if (tus_checked < 500) begin
       $display("FAIL only %0d tus checked", tus_checked);
       errors++;
     end
-    $display("distributor: %0d beats taken, %0d tus pushed, %0d tus checked", beats_taken, tus_pushed, tus_checked);
+    $display("distributor: %0d beats taken, %0d tus pushed, %0d tus checked, %0d engine choices checked, %0d passing over a free engine",
+             beats_taken, tus_pushed, tus_checked, choices_checked, choices_passing_over);
     if (errors == 0) begin
       $display("PASS tb_distributor");
     end else begin
