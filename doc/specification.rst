@@ -273,14 +273,31 @@ Distributor
 -----------
 
 The input stage registers every ``q_`` input before any logic. On a first beat
-the distributor picks an engine: the first enabled engine, counting on from
-the engine after the one that took the previous TU, that has a free
-coefficient buffer. It pushes the engine number into the TU order FIFO and
+the distributor picks one of the enabled engines that have a free coefficient
+buffer. It takes the engine with the least queued work, and among engines with
+equal work the first one counting on from the engine after the one that took
+the previous TU. It pushes the engine number into the TU order FIFO and
 writes the TU's beats into that buffer at address 8 y + (x / 4), with x and y
 counted over the coded region. The buffer is handed to the engine after the
 TU's last beat. The coefficient buffer sets each CG's nonzero flag as the
 beats are written. ``q_ready`` is a register, deasserted when no engine can take the next
 beat. An empty TU only writes its header, and is handed over at once.
+
+The work of a non-empty TU is the number of CGs scanned up to and including
+the one that holds the last position, in the up-right diagonal scan of the
+coded region's CG grid. That CG lies at (``q_tu_last_x`` / 4,
+``q_tu_last_y`` / 4), and the work is its scan index plus one. It bounds the
+positions the engine visits in units of 16. An empty TU has no work. The
+queued work of an engine is the sum of the work of the TUs it holds, at most
+two.
+
+The pick reads registered counts. A TU counts from the fourth cycle after the
+cycle in which its first beat is dispatched, and stops counting in the fourth
+cycle after its engine releases the buffer, which the coefficient buffer
+reports on ``cb_release``. The previous TU of the tie rule is the last one
+picked two or more cycles earlier, so it differs only for a pick in the cycle
+right after an empty TU. The choice decides only which engine binarizes a TU
+and when, so the ``ac_`` stream does not depend on it.
 
 The TU order FIFO holds 64 engine numbers. Write data reaches engines 0, 2 and
 3 through pipeline registers placed on the way.
