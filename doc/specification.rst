@@ -313,20 +313,25 @@ template, loop, context and record.
 * **template** forms ``sum1``, ``num_sig`` and ``sum_abs`` of one position a
   cycle from the CG registers and the template store.
 * **loop** is the single-cycle recurrence: the dependent quantization state,
-  the remaining budget, and the forwarded pass-1 value of the previous
-  coefficient. It decides whether a position is coded in pass 1 or as
-  ``dec_abs_level``.
+  stepped by the parity of the previous position's level, and the remaining
+  budget, less the bins of the previous position. It decides whether a
+  position is coded in pass 1 or as ``dec_abs_level``. The template sums need
+  no forwarding from the loop, because they follow from the levels alone.
 * **context** forms the sig and gtx context increments and both Rice
   parameters. The loop's pass-1 decision selects one.
 * **record** forms the COEF, ZRUN, SBF and LAST records (pass-1 unit) and the
   BYP and SIGN records (pass-2 unit), and hands up to two records a cycle to the
   packer.
 
-A CG whose nonzero flag is clear, and every position past the last one, costs
-one cycle with no buffer read. Pass 1 of CG k runs while pass 2 and the signs
-of CG k+1 (the CG coded just before it) finish. Records leave in coding order,
-so pass-1 records of CG k wait in a staging buffer of 17 records (one SBF and
-16 pass-1 records) until CG k+1's SIGN record has gone.
+A CG whose nonzero flag is clear costs one cycle with no buffer read.
+Positions past the last one cost nothing, because the walk starts at the last
+position. Pass 1 of CG k runs while pass 2 and the signs of CG k+1 (the CG
+coded just before it) finish. Records leave in coding order, so pass-1 records
+of CG k wait in a staging ring until CG k+1's SIGN record has gone. A CG gives
+at most 17 such records (an SBF or the LAST record, and 16 pass-1 records),
+and the ring holds 20, so that pass 1 of the next CG can start writing while
+the last records of a full CG are still waiting. The codewords of pass 2 wait
+in a FIFO of 16 entries, one for each position of a CG.
 
 The template store holds, as 6-bit levels (min(L, 63) with L's parity kept,
 enough because every sum saturates at 31 after the offset of 20):
@@ -383,3 +388,114 @@ two-flop synchronizer, so a reset of either side returns the crossing to idle.
 
 Every clock gate is ``ICGx1`` behind ``rbin_clock_gate``, with its test enable
 driven by ``scan_en``, and is held open while its domain's reset is asserted.
+
+Sizing
+======
+
+Throughput
+----------
+
+The quantizer delivers four levels a cycle, 3.2 G levels/s at 800 MHz. An
+engine visits one position a cycle, so four engines keep up while fewer than
+all positions need a visit. On the testbench's sustained workload (TUs of 8x8
+and larger, 24.7% of levels nonzero, concentrated at low frequencies) 57% of
+the levels are visited positions, so the engines have about 75% of capacity in
+hand on average. Bursts of large TUs use that margin up, because a TU can only
+start once its last row has arrived and the merge is in TU order. With the
+least-queued-work choice of engine the workload runs with ``q_ready`` high
+throughout (3.2 G levels/s). With round robin it stalled for 15 cycles
+(3.196 G levels/s), and with three engines for 307 cycles (3.107 G levels/s).
+Other draws of the same workload generator stall for up to about 100 cycles, so
+the margin is thin where large dense TUs come together.
+
+Record density, bin buffers and the TU order FIFO
+-------------------------------------------------
+
+On the sustained workload a word carries 7.8 records and a record 2.0
+levels, about 16 levels a word. ZRUN records carry a third of the records and
+save three of every four significance records of zero levels.
+
+The worst case for the in-order merge is one long TU followed by many short
+ones (plan review finding R4). A 32x32 TU whose last position is at scan
+position 703, with dense levels, takes 117 words and about 960 cycles in one
+engine. In that time 60 TUs of 8x8 arrive behind it. Dealt over the other
+three engines they need at most 17 words of bin buffer each, against 64, and
+at most 45 entries of the TU order FIFO, against 64. The bench's
+``long_short`` run confirms that ``q_ready`` does not drop in this case. The
+FIFO would fill first on a run of more than 64 TUs of 4x4 behind one long TU.
+
+Cells
+-----
+
+The first synthesis of the complete RTL gave 58,565 standard cells and the
+twelve macros, against the plan's 51,000. Each engine has about 11,100 cells
+(4,000 of them registers, 1,100 of those in the template store), close to the
+plan's 11,500. The shared logic is about 14,900 cells against the plan's
+5,000, mostly because the merger's output stage holds six 256-bit words to
+cover the round trip from a read grant to the output, and because every
+register is kept under its RTL name. The least-queued-work choice of engine
+added about 650 cells to the distributor. The planned size of the block is
+therefore about 59,000 standard cells. Four engines are kept: three would give
+about 48,000 cells, nearer the plan's figure, but nine macros and 3.107 G
+levels/s.
+
+Floorplan and clocking
+======================
+
+Outline
+-------
+
+The outline is an L: a rectangle of width W and height H = W / 1.5 whose
+northeast corner, 0.4 W by 0.5 H, is the notch that holds the arithmetic
+coder. The L covers 0.8 W H, and its inner corner lies at (0.6 W, 0.5 H). Its
+area is A / 0.53 + M, with A the standard-cell area of the scan netlist and M
+the area of the macros and their halos (5 um on a macro's pin edge and 2 um
+on the others), so that the cells start at 53% of the free area.
+
+With A = 11,640 um2 and M = 16,908 um2 the L has 38,870 um2, which gives
+W = 270.54 um, H = 180.36 um and a notch of 108.22 by 90.18 um. The die is
+drawn as the L polygon (0, 0), (270.54, 0), (270.54, 90.18), (162.32, 90.18),
+(162.32, 180.36), (0, 180.36), on the placement grid.
+
+Regions and macros
+------------------
+
+Each engine with its three macros and halos needs about 9,800 um2 at the
+starting utilization, so the west leg (x below 0.6 W) is cut into three bands
+of equal height, engine 0 north, engine 1 in the middle and engine 2 south,
+and the south leg holds engine 3. In each band the two coefficient buffers sit
+at the outer end, because they carry 64 bits, and the bin buffer towards the
+inner corner, because it carries 256 bits to the merger. The engine's logic
+lies between them. Every macro stands upright (R0 or MY), so its pin edge
+faces east or west and its M4 supply stripes cross the M5 straps. The
+distributor takes a 12 um strip at the west edge of the middle band under the
+``q_`` pins, the merger sits at the inner corner with no macro within 30 um,
+and the registers and counters at the east end of the south edge.
+
+Pins and layers
+---------------
+
+Signals route on M1 to M7. Pins are on M4 on vertical edges and on M5 on
+horizontal edges. The ``q_`` pins are on the west edge, the ``ahb_``, ``rc_``,
+``scan_``, clock and reset pins on the south edge, and the ``ac_`` pins on the
+notch's inner edges: ``ac_data[127:0]`` east along the notch floor and
+``ac_data[255:128]`` north along the notch wall, both starting at the corner,
+with ``ac_valid``, ``ac_ready`` and ``ac_tu_last`` at the corner. That order is
+the coder's, and ``flow/ac_pins.csv`` holds it for the pin placement.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, M5 and M6 straps, M7 straps, and M8 and M9
+straps that are the block's supply pins, where the chip's grid joins it. The
+macros get M5 straps over their M4 supply stripes. Static IR drop is held to
+2.5% per rail with 3 mW for each 256x64 macro and 5 mW for each 64x256 macro,
+fed at points on the M9 straps that stand for the chip's bumps.
+
+Clocks
+------
+
+``core_clk`` enters the south edge below the L's centroid, at about
+(0.43 W, 0.44 H), and a trunk runs to the centroid before the tree. The SRAM
+clock pins hang on the register tree. ``hclk`` has a small tree of its own at
+the south edge.
