@@ -8,6 +8,7 @@ proc rbin_check_macros { } {
   set site [[lindex [$block getRows] 0] getSite]
   set site_width [$site getWidth]
   set row_height [$site getHeight]
+  set grid_y [expr { round($::env(RBIN_MACRO_GRID_Y) * $dbu) }]
   set halo_pin [expr { round($::env(RBIN_HALO_PIN_EDGE) * $dbu) }]
   set halo_other [expr { round($::env(RBIN_HALO_OTHER) * $dbu) }]
   set clearance [expr { $::env(RBIN_MERGER_CLEARANCE) * $dbu }]
@@ -37,6 +38,9 @@ proc rbin_check_macros { } {
     set uy [$box yMax]
     if { $lx % $site_width != 0 || $ly % $row_height != 0 } {
       lappend faults "$name at ([expr { $lx / double($dbu) }], [expr { $ly / double($dbu) }]) is off the placement grid"
+    }
+    if { $ly % $grid_y != 0 } {
+      lappend faults "$name at y = [expr { $ly / double($dbu) }] has its pins off the M4 tracks"
     }
     if { $lx < [$die xMin] || $ly < [$die yMin] || $ux > [$die xMax] || $uy > [$die yMax] } {
       lappend faults "$name lies outside the die"

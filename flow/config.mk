@@ -21,6 +21,9 @@ export RBIN_TARGET_UTILIZATION = 0.53
 export RBIN_PLACED_UTILIZATION_MAX = 0.60
 export RBIN_HALO_PIN_EDGE      = 5.0
 export RBIN_HALO_OTHER         = 2.0
+# Macros stand on a multiple of both the row height (0.27 um) and the M4 track pitch (0.048 um),
+# since the SRAM pins lie on M4 tracks only from such an origin
+export RBIN_MACRO_GRID_Y       = 2.16
 export RBIN_MERGER_CLEARANCE   = 30.0
 export RBIN_DIST_WIDTH         = 12.0
 export RBIN_AC_PINS            = $(FLOW_DIR)/ac_pins.csv

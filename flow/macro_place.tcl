@@ -10,7 +10,7 @@ set halo_other $::env(RBIN_HALO_OTHER)
 set clearance $::env(RBIN_MERGER_CLEARANCE)
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [expr { [$site getWidth] / double($dbu) }]
-set row_height [expr { [$site getHeight] / double($dbu) }]
+set grid_y $::env(RBIN_MACRO_GRID_Y)
 
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -64,16 +64,16 @@ foreach inst [$block getInsts] {
     }
   }
 
-  # round away from the region edges and the corner
+  # round away from the region edges and the corner, onto rows and M4 tracks
   if { $x < ($x0 + $x1) / 2.0 } {
     set x [expr { ceil($x / $site_width) * $site_width }]
   } else {
     set x [expr { floor($x / $site_width) * $site_width }]
   }
   if { $y + $height / 2.0 > $corner_y } {
-    set y [expr { ceil($y / $row_height) * $row_height }]
+    set y [expr { ceil($y / $grid_y) * $grid_y }]
   } else {
-    set y [expr { floor($y / $row_height) * $row_height }]
+    set y [expr { floor($y / $grid_y) * $grid_y }]
   }
 
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
