@@ -206,7 +206,12 @@ module rbin_engine_template
   always_comb begin
     right_next = row_ok[tok.ys] ? row_store[tok.ys] : '0;
     below_next = col_ok[tok.xs] ? col_store[tok.xs] : '0;
-    corner_next = corner_ok[next_corner] ? corner_store[next_corner] : 6'd0;
+    corner_next = 6'd0;
+    for (int entry = 0; entry < 15; entry++) begin
+      if (next_corner == 4'(entry) && corner_ok[entry]) begin
+        corner_next = corner_store[entry];
+      end
+    end
     if (same_row)
       right_next = (kind == ITEM_POS) ? left_cols : '0;
     if (same_col)

@@ -237,7 +237,16 @@ module rbin_merger
   assign skid_pop   = out_load && !skid_empty;
   assign skid_push  = corner_valid && (!skid_empty || !out_load);
   assign out_take   = out_load && (!skid_empty || corner_valid);
-  assign skid_head  = skid[skid_read_ptr];
+
+  // select by compare so that no read reaches past the last entry
+  always_comb begin
+    skid_head = '0;
+    for (int entry = 0; entry < SKID_DEPTH; entry++) begin
+      if (skid_read_ptr == SKID_PTR_W'(entry)) begin
+        skid_head = skid[entry];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
