@@ -6,19 +6,34 @@ FLOW_THREADS ?= 8
 
 FLOW_RESULTS := $(FLOW_WORK)/results
 FLOW_REPORTS := $(FLOW_WORK)/reports
+FLOW_LOGS    := $(FLOW_WORK)/logs
 FLOW_CONFIG  := $(CURDIR)/flow/config.mk
-FLOW_INPUTS  := $(FLOW_CONFIG) $(wildcard $(CURDIR)/flow/*.tcl) $(CURDIR)/flow/ac_pins.csv
+ROUTE_CONFIG := $(CURDIR)/flow/route.mk
+
+# each stage is redone when its own settings or hooks change
+FLOW_INPUTS := $(FLOW_CONFIG) $(CURDIR)/flow/ac_pins.csv $(addprefix $(CURDIR)/flow/,outline.tcl \
+	scan_twin.tcl scan_swap.tcl regions.tcl pins.tcl macro_place.tcl checks.tcl check_macros.tcl \
+	tapcell.tcl pdn.tcl check_grid.tcl supply_rc.tcl scan_stitch.tcl place_reports.tcl)
+REPORT_INPUTS := $(CURDIR)/flow/stage_report.tcl
+CTS_INPUTS := $(FLOW_CONFIG) $(ROUTE_CONFIG) $(REPORT_INPUTS) $(CURDIR)/flow/cts_prepare.tcl \
+	$(CURDIR)/flow/cts_finish.tcl $(CURDIR)/flow/clock_tree.tcl
+GRT_INPUTS := $(ROUTE_CONFIG) $(REPORT_INPUTS) $(CURDIR)/flow/grt_finish.tcl $(CURDIR)/flow/congestion.tcl
+DRT_INPUTS := $(ROUTE_CONFIG) $(CURDIR)/flow/route_finish.tcl $(CURDIR)/flow/fill_finish.tcl
+FINAL_INPUTS := $(ROUTE_CONFIG) $(REPORT_INPUTS) $(CURDIR)/flow/supply_rc.tcl $(CURDIR)/flow/final_reports.tcl
 
 # the platform sets its own list, so it must come from the command line. Scan flops and
 # clock gates are taken off it, DFFHQx4 goes on since it has no scan twin, and so does
 # BUFx2 in SLVT, which the kit update bans
 FLOW_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* BUFx2_ASAP7_75t_SL
 
-FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(FLOW_CONFIG) \
+# settings that belong to the router alone come from the tools' include
+FLOW_TOOL_SETTINGS ?=
+
+flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(1) \
 	WORK_HOME=$(FLOW_WORK) \
 	RESULTS_DIR=$(FLOW_RESULTS) \
-	LOG_DIR=$(FLOW_WORK)/logs \
+	LOG_DIR=$(FLOW_LOGS) \
 	REPORTS_DIR=$(FLOW_REPORTS) \
 	OBJECTS_DIR=$(FLOW_WORK)/objects \
 	FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) \
@@ -26,10 +41,22 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(PNR_EXE) \
 	NUM_CORES=$(FLOW_THREADS) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	$(FLOW_TOOL_SETTINGS) \
 	-o $(FLOW_RESULTS)/1_2_yosys.v \
 	-o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan place check_floorplan
+FLOW_MAKE = $(call flow_make,$(FLOW_CONFIG))
+ROUTE_MAKE = $(call flow_make,$(ROUTE_CONFIG))
+
+# stage times and results, one line each, for the run record
+stage_done = @printf '%-8s %s %5d s\n' $(1) "$$(date '+%F %T')" $$(( $$(date +%s) - $$(cat $(FLOW_LOGS)/.$(1).start) )) \
+	>> $(FLOW_REPORTS)/stage_times.txt
+stage_start = @mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS) && date +%s > $(FLOW_LOGS)/.$(1).start
+
+picture = QT_QPA_PLATFORM=offscreen FLOW_WORK=$(FLOW_WORK) FLOW_HOME=$(FLOW_HOME) PICTURE_STAGE=$(1) PICTURE_NAME=$(2) \
+	openroad -no_init -exit $(CURDIR)/flow/picture.tcl
+
+.PHONY: floorplan place check_floorplan cts grt route final gds clock_report
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
@@ -37,7 +64,7 @@ place: $(FLOW_RESULTS)/3_place.odb
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_INPUTS)
 	@test -n "$(PNR_EXE)" || { echo "PNR_EXE is not set (see tools/)"; exit 1; }
-	rm -rf $(FLOW_RESULTS) $(FLOW_REPORTS) $(FLOW_WORK)/logs
+	rm -rf $(FLOW_RESULTS) $(FLOW_REPORTS) $(FLOW_LOGS)
 	mkdir -p $(FLOW_RESULTS)
 	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
 	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
@@ -45,9 +72,71 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_INPUTS)
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb
 	$(FLOW_MAKE) do-place
-	QT_QPA_PLATFORM=offscreen FLOW_WORK=$(FLOW_WORK) FLOW_HOME=$(FLOW_HOME) \
-		openroad -no_init -exit $(CURDIR)/flow/picture.tcl
+	$(call picture,3_place,place)
 
 check_floorplan: $(FLOW_RESULTS)/3_place.odb
 	python3 $(CURDIR)/scripts/check_floorplan.py --def $(FLOW_RESULTS)/3_place.def \
 		--config $(FLOW_CONFIG)
+
+# clock tree and timing repair at both corners
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_SDC) $(CTS_INPUTS)
+	$(call stage_start,cts)
+	$(ROUTE_MAKE) do-cts
+	$(call stage_done,cts)
+
+# global routing alone, to judge congestion and timing before the long detailed route
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(GRT_INPUTS)
+	$(call stage_start,grt)
+	$(ROUTE_MAKE) do-5_1_grt
+	QT_QPA_PLATFORM=offscreen FLOW_WORK=$(FLOW_WORK) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(FLOW_THREADS) \
+		openroad -no_init -exit $(CURDIR)/flow/congestion.tcl > $(FLOW_LOGS)/5_1_congestion.log
+	$(call stage_done,grt)
+
+route: $(FLOW_RESULTS)/5_route.odb
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(DRT_INPUTS)
+	$(call stage_start,route)
+	$(ROUTE_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call stage_done,route)
+
+final: $(FLOW_RESULTS)/6_final.def
+
+$(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_route.odb $(FINAL_INPUTS)
+	$(call stage_start,final)
+	$(ROUTE_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(call picture,6_final,route)
+	$(call stage_done,final)
+
+gds: $(FLOW_RESULTS)/6_final.gds
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
+	$(call stage_start,gds)
+	$(ROUTE_MAKE) do-gds
+	$(call stage_done,gds)
+
+# skew and insertion delay of each clock at each corner, on the latest layout
+CLOCK_STAGE ?= $(if $(wildcard $(FLOW_RESULTS)/6_final.def),6_final,4_cts)
+flow_libs = $(shell MAKEFLAGS= $(MAKE) -s --no-print-directory -f $(CURDIR)/scripts/platform.mk \
+	FLOW_HOME=$(FLOW_HOME) ASAP7_USE_VT="LVT RVT SLVT" print-$(1)_NLDM_LIB_FILES) \
+	$(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram_256x64.lib fakeram7_64x256.lib)
+CLOCK_LIBS_slow = $(call flow_libs,WC)
+CLOCK_LIBS_typical = $(call flow_libs,TC)
+CLOCK_LIBS_fast = $(call flow_libs,BC)
+
+clock_report:
+	rm -f $(FLOW_REPORTS)/clock_$(CLOCK_STAGE).rpt
+	$(foreach corner,slow typical fast,$(call clock_corner,$(corner)))
+	cat $(FLOW_REPORTS)/clock_$(CLOCK_STAGE).rpt
+
+define clock_corner
+FLOW_HOME=$(FLOW_HOME) CLOCK_DEF=$(FLOW_RESULTS)/$(CLOCK_STAGE).def CLOCK_SDC=$(abspath $(FLOW_SDC)) \
+	  CLOCK_CORNER=$(1) CLOCK_LIBS="$(CLOCK_LIBS_$(1))" \
+	  $(PNR_EXE) -exit $(CURDIR)/scripts/clock_report.tcl > $(FLOW_LOGS)/clock_$(1).log 2>&1 \
+	  || { tail -n 20 $(FLOW_LOGS)/clock_$(1).log; exit 1; }
+	sed -n '/^clock report/,$$p' $(FLOW_LOGS)/clock_$(1).log | grep -v '^\[' >> $(FLOW_REPORTS)/clock_$(CLOCK_STAGE).rpt
+
+endef

@@ -5,12 +5,12 @@ foreach vt {R L SL} {
 }
 read_lef $platform/lef/fakeram_256x64.lef
 read_lef $platform/lef/fakeram7_64x256.lef
-read_def $::env(FLOW_WORK)/results/3_place.def
+read_def $::env(FLOW_WORK)/results/$::env(PICTURE_STAGE).def
 
 set block [ord::get_db_block]
 set width [expr { [[$block getDieArea] dx] / double([$block getDbUnitsPerMicron]) }]
 set ::picture_resolution [expr { $width / 800.0 }]
-set ::picture_file $::env(FLOW_WORK)/reports/place.png
+set ::picture_file $::env(FLOW_WORK)/reports/$::env(PICTURE_NAME).png
 
 # cells, macros and pins only, since the grid would cover them; engines and shared units in colours
 gui::show {
