@@ -233,6 +233,54 @@ def case_budget():
     late[1][0] = 9000
     late[0][2] = -1100
     tus.append(model.make_tu(3, 3, late, dq=1, ctu_end=1))
+    tus.extend(saturating_ctu())
+    return tus
+
+
+# CG places that the template store keeps: the top two rows and the left two columns.
+# 16, 17, 32 and 33 come twice because a lost high bit turns them into 0 or 1.
+STORE_PLACES = [(x, y) for y in range(2) for x in range(4)] + [(x, y) for y in range(2, 4) for x in range(2)]
+STORE_LEVELS = [16, 16, 17, 17, 18, 24, 27, 32, 32, 33, 33, 38, 45, 48, 56, 63]
+
+
+def template_store_tu(rng, ones):
+    # the six CGs past the anti-diagonal take most of the budget, so the CGs
+    # nearer DC are coded partly in pass 1 and the rest as dec_abs_level
+    levels = zero_grid(16, 16)
+    for y in range(16):
+        for x in range(16):
+            if (x >> 2) + (y >> 2) >= 4:
+                levels[y][x] = signed(rng, 1 if rng.random() < ones else rng.choice((2, 3)))
+
+    # a level of 16 to 63 in most of the other CGs, where a neighbouring CG's
+    # template reads it from the store
+    groups = [(gx, gy) for gy in range(4) for gx in range(4 - gy)]
+    for gx, gy in groups:
+        if rng.random() < 0.15:
+            continue
+        count = 2 if rng.random() < 0.4 else 1
+        for (x, y), value in zip(rng.sample(STORE_PLACES, count), rng.sample(STORE_LEVELS, count)):
+            levels[4 * gy + y][4 * gx + x] = signed(rng, value)
+        if rng.random() < 0.2:
+            levels[4 * gy + rng.randrange(4)][4 * gx + rng.randrange(4)] = signed(rng, rng.choice((1, 2, 4, 5, 8, 12)))
+    return model.make_tu(4, 4, levels, chroma=int(rng.random() < 0.3), dq=int(rng.random() < 0.5))
+
+
+def saturating_ctu():
+    # enough TUs of 16x16 that the CTU's context-coded bins pass 65,535, while
+    # its bypass bins stay below, so that its rc_ word holds one count of each
+    rng = random.Random(1010)
+    tus = []
+    context_bins = 0
+    bypass_bins = 0
+    while context_bins <= model.COUNT_LIMIT:
+        tu = template_store_tu(rng, rng.choice((0.0, 0.15, 0.3, 0.5)))
+        result = model.binarize(tu)
+        context_bins += result.context_bins
+        bypass_bins += result.bypass_bins
+        tus.append(tu)
+    assert bypass_bins < model.COUNT_LIMIT, "the saturating CTU's bypass bins saturate as well"
+    tus[-1].ctu_end = 1
     return tus
 
 
