@@ -16,6 +16,7 @@ module whitefish_rbin_tb;
   // run limits
   localparam int RESET_CYCLES = 12;
   localparam int RESET_SETTLE = 8;
+  localparam int OVERLAP_RESET_CYCLES = 24;
   localparam int DRAIN_CYCLES = 64;
   localparam int PROGRESS_LIMIT = 5000;
   localparam int READY_LIMIT = 256;
@@ -764,6 +765,25 @@ module whitefish_rbin_tb;
     return tu;
   endfunction
 
+  // first TU of the CTU with the fewest beats
+  function automatic int smallest_ctu_start();
+    int start;
+    int best;
+    int best_beats;
+    start = 0;
+    best = 0;
+    best_beats = beat_total + 1;
+    for (int tu = 0; tu < tu_total; tu++)
+      if (tu_rc_index[tu] >= 0) begin
+        if (tu_first_beat[tu] + tu_beat_count[tu] - tu_first_beat[start] < best_beats) begin
+          best = start;
+          best_beats = tu_first_beat[tu] + tu_beat_count[tu] - tu_first_beat[start];
+        end
+        start = tu + 1;
+      end
+    return best;
+  endfunction
+
   // run steps
   //
   // The test sequence acts on falling edges. Verilator runs a nonblocking
@@ -997,6 +1017,78 @@ module whitefish_rbin_tb;
       report_error($sformatf("STATUS.CTU_SEEN clear after a snapshot arrived (STATUS %08h)", status));
   endtask
 
+  // core reset that rewinds the source to the CTU starting at TU first,
+  // which alone is offered again
+  task automatic start_replay(input int first);
+    int last;
+    last = first;
+    while (tu_rc_index[last] < 0)
+      last++;
+    source_stop = tu_first_beat[last] + tu_beat_count[last];
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    restart_tu = first;
+    rc_strict_tu = first;
+    snapshot_last = 0;
+  endtask
+
+  // the configuration arrives and the CTU's snapshot follows
+  task automatic finish_replay();
+    wait_ready();
+    while (ctus_closed < 1)
+      @(negedge core_clk);
+    expect_final_snapshot();
+  endtask
+
+  // A reset of one side while the other side is still leaving its own reset,
+  // at several core cycles after that reset ends: neither the configuration
+  // nor the snapshot may be lost.
+  task automatic overlapping_resets();
+    int first;
+    logic [31:0] value;
+
+    first = smallest_ctu_start();
+    $display("reset overlap: CTU from TU %0d replayed after each reset", first);
+
+    // fabric reset just after a core reset, which ends at three phases
+    // against hclk; the fabric reset follows it by zero or one core cycle
+    rc_mode = RC_ON;
+    for (int lag = 0; lag < 3; lag++)
+      for (int delay = 0; delay < 2; delay++) begin
+        start_replay(first);
+        wait_core(OVERLAP_RESET_CYCLES);
+        @(negedge hclk);
+        @(negedge core_clk);
+        wait_core(lag);
+        core_rst_n = 1'b1;
+        wait_core(delay);
+        hresetn = 1'b0;
+        repeat (3) @(negedge hclk);
+        hresetn = 1'b1;
+        config_rc_en = 1'b1;
+        finish_replay();
+      end
+
+    // core reset just after a fabric reset, with a CONFIG write during the
+    // core reset that the replayed CTU must already use
+    for (int delay = 0; delay < 3; delay++) begin
+      value = delay == 1 ? 32'h0000_00f1 : 32'h0000_0030 + (delay << 6);
+      @(negedge hclk);
+      hresetn = 1'b0;
+      repeat (3) @(negedge hclk);
+      hresetn = 1'b1;
+      config_rc_en = 1'b1;
+      wait_core(delay);
+      start_replay(first);
+      write_config(value, 1'b0);
+      rc_mode = value[0] ? RC_ON : RC_OFF;
+      while (reset_edges < OVERLAP_RESET_CYCLES)
+        @(negedge core_clk);
+      core_rst_n = 1'b1;
+      finish_replay();
+    end
+  endtask
+
   task automatic test_fabric_reset();
     int floor;
     int number;
@@ -1042,6 +1134,7 @@ module whitefish_rbin_tb;
 
     finish_traffic();
     expect_final_snapshot();
+    overlapping_resets();
   endtask
 
   task automatic test_empty_ctu();

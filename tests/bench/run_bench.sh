@@ -5,7 +5,7 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-build=build/tb/verilator
+build=${BUILD:-build/tb/verilator}
 period_ns=${PERIOD_NS:-1.25}
 threads=${THREADS:-4}
 
