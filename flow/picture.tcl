@@ -12,7 +12,9 @@ set width [expr { [[$block getDieArea] dx] / double([$block getDbUnitsPerMicron]
 set ::picture_resolution [expr { $width / 800.0 }]
 set ::picture_file $::env(FLOW_WORK)/reports/$::env(PICTURE_NAME).png
 
-# cells, macros and pins only, since the grid would cover them; engines and shared units in colours
+# Signal wires, cells, macros and pins, since the grid would cover them. The placement shows the
+# engines and shared units in colours, which would hide the wires of a routed layout.
+set ::picture_units [expr { ![string match 5_* $::env(PICTURE_STAGE)] && ![string match 6_* $::env(PICTURE_STAGE)] }]
 gui::show {
   gui::fit
   gui::set_display_controls "*" visible false
@@ -26,7 +28,7 @@ gui::show {
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::set_display_controls "Misc/Detailed view" visible true
   gui::set_display_controls "Misc/Highlight selected" visible true
-  foreach inst [[ord::get_db_block] getInsts] {
+  foreach inst [expr { $::picture_units ? [[ord::get_db_block] getInsts] : {} }] {
     set name [$inst getName]
     if { [regexp {^gen_engine\W+([0-3])\W} $name -> engine] } {
       gui::highlight_inst $name $engine
