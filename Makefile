@@ -81,3 +81,29 @@ $(SYNTH_DIR)/cell_count.txt: $(SYNTH_HIER_NETLIST) scripts/cell_count.py
 	@cat $@
 
 include tools/tools.mk
+
+# own simulation checks, a scan shift through every chain of the stitched
+# netlist and the RTL from an unknown start through both resets
+
+OWN_DIR := $(BUILD)/ownchecks
+FLOW_REPORTS ?= $(BUILD)/flow/reports
+SCAN_NETLIST ?= $(firstword $(wildcard $(FLOW_RESULTS)/6_final.v) $(PLACED_NETLIST))
+SCAN_REPORT ?= $(FLOW_REPORTS)/scan_chains.rpt
+SCAN_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SCAN_LIST := $(OWN_DIR)/scan/scan.f
+RESET_RTL ?= $(RTL)
+RESET_CASE ?= tests/cases/regs
+
+# the list is written on every run, since the netlist may be named on the command line
+.PHONY: scan-sim reset-sim $(SCAN_LIST)
+
+$(SCAN_LIST): $(SCAN_NETLIST) $(SCAN_REPORT) scripts/scan_shift.py tests/scan/scan_shift_tb.sv
+	$(PYTHON) scripts/scan_shift.py --netlist $(SCAN_NETLIST) --report $(SCAN_REPORT) --cells $(SCAN_CELLS) \
+	  $(addprefix --macro ,$(wildcard rtl/macros/fakeram*.sv)) --bench tests/scan/scan_shift_tb.sv --out $(@D)
+
+scan-sim: $(SCAN_LIST)
+
+reset-sim: $(RESET_RTL) tests/xreset/xreset_tb.sv $(RESET_CASE).in.hex | $(OWN_DIR)/xreset
+
+$(OWN_DIR)/xreset:
+	mkdir -p $@
