@@ -39,3 +39,14 @@ SEED ?= 1
 sim:
 	poppy sim $(RTL) $(wildcard rtl/macros/*.sv) tb/$(TOP)_tb.sv --top $(TOP)_tb --seed $(SEED) \
 	  +test=$(TEST) +seed=$(SEED) +period_ns=1.25
+
+# scan shift on the stitched netlist, from X with the kit's cell models
+scan-sim:
+	poppy sim -f $(SCAN_LIST) --top scan_shift_tb --seed $(SEED) --threads $(THREADS) -nospecify \
+	  --timescale 1ns/1ps > $(OWN_DIR)/scan/scan_sim.log 2>&1; status=$$?; cat $(OWN_DIR)/scan/scan_sim.log; exit $$status
+
+# four-state reset of the RTL
+reset-sim:
+	poppy sim $(RESET_RTL) $(wildcard rtl/macros/*.sv) tests/xreset/xreset_tb.sv --top xreset_tb --seed $(SEED) \
+	  --threads $(THREADS) --timescale 1ns/1ps +case=$(RESET_CASE) > $(OWN_DIR)/xreset/reset_sim.log 2>&1; \
+	  status=$$?; cat $(OWN_DIR)/xreset/reset_sim.log; exit $$status
