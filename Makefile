@@ -33,7 +33,7 @@ PLACED_DEF := $(FLOW_RESULTS)/3_place.def
 PLACED_NETLIST := $(EQ_DIR)/3_place.v
 NETLIST ?= $(PLACED_NETLIST)
 
-BENCH_CHECKS := lock,design,bench,mutants
+BENCH_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: test model-test bench synth eqcheck early validate sim
 
@@ -42,9 +42,11 @@ test:
 	@rm -f $(BUILD)/test_times.txt
 	$(call step,model-test)
 	$(call step,bench)
+	$(call step,reset-sim)
 	$(call step,synth)
 	$(call step,place)
 	$(call step,eqcheck)
+	$(call step,scan-sim)
 	$(call step,early)
 	$(call step,check_floorplan)
 	@cat $(BUILD)/test_times.txt

@@ -151,6 +151,10 @@ first TU taken after it, so the coder drops a TU that it saw only part of.
 a few ``core_clk`` cycles after the reset ends. The control port keeps working
 during a core reset, and reads STATUS.CORE_RESET as 1.
 
+From power-up, each reset must be held for at least eight cycles of its own
+clock, so that registers loaded through clock gates, which the gates open
+during reset, reach known values.
+
 A fabric reset (``hresetn`` = 0) returns the registers to their reset values.
 An AHB-Lite transfer is not taken while it is asserted. The core keeps
 working with the configuration it has. When the reset ends the control port
