@@ -140,3 +140,46 @@ proc rbin_buffer_bare_clocks { buffer_cell } {
     }
   }
 }
+
+# mean late arrival of a clock's registers over the loaded corners
+proc rbin_mean_latency { clock } {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins -edge_triggered] {
+    set late [get_property $pin arrival_max_rise]
+    if { $late != "" } {
+      set total [expr { $total + $late }]
+      incr count
+    }
+  }
+  if { $count == 0 } {
+    error "$clock reaches no register"
+  }
+  return [expr { $total / $count }]
+}
+
+# In the shift mode both clock ports carry one tester clock, so the crossings between the domains
+# are timed as paths of one clock. Buffers ahead of the smaller tree bring its registers to the
+# mean latency of the larger one, less the bias by which the estimate after the tree puts the
+# larger tree later than its extracted wires do. The smaller tree is mostly cells and has none.
+proc rbin_balance_clock { clock reference buffer_cell bias tolerance } {
+  set block [ord::get_db_block]
+  set target [expr { [rbin_mean_latency $reference] - $bias }]
+  set port [$block findBTerm [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]]
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set location [list [expr { [$box xMin] / double($dbu) }] [expr { [$box yMin] / double($dbu) + 2.0 }]]
+  set count 0
+  while { [set latency [rbin_mean_latency $clock]] < $target - $tolerance } {
+    set buffer [insert_buffer -buffer_cell $buffer_cell -net [[$port getNet] getName] -location $location \
+      -buffer_name ${clock}_delay -net_name ${clock}_delay]
+    set_dont_touch $buffer
+    estimate_parasitics -placement
+    incr count
+    if { $count > 40 } {
+      error "$clock is still [expr { $target - $latency }] ps short of $reference after $count buffers"
+    }
+  }
+  puts [format "clock tree: %s %.1f ps behind its pin after %d added buffers, aimed at %.1f ps" $clock $latency \
+    $count $target]
+}

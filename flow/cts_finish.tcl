@@ -2,13 +2,24 @@ source $::env(FLOW_DIR)/clock_tree.tcl
 source $::env(FLOW_DIR)/stage_report.tcl
 
 # SRAMs back onto the register tree, and a buffer at any clock port left without a tree
+set buffer_cell [lindex $::env(RBIN_CLOCK_BUFFERS) 0]
 rbin_hang_srams $::rbin_sram_clocks $::env(RBIN_SRAM_CLOCK_LEVELS)
-rbin_buffer_bare_clocks [lindex $::env(RBIN_CLOCK_BUFFERS) 0]
+rbin_buffer_bare_clocks $buffer_cell
+estimate_parasitics -placement
+rbin_balance_clock hclk core_clk $buffer_cell $::env(RBIN_CLOCK_BALANCE_BIAS) $::env(RBIN_CLOCK_BALANCE)
 
 # port budgets follow the built tree, so the constraints are read again before repair
 set ::clock_tree_built 1
 source $::env(RBIN_SDC)
+
+# scan_en is held in both modes, which hides its tree from repair, but sign-off holds it to the
+# slew limit; the margin leaves room for the routed wires
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
+repair_design -slew_margin $::env(RBIN_SCAN_ENABLE_SLEW_MARGIN)
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose
