@@ -34,6 +34,7 @@ gui::show {
   gui::set_heatmap Routing ShowLegend 1
   foreach layer {M3 M4} {
     gui::set_heatmap Routing Layer $layer
+    gui::set_heatmap Routing rebuild
     save_image -resolution $::picture_resolution $::picture_reports/grt_congestion_$layer.png
   }
 } false
