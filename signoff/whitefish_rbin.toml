@@ -154,6 +154,18 @@ to = ["scan_out*"]
 modes = ["func"]
 reason = "with scan_en low the chain ends carry no data that a receiver samples; the shift mode times them on the one tester clock"
 
+# Structure. The AHB-Lite slave decodes word addresses only and treats SEQ like NONSEQ, and
+# CONFIG has no field in the other data bits, so these inputs drive nothing.
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hwdata[1]", "ahb_hwdata[2]", "ahb_hwdata[3]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "word addresses only, htrans[1] alone tells a transfer, and CONFIG uses hwdata bits 0 and 7 to 4"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_0"]
+reason = "the lockup latch between the hclk flops and the core_clk flops of scan chain 0, which the stitching adds"
+
 # IR feed points. They stand for the chip's bumps. Each rail has one every 50 um in both directions,
 # the ground bumps are moved by 25 um, and each bump feeds the nearest M9 strap of its rail
 # (scripts/power_sources.py on the placed DEF). Feeding every strap would show far less drop than
