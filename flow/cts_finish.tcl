@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/clock_tree.tcl
+source $::env(FLOW_DIR)/scan_enable.tcl
 source $::env(FLOW_DIR)/stage_report.tcl
 
 # SRAMs back onto the register tree, and a buffer at any clock port left without a tree
@@ -11,14 +12,7 @@ rbin_balance_clock hclk core_clk $buffer_cell $::env(RBIN_CLOCK_BALANCE_BIAS) $:
 # port budgets follow the built tree, so the constraints are read again before repair
 set ::clock_tree_built 1
 source $::env(RBIN_SDC)
-
-# scan_en is held in both modes, which hides its tree from repair, but sign-off holds it to the
-# slew limit; the margin leaves room for the routed wires
-unset_case_analysis [get_ports scan_en]
-estimate_parasitics -placement
-repair_design -slew_margin $::env(RBIN_SCAN_ENABLE_SLEW_MARGIN)
-set_case_analysis 0 [get_ports scan_en]
-estimate_parasitics -placement
+rbin_repair_scan_enable -placement
 
 repair_timing_helper
 detailed_placement
