@@ -18,6 +18,8 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
 
 # floorplan
 export RBIN_TARGET_UTILIZATION = 0.53
+# outline fixed at RTL freeze (run F1): W = 270.54 um, H = 180.36 um
+export RBIN_FROZEN_HEIGHT      = 180.36
 export RBIN_PLACED_UTILIZATION_MAX = 0.60
 export RBIN_HALO_PIN_EDGE      = 5.0
 export RBIN_HALO_OTHER         = 2.0
