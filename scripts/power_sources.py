@@ -1,9 +1,13 @@
 """Feed points for the sign-off IR analysis, as the [power] sources of signoff/whitefish_rbin.toml.
 
-The chip reaches the block through bumps above its M9 straps. Each rail is taken to have a bump
-every PITCH um in both directions over the die, starting half a pitch from its lower left corner,
-with the ground bumps moved half a pitch in x. A bump feeds the nearest M9 strap of its rail that
-passes its height, at that height, since the chip's top metal joins the two.
+The chip reaches the block through bumps above its M9 straps. Each rail has a bump every PITCH um
+in both directions, on a lattice that starts half a pitch from the die's lower left corner, with
+the ground bumps moved half a pitch in x. The lattice runs on past the die's edges, since the
+chip's bumps do, and a bump counts wherever its pad reaches over the L.
+
+A bump's pad is a square of PAD um, and the chip's top metal joins it to every M9 strap of its rail
+that lies wholly under the pad. Each such strap is fed along the length that the pad covers, by
+points one strap width apart, since sign-off makes a square of the strap's width at each point.
 """
 
 import argparse
@@ -12,7 +16,7 @@ from collections import defaultdict
 
 
 def straps(path, layer):
-    """{net: [(x, y_low, y_high)]} of the vertical stripes on a layer, in um."""
+    """{net: [(x, y_low, y_high, width)]} of the vertical stripes on a layer, in um."""
     found, net, scale = defaultdict(list), None, 1000.0
     in_section = False
     with open(path) as source:
@@ -29,14 +33,14 @@ def straps(path, layer):
             head = re.match(r"\s*-\s+(\S+)", line)
             if head:
                 net = head[1]
-            shape = re.search(rf"\b{layer}\s+\d+\s+\+\s+SHAPE\s+STRIPE\s+\(\s*(\d+)\s+(\d+)\s*\)\s+\(\s*(\*|\d+)\s+(\*|\d+)\s*\)", line)
+            shape = re.search(rf"\b{layer}\s+(\d+)\s+\+\s+SHAPE\s+STRIPE\s+\(\s*(\d+)\s+(\d+)\s*\)\s+\(\s*(\*|\d+)\s+(\*|\d+)\s*\)", line)
             if shape and net:
-                x1, y1, x2, y2 = shape.groups()
+                width, x1, y1, x2, y2 = shape.groups()
                 x2 = x1 if x2 == "*" else x2
                 y2 = y1 if y2 == "*" else y2
                 if x1 == x2:
                     low, high = sorted((int(y1), int(y2)))
-                    found[net].append((int(x1) / scale, low / scale, high / scale))
+                    found[net].append((int(x1) / scale, low / scale, high / scale, int(width) / scale))
     return found
 
 
@@ -56,30 +60,40 @@ def die(path):
     raise SystemExit("no DIEAREA")
 
 
-def inside(corners, x, y):
-    crossings = 0
-    for (x1, y1), (x2, y2) in zip(corners, corners[1:] + corners[:1]):
-        if (y1 > y) != (y2 > y) and x < x1 + (y - y1) * (x2 - x1) / (y2 - y1):
-            crossings += 1
-    return crossings % 2 == 1
-
-
-def feeds(stripes, corners, pitch, shift):
-    points = []
+def bumps(corners, pitch, pad, origin):
+    """Lattice sites of one rail whose pad overlaps the die's bounding box."""
     width, height = max(x for x, _ in corners), max(y for _, y in corners)
-    x = pitch / 2 + shift
-    while x < width:
-        y = pitch / 2
-        while y < height:
-            if not inside(corners, x, y):
-                y += pitch
+    x0, y0 = origin[0] % pitch, origin[1] % pitch
+    sites = []
+    for i in range(-1, int(width // pitch) + 2):
+        x = x0 + i * pitch
+        if x + pad / 2 <= 0 or x - pad / 2 >= width:
+            continue
+        for j in range(-1, int(height // pitch) + 2):
+            y = y0 + j * pitch
+            if y + pad / 2 <= 0 or y - pad / 2 >= height:
                 continue
-            under = [(abs(sx - x), sx) for sx, low, high in stripes if low <= y <= high]
-            if under and min(under)[0] <= pitch / 2:
-                points.append((min(under)[1], y))
-            y += pitch
-        x += pitch
-    return points
+            sites.append((x, y))
+    return sites
+
+
+def feeds(stripes, sites, pad):
+    """Points along each strap under each pad, one strap width apart, grouped by bump."""
+    groups = []
+    for bx, by in sites:
+        points = []
+        for x, low, high, width in sorted(stripes):
+            if x - width / 2 < bx - pad / 2 or x + width / 2 > bx + pad / 2:
+                continue
+            bottom, top = max(low, by - pad / 2), min(high, by + pad / 2)
+            count = int((top - bottom) / width + 1e-6)
+            if count < 1:
+                continue
+            start = bottom + (top - bottom - count * width) / 2 + width / 2
+            points += [(x, start + k * width) for k in range(count)]
+        if points:
+            groups.append(points)
+    return groups
 
 
 def main():
@@ -87,15 +101,20 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--layer", default="M9")
     parser.add_argument("--pitch", type=float, default=50.0)
+    parser.add_argument("--pad", type=float, default=16.0)
+    parser.add_argument("--origin", type=float, nargs=2, metavar=("X", "Y"),
+                        help="a power bump's centre in die coordinates; default half a pitch from the lower left corner")
     args = parser.parse_args()
+    origin = args.origin or (args.pitch / 2, args.pitch / 2)
     corners = die(args.def_file)
     found = straps(args.def_file, args.layer)
     for net, shift in (("VDD", 0.0), ("VSS", args.pitch / 2)):
-        points = feeds(found[net], corners, args.pitch, shift)
-        if not points:
-            raise SystemExit(f"no bump of {net} lies over an {args.layer} strap")
-        rows = ", ".join(f'["{args.layer}", {x:.3f}, {y:.3f}]' for x, y in points)
-        print(f"sources.{net} = [{rows}]")
+        sites = bumps(corners, args.pitch, args.pad, (origin[0] + shift, origin[1]))
+        groups = feeds(found[net], sites, args.pad)
+        if not groups:
+            raise SystemExit(f"no bump of {net} covers an {args.layer} strap")
+        rows = [", ".join(f'["{args.layer}", {x:.3f}, {y:.3f}]' for x, y in points) for points in groups]
+        print(f"sources.{net} = [\n    " + ",\n    ".join(rows) + ",\n]")
 
 
 if __name__ == "__main__":
