@@ -109,3 +109,17 @@ reset-sim: $(RESET_RTL) tests/xreset/xreset_tb.sv $(RESET_CASE).in.hex | $(OWN_D
 
 $(OWN_DIR)/xreset:
 	mkdir -p $@
+
+# whole sign-off from a clean checkout: every stage to GDS, the sign-off
+# command and the project's own checks; RECORD=1 records the figures
+RECORD ?=
+SIGNOFF_OUT := $(BUILD)/signoff
+
+.PHONY: signoff
+
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(if $(RECORD),--record) --out $(SIGNOFF_OUT) \
+	  || { echo "sign-off did not pass"; status=1; }; \
+	$(MAKE) --no-print-directory check_floorplan reset-sim scan-sim clock_report CLOCK_STAGE=6_final \
+	  || status=1; \
+	exit $${status:-0}
