@@ -452,8 +452,10 @@ area is A / 0.53 + M, with A the standard-cell area of the scan netlist and M
 the area of the macros and their halos (5 um on a macro's pin edge and 2 um
 on the others), so that the cells start at 53% of the free area.
 
-With A = 11,640 um2 and M = 16,908 um2 the L has 38,870 um2, which gives
-W = 270.54 um, H = 180.36 um and a notch of 108.22 by 90.18 um. The die is
+With A = 11,724 um2 and M = 16,908 um2 (the scan netlist at RTL freeze) the
+L needs 39,029 um2. H is rounded up to a multiple of 1.08 um and W to the
+placement grid, which gives W = 270.54 um, H = 180.36 um, an L of 39,036 um2
+and a notch of 108.22 by 90.18 um. The outline is fixed at these figures. The die is
 drawn as the L polygon (0, 0), (270.54, 0), (270.54, 90.18), (162.32, 90.18),
 (162.32, 180.36), (0, 180.36), on the placement grid.
 
