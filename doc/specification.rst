@@ -489,10 +489,14 @@ Power grid
 ----------
 
 The grid has M1 and M2 rails, M5 and M6 straps, M7 straps, and M8 and M9
-straps that are the block's supply pins, where the chip's grid joins it. The
-macros get M5 straps over their M4 supply stripes. Static IR drop is held to
-2.5% per rail with 3 mW for each 256x64 macro and 5 mW for each 64x256 macro,
-fed at points on the M9 straps that stand for the chip's bumps.
+straps that are the block's supply pins, where the chip's grid joins it. Each
+rail has an M8 and an M9 strap every 10.8 um, so that a bump's pad of about
+16 um always covers a whole M9 strap of its rail. The macros get M5 straps
+over their M4 supply stripes. Static IR drop is held to 2.5% per rail with 3 mW
+for each 256x64 macro and 5 mW for each 64x256 macro. The chip's bumps are
+taken as 16 um pads on a 50 um lattice for each rail, carried past the die's
+edges, and each pad feeds the M9 straps of its rail that lie under it. Where
+the bumps land on the block is an assumption for chip integration.
 
 Clocks
 ------
