@@ -1,8 +1,5 @@
 PNR_EXE := $(shell command -v laypnr)
 
-# the router's tree builder spends skew on timing unless it is bounded
-FLOW_TOOL_SETTINGS := CTS_ARGS="-max_skew 50"
-
 # synthesis
 $(SYNTH_NETLIST) $(SYNTH_HIER_NETLIST) &: tools/synth.tcl constraints/func.sdc $(RTL) $(SYNTH_DIR)/dont_use.txt
 	rm -rf $(SYNTH_DIR)/stages
