@@ -1,5 +1,4 @@
 source $::env(FLOW_DIR)/clock_tree.tcl
-source $::env(FLOW_DIR)/crossings.tcl
 source $::env(FLOW_DIR)/scan_enable.tcl
 source $::env(FLOW_DIR)/stage_report.tcl
 
@@ -9,7 +8,6 @@ rbin_hang_srams $::rbin_sram_clocks $::env(RBIN_SRAM_CLOCK_LEVELS)
 rbin_buffer_bare_clocks $buffer_cell
 estimate_parasitics -placement
 rbin_balance_clock hclk core_clk $buffer_cell $::env(RBIN_CLOCK_BALANCE_BIAS) $::env(RBIN_CLOCK_BALANCE)
-rbin_pad_crossings $::env(RBIN_CROSSING_BUFFER) $::env(RBIN_CROSSING_BUFFERS)
 
 # port budgets follow the built tree, so the constraints are read again before repair
 set ::clock_tree_built 1

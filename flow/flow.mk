@@ -16,8 +16,7 @@ FLOW_INPUTS := $(FLOW_CONFIG) $(CURDIR)/flow/ac_pins.csv $(addprefix $(CURDIR)/f
 	tapcell.tcl pdn.tcl check_grid.tcl supply_rc.tcl scan_stitch.tcl place_reports.tcl)
 REPORT_INPUTS := $(CURDIR)/flow/stage_report.tcl
 CTS_INPUTS := $(FLOW_CONFIG) $(ROUTE_CONFIG) $(REPORT_INPUTS) $(CURDIR)/flow/cts_prepare.tcl \
-	$(CURDIR)/flow/cts_finish.tcl $(CURDIR)/flow/clock_tree.tcl $(CURDIR)/flow/scan_enable.tcl \
-	$(CURDIR)/flow/crossings.tcl
+	$(CURDIR)/flow/cts_finish.tcl $(CURDIR)/flow/clock_tree.tcl $(CURDIR)/flow/scan_enable.tcl
 GRT_INPUTS := $(ROUTE_CONFIG) $(REPORT_INPUTS) $(CURDIR)/flow/grt_finish.tcl $(CURDIR)/flow/congestion.tcl \
 	$(CURDIR)/flow/scan_enable.tcl
 DRT_INPUTS := $(ROUTE_CONFIG) $(CURDIR)/flow/route_finish.tcl $(CURDIR)/flow/fill_finish.tcl

@@ -14,8 +14,6 @@ export RBIN_SRAM_CLOCK_LEVELS = 1
 export RBIN_CLOCK_BALANCE     = 12
 export RBIN_CLOCK_BALANCE_BIAS = 25
 export RBIN_SCAN_ENABLE_SLEW_MARGIN = 20
-export RBIN_CROSSING_BUFFER   = BUFx2_ASAP7_75t_L
-export RBIN_CROSSING_BUFFERS  = 2
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_finish.tcl
 
