@@ -15,11 +15,13 @@ is in this folder, named in the last column.
    S1    a58602f  synthesis            (+3)    --     --     --        --     10,053  synthesis.rst
    P1    deb07b4  global placement     +30.5   0      --     --        --     11,640  placement.rst
    F1    a9a785b  GDS and sign-off     +151.2  0      +5.2   3         0 (518)  12,841  signoff_f1.rst
+   I1    36d6f56  GDS and IR check     --      --     --     2         --       --      ir.rst
+   F2    7258576  GDS and sign-off     +100.5  0      +7.2   2         0 (518)  12,918  signoff_f2.rst
    ====  =======  ===================  ======  =====  =====  ========  =====  ======  ==========================
 
 The synthesis slack in parentheses is synthesis's own layout estimate. The
 placement area is that of the scan netlist, which sets the outline. F1's
 figures are sign-off's, on the extracted layout: hold in the func mode at FF
-(the shift mode missed by 120.2 ps), overflow as tracks over the adjusted
+(in F1 the shift mode missed by 120.2 ps), overflow as tracks over the adjusted
 capacity at the end of global routing, and DRC as sign-off's deck with the
 router's own markers in parentheses.
