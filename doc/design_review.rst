@@ -45,7 +45,7 @@ its state at the commit named in the README.
      - high
      - The packer's clock gate stays shut through a synchronous reset, its fill count survives, and the first TU after reset lands behind stale records.
      - Every clock gate is held open while its domain's reset is asserted.
-     - Bench run ``core_reset`` (reset while an engine is stalled, then a TU checked from its first word) passes. The four-state reset simulation is listed in the README.
+     - Bench run ``core_reset`` (reset while an engine is stalled, then a TU checked from its first word) passes, and so does the four-state reset simulation (``make reset-sim``), with every control output known after reset.
    * - R7
      - high
      - ``q_ready`` is a register that was 1 when ``core_rst_n`` falls, so a beat is taken at the first edge of reset. With a registered ``hresetn``, a write in the first cycle after reset is lost.
@@ -75,14 +75,14 @@ its state at the commit named in the README.
      - medium
      - A coefficient buffer turned 90 degrees has its M4 supply stripes parallel to the M5 straps.
      - Every macro stands upright with its pin edge east or west.
-     - The flow's supply connection check and the floorplan check pass on run P1 and fail on a rotated macro. Sign-off's grid checks wait for the whole run.
+     - The flow's supply connection check and the floorplan check pass and fail on a rotated macro. Sign-off's macros and grid checks pass in run F2.
    * - R13
      - medium
      - AHB-Lite at 2.5 ns with 1.25 ns in and 1.25 ns out leaves -75 ps for an input-to-output path.
      - ``ahb_hreadyout`` from a flop, ``ahb_hrdata`` from a read mux on the registered address, STATUS from flops.
-     - Placed slack on ``hclk`` is +696.8 ps with no input-to-output path (run P1). Sign-off timing waits for the whole run.
+     - Sign-off timing of both modes meets on ``hclk`` with no input-to-output path (run F2).
    * - R14
      - medium
      - The platform's don't-use list bars the scan flops and clock gates, and its hold buffers are BUFx2 of the first Vt, banned in SLVT by the kit update.
      - The project's list frees SDF* and ICG*. SLVT is never the first Vt.
-     - Synthesis keeps 321 clock gates and the flow swaps all flops to scan flops (run P1). The kit-update ECO's banned-cell count is not run yet.
+     - Synthesis keeps 321 clock gates and the flow swaps all flops to scan flops (runs P1 and F2). The kit-update ECO's banned-cell count is not run yet.
