@@ -18,7 +18,7 @@ $(PLACED_NETLIST): $(PLACED_ODB) tools/write_netlist.tcl
 EQ_LIBS = $(ALL_SLOW_LIBS) $(MACRO_LIBS)
 EQ_HOLDS_X = ^(x|undriven|full_case|parallel_case)\b
 
-eqcheck: $(NETLIST) $(SYNTH_NETLIST)
+equiv: $(NETLIST) $(SYNTH_NETLIST)
 	rm -rf $(EQ_RUN)
 	mkdir -p $(EQ_RUN)/in
 	gatesyn ref --top $(TOP) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
