@@ -17,7 +17,7 @@ MACRO_LIBS := $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram_256x64.
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_HIER_NETLIST := $(SYNTH_DIR)/$(TOP).hier.v
-EQ_DIR := $(BUILD)/eqcheck
+EQ_DIR := $(BUILD)/equiv
 EQ_RUN := $(EQ_DIR)/run
 
 # the layout flow reads the synthesized netlist and the functional constraints
@@ -35,7 +35,7 @@ NETLIST ?= $(PLACED_NETLIST)
 
 BENCH_CHECKS := lock,design,bench,coverage,mutants
 
-.PHONY: test model-test bench synth eqcheck early validate sim
+.PHONY: test model-test bench synth equiv early validate sim
 
 test:
 	@mkdir -p $(BUILD)
@@ -45,7 +45,7 @@ test:
 	$(call step,reset-sim)
 	$(call step,synth)
 	$(call step,place)
-	$(call step,eqcheck)
+	$(call step,equiv)
 	$(call step,scan-sim)
 	$(call step,early)
 	$(call step,check_floorplan)
