@@ -889,6 +889,15 @@ module whitefish_rbin_tb;
     $display("FIGURE long_short_stall_cycles %0d", q_stall_cycles);
   endtask
 
+  // two 32x32 TUs and then a run of 8x8 TUs, each a quarter nonzero, offered every cycle
+  task automatic test_large_small();
+    start_run("large_small");
+    finish_traffic();
+    $display("FIGURE large_small_q_ready_drops %0d", q_stall_cycles);
+    if (q_stall_cycles != 0)
+      report_error($sformatf("large_small: q_ready dropped in %0d cycles of the offered stream", q_stall_cycles));
+  endtask
+
   task automatic test_core_reset();
     logic [31:0] status;
     int restart;
@@ -1271,6 +1280,7 @@ module whitefish_rbin_tb;
       "budget": test_stream("budget");
       "directed": test_stream("directed");
       "long_short": test_long_short();
+      "large_small": test_large_small();
       "core_reset": test_core_reset();
       "fabric_reset": test_fabric_reset();
       "empty_ctu": test_empty_ctu();

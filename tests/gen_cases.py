@@ -405,6 +405,37 @@ def case_regs():
     return tus
 
 
+
+def clustered_tu(rng, log2w, log2h, per_group, ctu_end=0):
+    tu = model.make_tu(log2w, log2h, None, empty=1)
+    levels = zero_grid(tu.coded_width, tu.coded_height)
+    groups = model.diagonal_scan(tu.coded_width >> 2, tu.coded_height >> 2)
+    for index, count in enumerate(per_group):
+        gx, gy = groups[index]
+        places = [(4 * gx + x, 4 * gy + y) for y in range(4) for x in range(4)]
+        if index == len(per_group) - 1:
+            # the last level opens its CG's scan, so that the CG costs one position
+            places.remove((4 * gx, 4 * gy))
+            chosen = [(4 * gx, 4 * gy)] + rng.sample(places, count - 1)
+        else:
+            chosen = rng.sample(places, count)
+        for x, y in chosen:
+            levels[y][x] = signed(rng, rng.choice((1, 1, 1, 1, 2, 2, 3, 4)))
+    return model.make_tu(log2w, log2h, levels, chroma=0, dq=1, ctu_end=ctu_end)
+
+
+def case_large_small():
+    rng = random.Random(1010)
+    tus = []
+    # a quarter of the levels nonzero in every TU; the large TUs keep theirs in the 36 lowest-frequency CGs
+    for _ in range(2):
+        tus.append(clustered_tu(rng, 5, 5, [8] * 4 + [7] * 31 + [1]))
+    for index in range(120):
+        tus.append(clustered_tu(rng, 3, 3, [9, 3, 3, 1], ctu_end=int(index % 8 == 7)))
+    tus[-1].ctu_end = 1
+    return tus
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "stalls": case_stalls,
@@ -415,6 +446,7 @@ CASE_BUILDERS = {
     "reset": case_reset,
     "empty_ctu": case_empty_ctu,
     "regs": case_regs,
+    "large_small": case_large_small,
 }
 
 
