@@ -24,6 +24,7 @@
       "+test=budget",
       "+test=directed",
       "+test=long_short",
+      "+test=large_small",
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=empty_ctu",

@@ -7,6 +7,7 @@ module rbin_engine
 
   input  logic         tu_valid,
   input  tu_header_t   tu_hdr,
+  input  logic [5:0]   tu_base,
   input  logic [63:0]  tu_cg_nz,
   output logic         rd_en,
   output logic [7:0]   rd_addr,
@@ -39,6 +40,7 @@ module rbin_engine
     .scan_en    (scan_en),
     .tu_valid   (tu_valid),
     .tu_hdr     (tu_hdr),
+    .tu_base    (tu_base),
     .tu_cg_nz   (tu_cg_nz),
     .rd_en      (rd_en),
     .rd_addr    (rd_addr),

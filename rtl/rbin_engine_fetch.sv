@@ -7,6 +7,7 @@ module rbin_engine_fetch
 
   input  logic              tu_valid,
   input  tu_header_t        tu_hdr,
+  input  logic [5:0]        tu_base,
   input  logic [63:0]       tu_cg_nz,
   output logic              rd_en,
   output logic [7:0]        rd_addr,
@@ -34,6 +35,9 @@ module rbin_engine_fetch
   logic [2:0]  ys;
   logic [2:0]  x_max;
   logic [2:0]  y_max;
+  logic [5:0]  base;
+  logic [1:0]  shift;
+  logic [5:0]  group;
   logic        chroma;
   logic        first;
   logic [7:0]  row_coded;
@@ -72,7 +76,9 @@ module rbin_engine_fetch
   logic [2:0]  y_next;
 
   assign cg_final = (xs == 3'd0) && (ys == 3'd0);
-  assign cg_nz = tu_cg_nz[{ys, xs}];
+  // rows of the coded region lie one after another from the TU's base
+  assign group = base | 6'({ys, 3'b000} >> (2'd3 - shift)) | {3'd0, xs};
+  assign cg_nz = tu_cg_nz[group];
   assign need_data = first || cg_nz;
   assign coded = first || cg_final || cg_nz;
   assign tok_space = tok_count < 3'd4;
@@ -184,8 +190,10 @@ module rbin_engine_fetch
     if (take_tu) begin
       xs <= tu_hdr.last_x[4:2];
       ys <= tu_hdr.last_y[4:2];
-      x_max <= (3'd1 << (tu_hdr.log2zw - 3'd2)) - 3'd1;
-      y_max <= (3'd1 << (tu_hdr.log2zh - 3'd2)) - 3'd1;
+      x_max <= (3'd1 << grid_log2(tu_hdr.log2zw)) - 3'd1;
+      y_max <= (3'd1 << grid_log2(tu_hdr.log2zh)) - 3'd1;
+      base <= tu_base;
+      shift <= grid_log2(tu_hdr.log2zw);
       chroma <= tu_hdr.chroma;
     end else if (cg_step && !cg_final) begin
       if (xs != 3'd0 && ys != y_max) begin
@@ -229,7 +237,7 @@ module rbin_engine_fetch
   end
 
   always_ff @(posedge clk) begin
-    rd_addr <= {ys, start_read ? 2'd0 : phase, xs};
+    rd_addr <= {base, 2'b00} | 8'({ys, start_read ? 2'd0 : phase, 3'b000} >> (2'd3 - shift)) | {5'd0, xs};
   end
 
   // two CG registers, filled and emptied in turn

@@ -32,6 +32,28 @@ package rbin_pkg;
   localparam int BIN_DEPTH    = 64;
   localparam int ORDER_DEPTH  = 64;
 
+  // TUs queued per engine over its two coefficient buffers, and the queued
+  // work in coefficient groups that the distributor weighs
+  localparam int COEFF_QUEUE_DEPTH = 8;
+  localparam int WORK_W            = 7;
+  localparam int QUEUED_W          = 10;
+
+  typedef struct packed {
+    tu_header_t        hdr;
+    logic              sel;
+    logic [5:0]        base;
+    logic [WORK_W-1:0] work;
+  } coeff_entry_t;
+
+  // log2 of a coded dimension in coefficient groups, out-of-range sizes clamped
+  function automatic logic [1:0] grid_log2(input logic [2:0] log2z);
+    if (log2z >= 3'd5)
+      return 2'd3;
+    if (log2z <= 3'd2)
+      return 2'd0;
+    return 2'(log2z - 3'd2);
+  endfunction
+
   // engine CG walk tokens
   localparam logic [1:0] TOK_DATA  = 2'd0;
   localparam logic [1:0] TOK_ZERO  = 2'd1;

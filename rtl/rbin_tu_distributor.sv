@@ -26,14 +26,16 @@ module rbin_tu_distributor
   input  logic                          cfg_ready,
   input  logic [3:0]                    cfg_engine_mask,
 
-  input  logic [NUM_ENGINES-1:0]        cb_free,
+  input  logic [NUM_ENGINES-1:0][7:0]   cb_space,
   input  logic [NUM_ENGINES-1:0]        cb_release,
+  input  logic [NUM_ENGINES-1:0][WORK_W-1:0] cb_release_work,
   output logic [NUM_ENGINES-1:0]        cb_hdr_en,
   output tu_header_t [NUM_ENGINES-1:0]  cb_hdr,
   output logic [NUM_ENGINES-1:0]        cb_wr_en,
   output logic [NUM_ENGINES-1:0][7:0]   cb_wr_addr,
   output logic [NUM_ENGINES-1:0][63:0]  cb_wr_data,
   output logic [NUM_ENGINES-1:0]        cb_commit,
+  output logic [NUM_ENGINES-1:0][WORK_W-1:0] cb_work,
 
   output logic                          order_push,
   output logic [2:0]                    order_engine,
@@ -46,6 +48,7 @@ module rbin_tu_distributor
     logic [63:0] data;
     logic [2:0]  column_max;
     logic [4:0]  row_max;
+    logic [2:0]  size;
   } beat_t;
 
   // steps from the engine after the previous pick
@@ -56,17 +59,6 @@ module rbin_tu_distributor
       step = step + NUM_ENGINES;
     end
     return step;
-  endfunction
-
-  // log2 of the coded region's width or height in coefficient groups
-  function automatic logic [1:0] grid_log2(logic [2:0] log2z);
-    if (log2z >= 3'd5) begin
-      return 2'd3;
-    end
-    if (log2z <= 3'd2) begin
-      return 2'd0;
-    end
-    return 2'(log2z - 3'd2);
   endfunction
 
   // scan index plus one of each coefficient group in up-right diagonal order,
@@ -142,15 +134,15 @@ module rbin_tu_distributor
   logic [2:0]              pick;
 
   logic [NUM_ENGINES-1:0]  released;
-  logic [NUM_ENGINES-1:0]  fill_slot;
-  logic [NUM_ENGINES-1:0]  drain_slot;
-  logic [6:0]              work [NUM_ENGINES][2];
-  logic [7:0]              queued [NUM_ENGINES];
+  logic [WORK_W-1:0]       released_work [NUM_ENGINES];
+  logic [WORK_W-1:0]       pending_work [NUM_ENGINES];
+  logic [QUEUED_W-1:0]     queued [NUM_ENGINES];
+  logic [NUM_ENGINES-1:0]  space;
   logic [NUM_ENGINES-1:0]  start_early;
   logic [NUM_ENGINES-1:0]  start_late;
   logic [1:0]              start_columns_log2;
   logic [1:0]              start_rows_log2;
-  logic [6:0]              start_work;
+  logic [WORK_W-1:0]       start_work;
   logic [NUM_ENGINES-1:0][NUM_ENGINES-1:0] ahead;
 
   logic [NUM_ENGINES-1:0]  out_hdr_en;
@@ -210,6 +202,11 @@ module rbin_tu_distributor
       3'd7:    in_beat.row_max = 5'd31;
       default: in_beat.row_max = 5'd3;
     endcase
+    if (in_hdr.empty) begin
+      in_beat.size = 3'd7;
+    end else begin
+      in_beat.size = {1'b0, grid_log2(in_hdr.log2zw)} + {1'b0, grid_log2(in_hdr.log2zh)};
+    end
   end
 
   // two-beat skid for the beats already on their way when a tu start stalls
@@ -263,7 +260,7 @@ module rbin_tu_distributor
     end
   end
 
-  // a start needs a few cycles to show in cb_free
+  // a start needs a few cycles to show in cb_space
   always_comb begin
     for (int e = 0; e < NUM_ENGINES; e++) begin
       if (e == NEAR_ENGINE) begin
@@ -274,7 +271,14 @@ module rbin_tu_distributor
     end
   end
 
-  assign candidate = cb_free & enabled & ~holdoff;
+  // room for the TU at the head, by its size class
+  always_comb begin
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      space[e] = cb_space[e][head.size];
+    end
+  end
+
+  assign candidate = space & enabled & ~holdoff;
 
   // the candidate ahead of every other candidate
   always_comb begin
@@ -406,35 +410,27 @@ module rbin_tu_distributor
     end
   end
 
-  // queued work per engine, in coefficient groups
+  // queued work per engine, in coefficient groups; the buffer stores each
+  // TU's work with it and hands it back when the engine releases the TU
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      released   <= '0;
-      fill_slot  <= '0;
-      drain_slot <= '0;
+      released <= '0;
       for (int e = 0; e < NUM_ENGINES; e++) begin
-        work[e][0] <= '0;
-        work[e][1] <= '0;
+        released_work[e] <= '0;
+        pending_work[e]  <= '0;
+        queued[e]        <= '0;
       end
     end else begin
       released <= cb_release;
       for (int e = 0; e < NUM_ENGINES; e++) begin
-        if (released[e]) begin
-          drain_slot[e]          <= !drain_slot[e];
-          work[e][drain_slot[e]] <= '0;
-        end
-        // a start may refill the slot that empties in the same cycle
+        released_work[e] <= cb_release_work[e];
         if (start_late[e]) begin
-          fill_slot[e]          <= !fill_slot[e];
-          work[e][fill_slot[e]] <= start_work;
+          pending_work[e] <= start_work;
         end
+        queued[e] <= queued[e]
+                     + (start_late[e] ? QUEUED_W'(start_work) : '0)
+                     - (released[e] ? QUEUED_W'(released_work[e]) : '0);
       end
-    end
-  end
-
-  always_comb begin
-    for (int e = 0; e < NUM_ENGINES; e++) begin
-      queued[e] = {1'b0, work[e][0]} + {1'b0, work[e][1]};
     end
   end
 
@@ -460,6 +456,7 @@ module rbin_tu_distributor
       assign cb_hdr_en[e]  = out_hdr_en[e];
       assign cb_wr_en[e]   = out_wr_en[e];
       assign cb_commit[e]  = out_commit[e];
+      assign cb_work[e]    = pending_work[e];
       assign cb_hdr[e]     = out_hdr;
       assign cb_wr_addr[e] = out_addr;
       assign cb_wr_data[e] = out_data;
@@ -498,6 +495,7 @@ module rbin_tu_distributor
         pipe_data <= out_data;
       end
 
+      assign cb_work[e]    = pending_work[e];
       assign cb_hdr[e]     = pipe_hdr;
       assign cb_wr_addr[e] = pipe_addr;
       assign cb_wr_data[e] = pipe_data;

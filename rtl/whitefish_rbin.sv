@@ -65,8 +65,10 @@ module whitefish_rbin
   logic                          cfg_rc_en;
   logic [3:0]                    cfg_engine_mask;
 
-  logic [NUM_ENGINES-1:0]        cb_free;
+  logic [NUM_ENGINES-1:0][7:0]   cb_space;
   logic [NUM_ENGINES-1:0]        cb_release;
+  logic [NUM_ENGINES-1:0][WORK_W-1:0] cb_release_work;
+  logic [NUM_ENGINES-1:0][WORK_W-1:0] cb_work;
   logic [NUM_ENGINES-1:0]        cb_hdr_en;
   tu_header_t [NUM_ENGINES-1:0]  cb_hdr;
   logic [NUM_ENGINES-1:0]        cb_wr_en;
@@ -150,14 +152,16 @@ module whitefish_rbin
     .q_tu_empty      (q_tu_empty),
     .cfg_ready       (cfg_ready),
     .cfg_engine_mask (cfg_engine_mask),
-    .cb_free         (cb_free),
+    .cb_space        (cb_space),
     .cb_release      (cb_release),
+    .cb_release_work (cb_release_work),
     .cb_hdr_en       (cb_hdr_en),
     .cb_hdr          (cb_hdr),
     .cb_wr_en        (cb_wr_en),
     .cb_wr_addr      (cb_wr_addr),
     .cb_wr_data      (cb_wr_data),
     .cb_commit       (cb_commit),
+    .cb_work         (cb_work),
     .order_push      (order_push),
     .order_engine    (order_engine),
     .order_full      (order_full)
@@ -167,6 +171,7 @@ module whitefish_rbin
   for (genvar e = 0; e < NUM_ENGINES; e++) begin : gen_engine
     logic         tu_valid;
     tu_header_t   tu_hdr;
+    logic [5:0]   tu_base;
     logic [63:0]  tu_cg_nz;
     logic         rd_en;
     logic [7:0]   rd_addr;
@@ -178,24 +183,27 @@ module whitefish_rbin
     logic         bb_wr_space;
 
     rbin_coeff_buffer u_cbuf (
-      .clk        (core_clk),
-      .rst_n      (engine_rst_n[e]),
-      .scan_en    (scan_en),
-      .cb_free    (cb_free[e]),
-      .cb_release (cb_release[e]),
-      .cb_hdr_en  (cb_hdr_en[e]),
-      .cb_hdr     (cb_hdr[e]),
-      .cb_wr_en   (cb_wr_en[e]),
-      .cb_wr_addr (cb_wr_addr[e]),
-      .cb_wr_data (cb_wr_data[e]),
-      .cb_commit  (cb_commit[e]),
-      .tu_valid   (tu_valid),
-      .tu_hdr     (tu_hdr),
-      .tu_cg_nz   (tu_cg_nz),
-      .rd_en      (rd_en),
-      .rd_addr    (rd_addr),
-      .rd_data    (rd_data),
-      .tu_release (tu_release)
+      .clk             (core_clk),
+      .rst_n           (engine_rst_n[e]),
+      .scan_en         (scan_en),
+      .cb_space        (cb_space[e]),
+      .cb_release      (cb_release[e]),
+      .cb_release_work (cb_release_work[e]),
+      .cb_hdr_en       (cb_hdr_en[e]),
+      .cb_hdr          (cb_hdr[e]),
+      .cb_wr_en        (cb_wr_en[e]),
+      .cb_wr_addr      (cb_wr_addr[e]),
+      .cb_wr_data      (cb_wr_data[e]),
+      .cb_commit       (cb_commit[e]),
+      .cb_work         (cb_work[e]),
+      .tu_valid        (tu_valid),
+      .tu_hdr          (tu_hdr),
+      .tu_base         (tu_base),
+      .tu_cg_nz        (tu_cg_nz),
+      .rd_en           (rd_en),
+      .rd_addr         (rd_addr),
+      .rd_data         (rd_data),
+      .tu_release      (tu_release)
     );
 
     rbin_engine u_engine (
@@ -204,6 +212,7 @@ module whitefish_rbin
       .scan_en     (scan_en),
       .tu_valid    (tu_valid),
       .tu_hdr      (tu_hdr),
+      .tu_base     (tu_base),
       .tu_cg_nz    (tu_cg_nz),
       .rd_en       (rd_en),
       .rd_addr     (rd_addr),

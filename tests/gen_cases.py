@@ -134,6 +134,13 @@ def case_workload():
         tus.append(tu)
         total += coded_levels(tu)
     tus[-1].ctu_end = 1
+    # three stretches of the large_small mix, each starting at a CTU boundary
+    stretch_rng = random.Random(1011)
+    for fraction in (0.75, 0.5, 0.25):
+        place = int(len(tus) * fraction)
+        while not tus[place - 1].ctu_end:
+            place += 1
+        tus[place:place] = large_small_stretch(stretch_rng, 24)
     return tus
 
 
@@ -424,16 +431,18 @@ def clustered_tu(rng, log2w, log2h, per_group, ctu_end=0):
     return model.make_tu(log2w, log2h, levels, chroma=0, dq=1, ctu_end=ctu_end)
 
 
-def case_large_small():
-    rng = random.Random(1010)
-    tus = []
+def large_small_stretch(rng, small_count):
     # a quarter of the levels nonzero in every TU; the large TUs keep theirs in the 36 lowest-frequency CGs
+    tus = []
     for _ in range(2):
         tus.append(clustered_tu(rng, 5, 5, [8] * 4 + [7] * 31 + [1]))
-    for index in range(120):
-        tus.append(clustered_tu(rng, 3, 3, [9, 3, 3, 1], ctu_end=int(index % 8 == 7)))
-    tus[-1].ctu_end = 1
+    for index in range(small_count):
+        tus.append(clustered_tu(rng, 3, 3, [9, 3, 3, 1], ctu_end=int(index % 8 == 7 or index == small_count - 1)))
     return tus
+
+
+def case_large_small():
+    return large_small_stretch(random.Random(1010), 120)
 
 
 CASE_BUILDERS = {
