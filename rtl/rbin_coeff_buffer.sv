@@ -39,10 +39,12 @@ module rbin_coeff_buffer
   logic [1:0]                   write_shift;
   tu_header_t                   write_hdr;
 
+  logic [6:0]                   aligned_base [7];
+  logic [6:0]                   aligned_end [7];
   logic [2:0]                   new_size;
   logic [1:0]                   new_shift;
-  logic [6:0]                   new_mask;
   logic [6:0]                   new_base;
+  logic [6:0]                   new_end;
   logic                         new_sel;
 
   logic                         cur_sel;
@@ -58,7 +60,6 @@ module rbin_coeff_buffer
   coeff_entry_t                 push_entry;
   logic                         push;
   logic [COUNT_W-1:0]           count;
-  logic [COUNT_W-1:0]           count_next;
   logic                         front_in_fill;
   logic                         swap;
 
@@ -70,12 +71,20 @@ module rbin_coeff_buffer
   logic [1:0][COEFF_ADDR_W-1:0] ram_addr;
   logic [1:0][COEFF_DATA_W-1:0] ram_rdata;
 
-  // placement of a starting TU, aligned to its own size in coefficient groups
+  // placement of a starting TU, aligned to its own size in coefficient groups;
+  // every size's place is formed from the registered pointer, ahead of the header
+  always_comb begin
+    for (int size = 0; size < 7; size++) begin
+      aligned_base[size] = (fill_ptr + 7'((1 << size) - 1)) & ~7'((1 << size) - 1);
+      aligned_end[size]  = aligned_base[size] + 7'(1 << size);
+    end
+  end
+
   assign new_shift = grid_log2(cb_hdr.log2zw);
   assign new_size  = {1'b0, new_shift} + {1'b0, grid_log2(cb_hdr.log2zh)};
-  assign new_mask  = (7'd1 << new_size) - 7'd1;
   assign new_sel   = swap ? !fill_sel : fill_sel;
-  assign new_base  = swap ? 7'd0 : ((fill_ptr + new_mask) & ~new_mask);
+  assign new_base  = swap ? 7'd0 : aligned_base[new_size];
+  assign new_end   = swap ? 7'(1 << new_size) : aligned_end[new_size];
 
   // the engine turns to the filling buffer once its front TU lies there,
   // at a TU boundary of the fill side
@@ -97,7 +106,7 @@ module rbin_coeff_buffer
       fill_ptr_next = '0;
     end
     if (cb_hdr_en && !cb_hdr.empty) begin
-      fill_ptr_next = new_base + (7'd1 << new_size);
+      fill_ptr_next = new_end;
       writing_next  = 1'b1;
     end else if (cb_commit) begin
       writing_next = 1'b0;
@@ -175,10 +184,14 @@ module rbin_coeff_buffer
     .count     (count)
   );
 
-  assign count_next = count + COUNT_W'(push) - COUNT_W'(tu_release);
-
   // room for the next TU, by its size in coefficient groups; bit 7 is an
-  // empty TU, which needs a queue entry only
+  // empty TU, which needs a queue entry only. A starting TU clears every bit
+  // for a cycle, so that the bits can follow the registered state, because a
+  // start is the only event that takes room away.
+  logic entry_free;
+
+  assign entry_free = {1'b0, count} + COUNT_W'(writing) < (COUNT_W + 1)'(COEFF_QUEUE_DEPTH);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cb_space        <= '0;
@@ -186,10 +199,9 @@ module rbin_coeff_buffer
       cb_release_work <= '0;
     end else begin
       for (int size = 0; size < 7; size++) begin
-        cb_space[size] <= ({1'b0, count_next} + COUNT_W'(writing_next) < (COUNT_W + 1)'(COEFF_QUEUE_DEPTH))
-                          && {1'b0, fill_ptr_next} <= 8'(64 - (1 << size));
+        cb_space[size] <= !cb_hdr_en && entry_free && fill_ptr <= 7'(64 - (1 << size));
       end
-      cb_space[7]     <= {1'b0, count_next} + COUNT_W'(writing_next) < (COUNT_W + 1)'(COEFF_QUEUE_DEPTH);
+      cb_space[7]     <= !cb_hdr_en && entry_free;
       cb_release      <= tu_release;
       cb_release_work <= head.work;
     end
