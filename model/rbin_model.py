@@ -692,6 +692,8 @@ def tus_from_beats(values):
             tu.levels = [[0] * width for _ in range(1 << log2zh)]
             for k in range((width << log2zh) // 4):
                 data = values[position + k]
+                if k and data >> 90 & 1:
+                    raise ValueError(f"beat {position + k} starts a TU inside the coded region of the one before")
                 y = (4 * k) // width
                 x = (4 * k) % width
                 for i in range(4):

@@ -395,6 +395,31 @@ def test_sbt_budget_and_last_cmax():
     assert all(t.x < 16 and t.y < 16 for t in result.trace)
 
 
+def test_sbt_sends_coded_region_only():
+    levels = [[0] * 16 for _ in range(16)]
+    levels[15][15] = 3
+    sbt = model.make_tu(5, 5, levels, log2zw=4, log2zh=4)
+    small = model.make_tu(3, 3, [[1] + [0] * 7] + [[0] * 8 for _ in range(7)])
+    stream = model.beats(sbt) + model.beats(small)
+    assert len(model.beats(sbt)) == 64
+    assert stream[64] >> 90 & 1
+    back = model.tus_from_beats(stream)
+    assert [t.levels for t in back] == [sbt.levels, small.levels]
+
+    # the whole 32x32 region in 256 beats is not a TU of this header
+    padded = model.beats(model.make_tu(5, 5, [row + [0] * 16 for row in levels] + [[0] * 32 for _ in range(16)]))
+    header = stream[0]
+    padded[0] = header | (padded[0] & ((1 << 64) - 1))
+    with pytest.raises(ValueError, match="should start a TU"):
+        model.tus_from_beats(padded + model.beats(small))
+
+    # a header without the zero-out, followed by only the 16x16 region, runs into the next TU
+    full_header = model.beats(model.make_tu(5, 5, [row + [0] * 16 for row in levels] + [[0] * 32 for _ in range(16)]))[0]
+    short = [full_header | (stream[0] & ((1 << 64) - 1))] + stream[1:]
+    with pytest.raises(ValueError, match="inside the coded region"):
+        model.tus_from_beats(short + [model.beats(small)[0]] * 200)
+
+
 @pytest.mark.parametrize("value, rice, bins", [
     (0, 0, "0"),
     (4, 0, "11110"),
