@@ -7,7 +7,7 @@ cd "$root"
 
 rtl_files="rtl/rbin_pkg.sv rtl/rbin_cdc_sync.sv rtl/rbin_cdc_handshake.sv rtl/rbin_clock_gate.sv
   rtl/rbin_sram_256x64.sv rtl/rbin_sram_64x256.sv rtl/rbin_order_fifo.sv rtl/rbin_tu_distributor.sv
-  rtl/rbin_coeff_buffer.sv rtl/rbin_bin_buffer.sv rtl/rbin_merger.sv rtl/rbin_ctu_counter.sv
+  rtl/rbin_coeff_buffer.sv rtl/rbin_engine_fifo.sv rtl/rbin_bin_buffer.sv rtl/rbin_merger.sv rtl/rbin_ctu_counter.sv
   rtl/rbin_regs.sv rtl/macros/fakeram_256x64.sv rtl/macros/fakeram7_64x256.sv
   rtl/macros/ICGx1_ASAP7_75t_R.sv"
 

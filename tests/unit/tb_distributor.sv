@@ -4,64 +4,106 @@ module tb_distributor;
 
   localparam int ENGINES = 4;
 
-  logic                          clk = 1'b0;
-  logic                          rst_n = 1'b0;
+  logic                           clk = 1'b0;
+  logic                           rst_n = 1'b0;
 
-  logic                          q_valid = 1'b0;
-  logic                          q_ready;
-  logic [63:0]                   q_data;
-  logic                          q_first;
-  tu_header_t                    q_hdr;
-  logic                          cfg_ready = 1'b0;
-  logic [3:0]                    cfg_mask = 4'hF;
+  logic                           q_valid = 1'b0;
+  logic                           q_ready;
+  logic [63:0]                    q_data;
+  logic                           q_first;
+  tu_header_t                     q_hdr;
+  logic                           cfg_ready = 1'b0;
+  logic [3:0]                     cfg_mask = 4'hF;
 
-  logic [ENGINES-1:0]            cb_free;
-  logic [ENGINES-1:0]            cb_release;
-  logic [ENGINES-1:0]            cb_hdr_en;
-  tu_header_t [ENGINES-1:0]      cb_hdr;
-  logic [ENGINES-1:0]            cb_wr_en;
-  logic [ENGINES-1:0][7:0]       cb_wr_addr;
-  logic [ENGINES-1:0][63:0]      cb_wr_data;
-  logic [ENGINES-1:0]            cb_commit;
-  logic                          order_push;
-  logic [2:0]                    order_engine;
-  logic                          order_full;
-  logic                          order_pop = 1'b0;
-  logic [2:0]                    order_head;
-  logic                          order_empty;
+  logic [ENGINES-1:0][7:0]        cb_space;
+  logic [ENGINES-1:0]             cb_release;
+  logic [ENGINES-1:0][WORK_W-1:0] cb_release_work;
+  logic [ENGINES-1:0]             cb_hdr_en;
+  tu_header_t [ENGINES-1:0]       cb_hdr;
+  logic [ENGINES-1:0]             cb_wr_en;
+  logic [ENGINES-1:0][7:0]        cb_wr_addr;
+  logic [ENGINES-1:0][63:0]       cb_wr_data;
+  logic [ENGINES-1:0]             cb_commit;
+  logic [ENGINES-1:0][WORK_W-1:0] cb_work;
+  logic                           order_push;
+  logic [2:0]                     order_engine;
+  logic                           order_full;
+  logic                           order_pop = 1'b0;
+  logic [2:0]                     order_head;
+  logic                           order_empty;
 
-  logic [ENGINES-1:0]            tu_valid;
-  tu_header_t [ENGINES-1:0]      tu_hdr;
-  logic [ENGINES-1:0][63:0]      tu_cg_nz;
-  logic [ENGINES-1:0]            rd_en;
-  logic [ENGINES-1:0][7:0]       rd_addr;
-  logic [ENGINES-1:0][63:0]      rd_data;
-  logic [ENGINES-1:0]            tu_release;
+  logic [ENGINES-1:0]             tu_valid;
+  tu_header_t [ENGINES-1:0]       tu_hdr;
+  logic [ENGINES-1:0][5:0]        tu_base;
+  logic [ENGINES-1:0][63:0]       tu_cg_nz;
+  logic [ENGINES-1:0]             rd_en;
+  logic [ENGINES-1:0][7:0]        rd_addr;
+  logic [ENGINES-1:0][63:0]       rd_data;
+  logic [ENGINES-1:0]             tu_release;
+
+  // taps inside the buffers
+  logic [ENGINES-1:0][1:0]        macro_write;
+  logic [ENGINES-1:0][1:0]        macro_read;
+  logic [ENGINES-1:0][1:0][7:0]   macro_addr;
+  logic [ENGINES-1:0]             swap;
+  logic [ENGINES-1:0][6:0]        placement;
 
   typedef struct {
     tu_header_t  hdr;
     logic [15:0] level [32][32];
   } tu_t;
 
-  tu_t                           tus [$];
-  int                            engine_tus [ENGINES][$];
-  int                            beats_offered = 0;
-  int                            beats_taken = 0;
-  int                            tus_pushed = 0;
-  int                            tus_checked = 0;
-  int                            errors = 0;
-  int                            valid_percent = 90;
-  int                            release_delay = 3;
-  int                            order_pop_percent = 50;
-  logic [2:0]                    last_push_engine = 3'(ENGINES - 1);
-  int                            choice_errors = 0;
-  int                            choices_checked = 0;
-  int                            choices_passing_over = 0;
-  logic                          check_choice = 1'b0;
-  logic [ENGINES-1:0]            free_before;
-  int                            held_work [ENGINES][$];
-  int                            cycles_since_push = 0;
-  int                            cycles_since_release = 0;
+  tu_t                            tus [$];
+  int                             beats_offered = 0;
+  int                             beats_taken = 0;
+  int                             tus_pushed = 0;
+  int                             tus_checked = 0;
+  int                             errors = 0;
+  int                             reports = 0;
+  int                             reports_shown = 20;
+  int                             valid_percent = 90;
+  int                             release_delay = 3;
+  int                             order_pop_percent = 50;
+  int                             largest_log2 = 5;
+  int                             empty_percent = 10;
+  logic                           input_on = 1'b1;
+  logic                           input_idle = 1'b1;
+  logic [2:0]                     last_push_engine = 3'(ENGINES - 1);
+  int                             choice_errors = 0;
+  int                             choices_checked = 0;
+  int                             choices_passing_over = 0;
+  logic                           check_choice = 1'b0;
+  logic [ENGINES-1:0][7:0]        space_before;
+  int                             held_work [ENGINES][$];
+  int                             cycles_since_push = 0;
+  int                             cycles_since_release = 0;
+
+  // where each TU went and what became of it, by TU number
+  int                             tu_macro [int];
+  int                             tu_place [int];
+  bit                             tu_written [int];
+
+  // per engine
+  int                             start_tus [ENGINES][$];
+  int                             engine_tus [ENGINES][$];
+  int                             live_tus [ENGINES][$];
+  int                             writing_tu [ENGINES];
+  int                             beats_written [ENGINES];
+  int                             holding_tu [ENGINES];
+  int                             released_tu [ENGINES];
+  logic [ENGINES-1:0]             hold = '0;
+  int                             most_entries [ENGINES];
+  int                             swaps [ENGINES];
+  int                             offer_wait [ENGINES];
+  int                             longest_offer_wait [ENGINES];
+  int                             offer_wait_run [ENGINES];
+
+  // coverage of the queue
+  int                             offset_places [4];
+  int                             queue_full_stops = 0;
+  int                             room_stops = 0;
+  int                             work_checks = 0;
+  int                             drains = 0;
 
   rbin_tu_distributor #(
     .NUM_ENGINES (ENGINES)
@@ -85,14 +127,16 @@ module tb_distributor;
     .q_tu_empty      (q_hdr.empty),
     .cfg_ready       (cfg_ready),
     .cfg_engine_mask (cfg_mask),
-    .cb_free         (cb_free),
+    .cb_space        (cb_space),
     .cb_release      (cb_release),
+    .cb_release_work (cb_release_work),
     .cb_hdr_en       (cb_hdr_en),
     .cb_hdr          (cb_hdr),
     .cb_wr_en        (cb_wr_en),
     .cb_wr_addr      (cb_wr_addr),
     .cb_wr_data      (cb_wr_data),
     .cb_commit       (cb_commit),
+    .cb_work         (cb_work),
     .order_push      (order_push),
     .order_engine    (order_engine),
     .order_full      (order_full)
@@ -112,36 +156,21 @@ module tb_distributor;
     .full      (order_full)
   );
 
-  for (genvar e = 0; e < ENGINES; e++) begin : gen_engine
-    rbin_coeff_buffer u_cbuf (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .scan_en    (1'b0),
-      .cb_free    (cb_free[e]),
-      .cb_release (cb_release[e]),
-      .cb_hdr_en  (cb_hdr_en[e]),
-      .cb_hdr     (cb_hdr[e]),
-      .cb_wr_en   (cb_wr_en[e]),
-      .cb_wr_addr (cb_wr_addr[e]),
-      .cb_wr_data (cb_wr_data[e]),
-      .cb_commit  (cb_commit[e]),
-      .tu_valid   (tu_valid[e]),
-      .tu_hdr     (tu_hdr[e]),
-      .tu_cg_nz   (tu_cg_nz[e]),
-      .rd_en      (rd_en[e]),
-      .rd_addr    (rd_addr[e]),
-      .rd_data    (rd_data[e]),
-      .tu_release (tu_release[e])
-    );
-  end
-
   always #5 clk = !clk;
+
+  task automatic fail(input string message);
+    if (reports < reports_shown) begin
+      $display("FAIL %s", message);
+    end
+    reports++;
+    errors++;
+  endtask
 
   function automatic tu_t random_tu();
     tu_t tu;
     int  density;
-    tu.hdr.log2zw  = 3'($urandom_range(5, 2));
-    tu.hdr.log2zh  = 3'($urandom_range(5, 2));
+    tu.hdr.log2zw  = 3'($urandom_range(largest_log2, 2));
+    tu.hdr.log2zh  = 3'($urandom_range(largest_log2, 2));
     tu.hdr.log2w   = tu.hdr.log2zw + 3'($urandom_range(1));
     tu.hdr.log2h   = tu.hdr.log2zh + 3'($urandom_range(1));
     tu.hdr.chroma  = 1'($urandom_range(1));
@@ -149,7 +178,7 @@ module tb_distributor;
     tu.hdr.last_x  = 5'($urandom_range((1 << tu.hdr.log2zw) - 1));
     tu.hdr.last_y  = 5'($urandom_range((1 << tu.hdr.log2zh) - 1));
     tu.hdr.ctu_end = $urandom_range(3) == 0;
-    tu.hdr.empty   = $urandom_range(9) == 0;
+    tu.hdr.empty   = $urandom_range(99) < empty_percent;
     density = $urandom_range(60);
     for (int y = 0; y < 32; y++) begin
       for (int x = 0; x < 32; x++) begin
@@ -157,6 +186,18 @@ module tb_distributor;
       end
     end
     return tu;
+  endfunction
+
+  function automatic logic [63:0] row_word(int index, int y, int x);
+    return {tus[index].level[y][x + 3], tus[index].level[y][x + 2], tus[index].level[y][x + 1], tus[index].level[y][x]};
+  endfunction
+
+  // log2 of the TU's coefficient groups, 7 for an empty TU as in cb_space
+  function automatic int size_class(tu_header_t hdr);
+    if (hdr.empty) begin
+      return 7;
+    end
+    return int'(grid_log2(hdr.log2zw)) + int'(grid_log2(hdr.log2zh));
   endfunction
 
   // coefficient groups from the first up to the one holding the last position, in diagonal scan
@@ -186,7 +227,7 @@ module tb_distributor;
   function automatic int queued_work(int e);
     int sum;
     sum = 0;
-    foreach (held_work[e][i]) begin
+    for (int i = 0; i < held_work[e].size(); i++) begin
       sum += held_work[e][i];
     end
     return sum;
@@ -196,6 +237,23 @@ module tb_distributor;
     return (e - previous - 1 + ENGINES) % ENGINES;
   endfunction
 
+  // a live TU of the same macro whose groups meet those of the given one
+  function automatic int overlapping(int e, int index);
+    int first;
+    int last;
+    first = tu_place[index];
+    last  = first + (1 << size_class(tus[index].hdr)) - 1;
+    for (int i = 0; i < live_tus[e].size(); i++) begin
+      int other;
+      other = live_tus[e][i];
+      if (!tus[other].hdr.empty && tu_macro[other] == tu_macro[index]
+          && tu_place[other] <= last && first < tu_place[other] + (1 << size_class(tus[other].hdr))) begin
+        return other;
+      end
+    end
+    return -1;
+  endfunction
+
   // quantizer: holds each beat until taken
   initial begin
     @(posedge rst_n);
@@ -203,12 +261,23 @@ module tb_distributor;
       tu_t tu;
       int  width;
       int  height;
+      @(negedge clk);
+      while (!input_on) begin
+        q_valid    = 1'b0;
+        q_data     = 'x;
+        q_first    = 1'bx;
+        input_idle = 1'b1;
+        @(negedge clk);
+      end
+      input_idle = 1'b0;
       tu = random_tu();
       width  = 1 << tu.hdr.log2zw;
       height = 1 << tu.hdr.log2zh;
       for (int y = 0; y < height; y++) begin
         for (int x = 0; x < width; x += 4) begin
-          @(negedge clk);
+          if (x != 0 || y != 0) begin
+            @(negedge clk);
+          end
           while ($urandom_range(99) >= valid_percent) begin
             q_valid = 1'b0;
             q_data  = 'x;
@@ -239,25 +308,51 @@ module tb_distributor;
     end
   end
 
+  always @(negedge clk) begin
+    order_pop = !order_empty && $urandom_range(99) < order_pop_percent;
+  end
+
+  // pick, write side and release side, in the order of a cycle
   always @(posedge clk) begin
+    int index;
+    int size;
+    int settled;
+
+    // the distributor's queued work against the TUs held, once settled
+    settled = cycles_since_push >= 3 && cycles_since_release >= 4;
+    if (rst_n && settled) begin
+      work_checks++;
+      for (int e = 0; e < ENGINES; e++) begin
+        if (int'(dut.queued[e]) != queued_work(e)) begin
+          fail($sformatf("engine %0d queued work %0d, its tus hold %0d", e, dut.queued[e], queued_work(e)));
+        end
+      end
+    end
+
     if (q_valid && q_ready) begin
       beats_taken <= beats_taken + 1;
       if (!cfg_ready) begin
-        $display("FAIL beat taken before the configuration arrived");
-        errors++;
+        fail("beat taken before the configuration arrived");
       end
     end
+
     if (order_push) begin
-      engine_tus[order_engine].push_back(tus_pushed);
-      tus_pushed <= tus_pushed + 1;
+      index = tus_pushed;
+      size  = size_class(tus[index].hdr);
+      engine_tus[order_engine].push_back(index);
+      start_tus[order_engine].push_back(index);
+      tus_pushed++;
       if (!(cfg_mask == 4'h0 ? order_engine == 3'd0 : cfg_mask[order_engine])) begin
-        $display("FAIL tu given to engine %0d outside mask %h", order_engine, cfg_mask);
-        errors++;
+        fail($sformatf("tu given to engine %0d outside mask %h", order_engine, cfg_mask));
       end
-      // the engine taken has the least queued work of those free, ties going
-      // to the first after the previous one; checked once the counts have
-      // settled (a start counts from three cycles after its push, a release
-      // from four cycles after it)
+      if (!space_before[order_engine][size]) begin
+        fail($sformatf("tu %0d of size class %0d given to engine %0d, whose cb_space was %b",
+                       index, size, order_engine, space_before[order_engine]));
+      end
+      // the engine taken has the least queued work of those with room, ties
+      // going to the first after the previous one; checked once the counts
+      // have settled (a start counts from three cycles after its push, a
+      // release from four cycles after it)
       if (check_choice && cycles_since_push >= 3 && cycles_since_release >= 4) begin
         int chosen;
         int chosen_work;
@@ -265,86 +360,318 @@ module tb_distributor;
         chosen_work = queued_work(chosen);
         choices_checked++;
         for (int other = 0; other < ENGINES; other++) begin
-          if (other != chosen && cfg_mask[other] && free_before[other]) begin
+          if (other != chosen && cfg_mask[other] && space_before[other][size]) begin
             if (rotation_step(other, last_push_engine) < rotation_step(chosen, last_push_engine)) begin
               choices_passing_over++;
             end
             if (queued_work(other) < chosen_work
                 || (queued_work(other) == chosen_work
                     && rotation_step(other, last_push_engine) < rotation_step(chosen, last_push_engine))) begin
-              $display("FAIL tu %0d to engine %0d with work %0d, engine %0d was free with work %0d",
-                       tus_pushed, chosen, chosen_work, other, queued_work(other));
               choice_errors++;
+              fail($sformatf("tu %0d to engine %0d with work %0d, engine %0d had room with work %0d",
+                             index, chosen, chosen_work, other, queued_work(other)));
             end
           end
         end
       end
-      held_work[order_engine].push_back(scan_groups(tus[tus_pushed].hdr));
+      held_work[order_engine].push_back(scan_groups(tus[index].hdr));
       last_push_engine <= order_engine;
     end
+
     for (int e = 0; e < ENGINES; e++) begin
+      // swap only between TUs on both sides
+      if (rst_n && swap[e]) begin
+        swaps[e]++;
+        if (writing_tu[e] >= 0 && !cb_commit[e]) begin
+          fail($sformatf("engine %0d buffers swap with tu %0d written up to beat %0d",
+                         e, writing_tu[e], beats_written[e]));
+        end
+        if (holding_tu[e] >= 0) begin
+          fail($sformatf("engine %0d buffers swap while the engine reads tu %0d", e, holding_tu[e]));
+        end
+      end
+
+      // work returned one cycle after each release
+      if (cb_release[e] != (released_tu[e] >= 0)) begin
+        fail($sformatf("engine %0d cb_release %0d, tu_release a cycle earlier %0d",
+                       e, cb_release[e], released_tu[e] >= 0));
+      end else if (cb_release[e] && int'(cb_release_work[e]) != scan_groups(tus[released_tu[e]].hdr)) begin
+        fail($sformatf("engine %0d released tu %0d with work %0d, expected %0d",
+                       e, released_tu[e], cb_release_work[e], scan_groups(tus[released_tu[e]].hdr)));
+      end
+      released_tu[e] = -1;
       if (tu_release[e]) begin
+        if (live_tus[e].size() == 0) begin
+          fail($sformatf("engine %0d releases with no tu written", e));
+        end else begin
+          released_tu[e] = live_tus[e].pop_front();
+          if (released_tu[e] != holding_tu[e]) begin
+            fail($sformatf("engine %0d releases tu %0d, its oldest written tu is %0d",
+                           e, holding_tu[e], released_tu[e]));
+          end
+        end
         void'(held_work[e].pop_front());
       end
+
+      // a start takes the next TU picked for the engine; its first beat shows the place
+      if (cb_hdr_en[e]) begin
+        if (writing_tu[e] >= 0) begin
+          fail($sformatf("engine %0d starts a tu while tu %0d is written", e, writing_tu[e]));
+        end
+        if (start_tus[e].size() == 0) begin
+          fail($sformatf("engine %0d starts a tu that was never picked for it", e));
+          index = -1;
+        end else begin
+          index = start_tus[e].pop_front();
+          if (cb_hdr[e] !== tus[index].hdr) begin
+            fail($sformatf("engine %0d tu %0d header at the buffer %h, expected %h", e, index, cb_hdr[e], tus[index].hdr));
+          end
+        end
+        if (live_tus[e].size() + 1 > COEFF_QUEUE_DEPTH) begin
+          fail($sformatf("engine %0d takes tu %0d with %0d tus already queued", e, index, live_tus[e].size()));
+        end
+        if (index >= 0 && !tus[index].hdr.empty) begin
+          size = size_class(tus[index].hdr);
+          writing_tu[e]    = index;
+          beats_written[e] = 0;
+          if (macro_write[e] == 2'b01 || macro_write[e] == 2'b10) begin
+            tu_macro[index] = macro_write[e][1] ? 1 : 0;
+            tu_place[index] = int'(macro_addr[e][tu_macro[index]]) / 4;
+          end else begin
+            fail($sformatf("engine %0d tu %0d first beat writes macros %b", e, index, macro_write[e]));
+            tu_macro[index] = 0;
+            tu_place[index] = int'(placement[e]);
+          end
+          if (int'(placement[e]) % (1 << size) != 0) begin
+            fail($sformatf("engine %0d tu %0d of %0d groups placed at group %0d, not aligned to its size",
+                           e, index, 1 << size, placement[e]));
+          end
+          if (int'(placement[e]) + (1 << size) > 64) begin
+            fail($sformatf("engine %0d tu %0d of %0d groups placed at group %0d, past the end of the buffer",
+                           e, index, 1 << size, placement[e]));
+          end
+          if (int'(placement[e][5:0]) != tu_place[index]) begin
+            fail($sformatf("engine %0d tu %0d placed at group %0d, first beat at word %0d",
+                           e, index, placement[e], macro_addr[e][tu_macro[index]]));
+          end
+          if (overlapping(e, index) >= 0) begin
+            fail($sformatf("engine %0d tu %0d at groups %0d to %0d of macro %0d overlaps live tu %0d at group %0d",
+                           e, index, tu_place[index], tu_place[index] + (1 << size) - 1, tu_macro[index],
+                           overlapping(e, index), tu_place[overlapping(e, index)]));
+          end
+          if (tu_place[index] != 0) begin
+            offset_places[grid_log2(tus[index].hdr.log2zw)]++;
+          end
+        end
+        if (index >= 0 && tus[index].hdr.empty && !cb_commit[e]) begin
+          fail($sformatf("engine %0d empty tu %0d not handed over with its header", e, index));
+        end
+      end
+
+      // each beat at its address in the coded region and in the macro
+      if (cb_wr_en[e]) begin
+        index = writing_tu[e];
+        if (index < 0) begin
+          fail($sformatf("engine %0d beat written outside a tu", e));
+        end else begin
+          int shift;
+          int row;
+          int column;
+          int word;
+          shift  = int'(grid_log2(tus[index].hdr.log2zw));
+          row    = beats_written[e] >> shift;
+          column = beats_written[e] % (1 << shift);
+          word   = 4 * tu_place[index] + (row << shift) + column;
+          if (cb_wr_addr[e] !== {5'(row), 3'(column)}) begin
+            fail($sformatf("engine %0d tu %0d beat %0d at row %0d column %0d, expected row %0d column %0d",
+                           e, index, beats_written[e], cb_wr_addr[e][7:3], cb_wr_addr[e][2:0], row, column));
+          end
+          if (cb_wr_data[e] !== row_word(index, row, 4 * column)) begin
+            fail($sformatf("engine %0d tu %0d beat %0d data %h", e, index, beats_written[e], cb_wr_data[e]));
+          end
+          if (macro_write[e] != (2'b01 << tu_macro[index])) begin
+            fail($sformatf("engine %0d tu %0d beat %0d writes macros %b, the tu lies in macro %0d",
+                           e, index, beats_written[e], macro_write[e], tu_macro[index]));
+          end else if (int'(macro_addr[e][tu_macro[index]]) != word) begin
+            fail($sformatf("engine %0d tu %0d beat %0d written at word %0d, expected %0d",
+                           e, index, beats_written[e], macro_addr[e][tu_macro[index]], word));
+          end
+          beats_written[e]++;
+        end
+      end else if (macro_write[e] != '0) begin
+        fail($sformatf("engine %0d macros %b written with no beat", e, macro_write[e]));
+      end
+
+      // the last beat hands the TU over with its work
+      if (cb_commit[e]) begin
+        if (cb_hdr_en[e] && index >= 0 && tus[index].hdr.empty) begin
+          tu_written[index] = 1'b1;
+          live_tus[e].push_back(index);
+        end else if (writing_tu[e] < 0) begin
+          fail($sformatf("engine %0d commit outside a tu", e));
+        end else begin
+          index = writing_tu[e];
+          if (beats_written[e] != (1 << (tus[index].hdr.log2zw + tus[index].hdr.log2zh - 2))) begin
+            fail($sformatf("engine %0d tu %0d committed after %0d beats", e, index, beats_written[e]));
+          end
+          if (int'(cb_work[e]) != scan_groups(tus[index].hdr)) begin
+            fail($sformatf("engine %0d tu %0d committed with work %0d, expected %0d",
+                           e, index, cb_work[e], scan_groups(tus[index].hdr)));
+          end
+          tu_written[index] = 1'b1;
+          live_tus[e].push_back(index);
+          writing_tu[e] = -1;
+        end
+      end
+
+      // queue entries in use
+      if (live_tus[e].size() + (writing_tu[e] >= 0 ? 1 : 0) > most_entries[e]) begin
+        most_entries[e] = live_tus[e].size() + (writing_tu[e] >= 0 ? 1 : 0);
+        if (most_entries[e] > COEFF_QUEUE_DEPTH) begin
+          fail($sformatf("engine %0d holds %0d tus, more than its %0d queue entries",
+                         e, most_entries[e], COEFF_QUEUE_DEPTH));
+        end
+      end
+
+      // reads only from the macro of the TU being read
+      if (macro_read[e] != '0) begin
+        if (holding_tu[e] < 0 || tus[holding_tu[e]].hdr.empty) begin
+          fail($sformatf("engine %0d macros %b read with no tu taken", e, macro_read[e]));
+        end else if (macro_read[e] != (2'b01 << tu_macro[holding_tu[e]])) begin
+          fail($sformatf("engine %0d tu %0d read from macros %b, the tu lies in macro %0d",
+                         e, holding_tu[e], macro_read[e], tu_macro[holding_tu[e]]));
+        end
+      end
+
+      // a written TU that the engine could take but is not offered
+      if (!hold[e] && holding_tu[e] < 0 && live_tus[e].size() != 0 && !tu_valid[e]) begin
+        offer_wait[e]++;
+        offer_wait_run[e]++;
+        if (offer_wait_run[e] > longest_offer_wait[e]) begin
+          longest_offer_wait[e] = offer_wait_run[e];
+        end
+      end else begin
+        offer_wait_run[e] = 0;
+      end
     end
+
     cycles_since_push    <= order_push ? 0 : cycles_since_push + 1;
     cycles_since_release <= tu_release != '0 ? 0 : cycles_since_release + 1;
-    free_before          <= cb_free;
+    space_before         <= cb_space;
   end
 
-  always @(negedge clk) begin
-    order_pop = !order_empty && $urandom_range(99) < order_pop_percent;
-  end
+  // buffers and engines: each engine reads the whole coded region of every TU offered
+  for (genvar e = 0; e < ENGINES; e++) begin : gen_engine
+    rbin_coeff_buffer u_cbuf (
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .scan_en         (1'b0),
+      .cb_space        (cb_space[e]),
+      .cb_release      (cb_release[e]),
+      .cb_release_work (cb_release_work[e]),
+      .cb_hdr_en       (cb_hdr_en[e]),
+      .cb_hdr          (cb_hdr[e]),
+      .cb_wr_en        (cb_wr_en[e]),
+      .cb_wr_addr      (cb_wr_addr[e]),
+      .cb_wr_data      (cb_wr_data[e]),
+      .cb_commit       (cb_commit[e]),
+      .cb_work         (cb_work[e]),
+      .tu_valid        (tu_valid[e]),
+      .tu_hdr          (tu_hdr[e]),
+      .tu_base         (tu_base[e]),
+      .tu_cg_nz        (tu_cg_nz[e]),
+      .rd_en           (rd_en[e]),
+      .rd_addr         (rd_addr[e]),
+      .rd_data         (rd_data[e]),
+      .tu_release      (tu_release[e])
+    );
 
-  // engines: read the whole coded region and compare
-  for (genvar e = 0; e < ENGINES; e++) begin : gen_check
+    assign macro_write[e] = u_cbuf.ram_write;
+    assign macro_read[e]  = u_cbuf.ram_read;
+    assign macro_addr[e]  = u_cbuf.ram_addr;
+    assign swap[e]        = u_cbuf.swap;
+    assign placement[e]   = u_cbuf.new_base;
+
+    // a single-port macro cannot serve a write and a read in one cycle
+    for (genvar b = 0; b < 2; b++) begin : gen_macro
+      always @(posedge clk) begin
+        if (rst_n) begin
+          assert (!(u_cbuf.ram_write[b] && u_cbuf.ram_read[b]))
+          else begin
+            fail($sformatf("engine %0d macro %0d written and read in one cycle at %0t", e, b, $time));
+          end
+        end
+      end
+    end
+
     initial begin
-      rd_en[e]      = 1'b0;
-      tu_release[e] = 1'b0;
+      rd_en[e]         = 1'b0;
+      tu_release[e]    = 1'b0;
+      holding_tu[e]    = -1;
+      writing_tu[e]    = -1;
+      released_tu[e]   = -1;
+      beats_written[e] = 0;
       forever begin
-        int  index;
-        tu_t tu;
-        int  width;
-        int  height;
+        int          index;
+        int          width;
+        int          height;
+        int          shift;
+        int          size;
         logic [63:0] flags;
+        logic [63:0] covered;
         @(negedge clk);
-        if (rst_n && tu_valid[e]) begin
+        if (rst_n && tu_valid[e] && !hold[e]) begin
           if (engine_tus[e].size() == 0) begin
-            $display("FAIL engine %0d has a tu that was never pushed", e);
-            errors++;
+            fail($sformatf("engine %0d has a tu that was never pushed", e));
             continue;
           end
           index = engine_tus[e].pop_front();
-          tu    = tus[index];
-          if (tu_hdr[e] !== tu.hdr) begin
-            $display("FAIL engine %0d tu %0d header %h, expected %h", e, index, tu_hdr[e], tu.hdr);
-            errors++;
+          holding_tu[e] = index;
+          if (!tu_written.exists(index)) begin
+            fail($sformatf("engine %0d offered tu %0d before its last beat", e, index));
           end
-          width  = 1 << tu.hdr.log2zw;
-          height = 1 << tu.hdr.log2zh;
-          flags  = '0;
-          for (int y = 0; y < height; y++) begin
-            for (int x = 0; x < width; x++) begin
-              if (tu.level[y][x] != 0) begin
-                flags[8 * (y / 4) + x / 4] = 1'b1;
+          if (tu_hdr[e] !== tus[index].hdr) begin
+            fail($sformatf("engine %0d tu %0d header %h, expected %h", e, index, tu_hdr[e], tus[index].hdr));
+          end
+          if (!tus[index].hdr.empty) begin
+            width  = 1 << tus[index].hdr.log2zw;
+            height = 1 << tus[index].hdr.log2zh;
+            shift  = int'(grid_log2(tus[index].hdr.log2zw));
+            size   = size_class(tus[index].hdr);
+            if (int'(tu_base[e]) != tu_place[index]) begin
+              fail($sformatf("engine %0d tu %0d offered at base %0d, written at group %0d",
+                             e, index, tu_base[e], tu_place[index]));
+            end
+            if (int'(tu_base[e]) % (1 << size) != 0) begin
+              fail($sformatf("engine %0d tu %0d of %0d groups offered at base %0d, not aligned to its size",
+                             e, index, 1 << size, tu_base[e]));
+            end
+
+            // flags of the TU's own groups; the rest belong to other TUs
+            flags   = '0;
+            covered = '0;
+            for (int y = 0; y < height; y++) begin
+              for (int x = 0; x < width; x++) begin
+                covered[int'(tu_base[e]) + ((y / 4) << shift) + x / 4] = 1'b1;
+                if (tus[index].level[y][x] != 0) begin
+                  flags[int'(tu_base[e]) + ((y / 4) << shift) + x / 4] = 1'b1;
+                end
               end
             end
-          end
-          if (!tu.hdr.empty && tu_cg_nz[e] !== flags) begin
-            $display("FAIL engine %0d tu %0d flags %h, expected %h", e, index, tu_cg_nz[e], flags);
-            errors++;
-          end
-          if (!tu.hdr.empty) begin
+            if ((tu_cg_nz[e] & covered) !== flags) begin
+              fail($sformatf("engine %0d tu %0d flags %h, expected %h", e, index, tu_cg_nz[e] & covered, flags));
+            end
+
             for (int y = 0; y < height; y++) begin
               for (int x = 0; x < width; x += 4) begin
                 rd_en[e]   = 1'b1;
-                rd_addr[e] = 8'(8 * y + x / 4);
+                rd_addr[e] = 8'(4 * int'(tu_base[e]) + (y << shift) + x / 4);
                 @(negedge clk);
                 rd_en[e]   = 1'b0;
                 rd_addr[e] = 'x;
-                if (rd_data[e] !== {tu.level[y][x + 3], tu.level[y][x + 2], tu.level[y][x + 1], tu.level[y][x]}) begin
-                  $display("FAIL engine %0d tu %0d row %0d column %0d read %h", e, index, y, x, rd_data[e]);
-                  errors++;
+                if (rd_data[e] !== row_word(index, y, x)) begin
+                  fail($sformatf("engine %0d tu %0d row %0d column %0d read %h, expected %h",
+                                 e, index, y, x, rd_data[e], row_word(index, y, x)));
                 end
               end
             end
@@ -353,20 +680,73 @@ module tb_distributor;
           tu_release[e] = 1'b1;
           @(negedge clk);
           tu_release[e] = 1'b0;
+          holding_tu[e] = -1;
           tus_checked++;
         end
       end
     end
   end
 
+  // stop the input after the TU under way and wait for every TU to come out;
+  // then no queued work may be left
+  task automatic drain();
+    int waited;
+    input_on = 1'b0;
+    waited = 0;
+    while ((!input_idle || tus_checked < tus.size()) && waited < 50000) begin
+      @(posedge clk);
+      waited++;
+    end
+    repeat (8) @(posedge clk);
+    if (!input_idle || tus_checked < tus.size()) begin
+      fail($sformatf("only %0d of %0d tus out after %0d cycles", tus_checked, tus.size(), waited));
+    end
+    for (int e = 0; e < ENGINES; e++) begin
+      if (dut.queued[e] != '0) begin
+        fail($sformatf("engine %0d queued work %0d with every tu released", e, dut.queued[e]));
+      end
+      if (live_tus[e].size() != 0 || writing_tu[e] >= 0) begin
+        fail($sformatf("engine %0d still holds %0d tus after the drain", e, live_tus[e].size()));
+      end
+      most_entries[e] = 0;
+    end
+    drains++;
+    @(negedge clk);
+    input_on = 1'b1;
+  endtask
+
+  // one engine alone takes the input while its engine side waits, so that
+  // its TUs queue until the buffer or the queue is full
+  task automatic hold_back(int e, int largest, int cycles);
+    drain();
+    cfg_mask      = 4'(1 << e);
+    largest_log2  = largest;
+    valid_percent = 100;
+    hold[e]       = 1'b1;
+    repeat (cycles) @(posedge clk);
+    if (most_entries[e] == COEFF_QUEUE_DEPTH) begin
+      queue_full_stops++;
+    end else begin
+      room_stops++;
+    end
+    $display("engine %0d held back with tus up to %0dx%0d: %0d tus queued, %0d swaps so far",
+             e, 1 << largest, 1 << largest, most_entries[e], swaps[e]);
+    @(negedge clk);
+    hold[e] = 1'b0;
+    repeat (cycles) @(posedge clk);
+    drain();
+    cfg_mask     = 4'hF;
+    largest_log2 = 5;
+  endtask
+
   initial begin
     int taken_before;
+    void'($value$plusargs("reports=%d", reports_shown));
     repeat (4) @(posedge clk);
     rst_n <= 1'b1;
     repeat (20) @(posedge clk);
     if (q_ready) begin
-      $display("FAIL q_ready before the configuration");
-      errors++;
+      fail("q_ready before the configuration");
     end
     @(negedge clk);
     cfg_ready = 1'b1;
@@ -403,27 +783,67 @@ module tb_distributor;
     order_pop_percent = 0;
     repeat (10000) @(posedge clk);
     if (!order_full) begin
-      $display("FAIL order fifo never filled");
-      errors++;
+      fail("order fifo never filled");
     end
     order_pop_percent = 50;
     repeat (3000) @(posedge clk);
 
+    // queues on the near engine and on a far one, mixed sizes and small ones
+    release_delay = 3;
+    hold_back(1, 5, 3000);
+    hold_back(3, 5, 3000);
+    hold_back(0, 3, 2000);
+    hold_back(1, 2, 2000);
+
+    // one engine held back while the others take the input
+    @(negedge clk);
+    valid_percent = 90;
+    hold[2] = 1'b1;
+    repeat (3000) @(posedge clk);
+    @(negedge clk);
+    hold[2] = 1'b0;
+    repeat (3000) @(posedge clk);
+    drain();
+
     if (choice_errors != 0) begin
-      $display("FAIL %0d tus passed over a free engine with less work", choice_errors);
-      errors++;
+      fail($sformatf("%0d tus passed over an engine with room and less work", choice_errors));
     end
     if (choices_checked < 300 || choices_passing_over < 50) begin
-      $display("FAIL only %0d engine choices checked, %0d passing over a free engine",
-               choices_checked, choices_passing_over);
-      errors++;
+      fail($sformatf("only %0d engine choices checked, %0d passing over an engine with room",
+                     choices_checked, choices_passing_over));
     end
     if (tus_checked < 500) begin
-      $display("FAIL only %0d tus checked", tus_checked);
-      errors++;
+      fail($sformatf("only %0d tus checked", tus_checked));
     end
-    $display("distributor: %0d beats taken, %0d tus pushed, %0d tus checked, %0d engine choices checked, %0d passing over a free engine",
+    if (queue_full_stops == 0 || room_stops == 0) begin
+      fail($sformatf("held-back engines stopped %0d times on a full queue and %0d times on room",
+                     queue_full_stops, room_stops));
+    end
+    for (int shift = 0; shift < 4; shift++) begin
+      if (offset_places[shift] == 0) begin
+        fail($sformatf("no tu of coded width %0d placed at a nonzero base", 4 << shift));
+      end
+    end
+    for (int e = 0; e < ENGINES; e++) begin
+      if (swaps[e] < 10) begin
+        fail($sformatf("engine %0d buffers swapped only %0d times", e, swaps[e]));
+      end
+    end
+    if (work_checks < 1000 || drains < 6) begin
+      fail($sformatf("queued work checked in only %0d cycles and %0d drains", work_checks, drains));
+    end
+    $display("distributor: %0d beats taken, %0d tus pushed, %0d tus checked, %0d engine choices checked, %0d passing over an engine with room",
              beats_taken, tus_pushed, tus_checked, choices_checked, choices_passing_over);
+    $display("queue: nonzero bases by coded width 4, 8, 16, 32: %0d, %0d, %0d, %0d; held back %0d times to a full queue, %0d times to a full buffer; queued work checked in %0d cycles and %0d drains",
+             offset_places[0], offset_places[1], offset_places[2], offset_places[3],
+             queue_full_stops, room_stops, work_checks, drains);
+    for (int e = 0; e < ENGINES; e++) begin
+      $display("engine %0d: %0d swaps, %0d cycles with a written tu not offered, at most %0d in a row",
+               e, swaps[e], offer_wait[e], longest_offer_wait[e]);
+    end
+    if (reports > reports_shown) begin
+      $display("%0d more failures not shown", reports - reports_shown);
+    end
     if (errors == 0) begin
       $display("PASS tb_distributor");
     end else begin
