@@ -41,6 +41,7 @@ module engine_tb;
   // engine
   logic         tu_valid;
   tu_header_t   tu_hdr;
+  logic [5:0]   tu_base;
   logic [63:0]  tu_cg_nz;
   logic         rd_en;
   logic [7:0]   rd_addr;
@@ -57,6 +58,7 @@ module engine_tb;
     .scan_en     (1'b0),
     .tu_valid    (tu_valid),
     .tu_hdr      (tu_hdr),
+    .tu_base     (tu_base),
     .tu_cg_nz    (tu_cg_nz),
     .rd_en       (rd_en),
     .rd_addr     (rd_addr),
@@ -71,6 +73,7 @@ module engine_tb;
   // behavioural coefficient buffer pair
   logic [63:0] buffer [2][256];
   tu_header_t  buffer_hdr [2];
+  logic [5:0]  buffer_base [2];
   logic [63:0] buffer_nz [2];
   logic        buffer_full [2];
   int          buffer_tu [2];
@@ -78,6 +81,7 @@ module engine_tb;
   int          write_side;
   int          next_tu;
   int          fill_wait;
+  int          offset_tus [4];
 
   function automatic tu_header_t header_of(input logic [90:0] beat);
     tu_header_t h;
@@ -94,25 +98,66 @@ module engine_tb;
     return h;
   endfunction
 
-  // a TU goes into the free buffer in one step, after fill_gap idle cycles
+  // unrelated words and flags from a hash, which leaves the random space pattern as it was
+  function automatic logic [63:0] filler(input int tu, input int address);
+    logic [63:0] x;
+    x = 64'h9E37_79B9_7F4A_7C15 * (64'(tu) * 64'd1031 + 64'(address) + 64'd1);
+    x = (x ^ (x >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+    x = (x ^ (x >> 27)) * 64'h94D0_49BB_1331_11EB;
+    return x ^ (x >> 31);
+  endfunction
+
+  // base of a TU in coefficient groups, aligned to its size: the first of
+  // three TUs at 0, the second at the last place that fits, the third anywhere
+  function automatic logic [5:0] place(input int tu, input tu_header_t h);
+    int size;
+    int places;
+    if (h.empty)
+      return 6'(filler(tu, 300));
+    size = grid_log2(h.log2zw) + grid_log2(h.log2zh);
+    places = 64 >> size;
+    case (tu % 3)
+      0: return 6'd0;
+      1: return 6'((places - 1) << size);
+      default: return 6'((filler(tu, 301) % places) << size);
+    endcase
+  endfunction
+
+  // a TU goes into the free buffer in one step, after fill_gap idle cycles;
+  // the rest of the buffer holds other data and flags, as other TUs would
   task automatic fill_buffer(input int tu);
     tu_header_t h;
+    logic [5:0] base;
+    int shift;
+    int size;
     int width_beats;
     int beat;
-    int address;
+    int row;
+    int column;
     h = header_of(beat_memory[tu_first_beat[tu]]);
+    base = place(tu, h);
     buffer_hdr[write_side] = h;
-    buffer_nz[write_side] = '0;
+    buffer_base[write_side] = base;
     buffer_tu[write_side] = tu;
+    for (int address = 0; address < 256; address++)
+      buffer[write_side][address] = filler(tu, address);
+    buffer_nz[write_side] = filler(tu, 256);
     if (!h.empty) begin
-      width_beats = 1 << (h.log2zw - 2);
+      shift = grid_log2(h.log2zw);
+      size = shift + grid_log2(h.log2zh);
+      width_beats = 1 << shift;
+      for (int group = 0; group < (1 << size); group++)
+        buffer_nz[write_side][int'(base) + group] = 1'b0;
       for (int k = 0; k < tu_beat_count[tu]; k++) begin
         beat = tu_first_beat[tu] + k;
-        address = 8 * (k / width_beats) + (k % width_beats);
-        buffer[write_side][address] = beat_memory[beat][63:0];
+        row = k / width_beats;
+        column = k % width_beats;
+        buffer[write_side][4 * int'(base) + (row << shift) + column] = beat_memory[beat][63:0];
         if (beat_memory[beat][63:0] != 64'd0)
-          buffer_nz[write_side][((address >> 5) << 3) | (address & 7)] = 1'b1;
+          buffer_nz[write_side][int'(base) + ((row / 4) << shift) + column] = 1'b1;
       end
+      if (base != 6'd0)
+        offset_tus[shift]++;
     end
     buffer_full[write_side] = 1'b1;
     write_side = 1 - write_side;
@@ -120,6 +165,7 @@ module engine_tb;
 
   assign tu_valid = buffer_full[read_side];
   assign tu_hdr = buffer_hdr[read_side];
+  assign tu_base = buffer_base[read_side];
   assign tu_cg_nz = buffer_nz[read_side];
 
   always_ff @(posedge clk) begin
@@ -316,6 +362,7 @@ module engine_tb;
     buffer_full[0] = 1'b0;
     buffer_full[1] = 1'b0;
     fill_wait = 0;
+    offset_tus = '{default: 0};
     first_cycle = -1;
     cycle = 0;
     last_progress = 0;
@@ -347,6 +394,8 @@ module engine_tb;
       $display("ERROR: stalled at word %0d of %0d (TU %0d)", next_word, word_total, tu_of_word(next_word));
       errors++;
     end
+    $display("TUs at a nonzero base by coded width 4, 8, 16, 32: %0d, %0d, %0d, %0d",
+             offset_tus[0], offset_tus[1], offset_tus[2], offset_tus[3]);
     $display("FIGURE cycles %0d", done_cycle - first_cycle);
     $display("FIGURE cycles_per_tu %0.2f", real'(done_cycle - first_cycle) / tu_total);
     $display("FIGURE levels_per_cycle %0.3f", real'(level_total) / real'(done_cycle - first_cycle));
