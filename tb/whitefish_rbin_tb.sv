@@ -22,6 +22,12 @@ module whitefish_rbin_tb;
   localparam int READY_LIMIT = 256;
   localparam int POLL_LIMIT = 64;
   localparam int ERROR_PRINT_LIMIT = 25;
+  localparam int FABRIC_HOLD_CYCLES = 96;
+
+  // The configuration is sent again only once the control port has seen the
+  // core reset end through a two-flop synchronizer on hclk, and it then
+  // passes two core flops, so no beat can be taken earlier than this.
+  localparam int FIRST_BEAT_FLOOR = 4;
 
   // register map
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -211,6 +217,14 @@ module whitefish_rbin_tb;
   int nonzero_taken = 0;
   int first_take_cycle = -1;
   int last_take_cycle = -1;
+  int tu_first_take [MAX_TUS];
+  int tu_last_take [MAX_TUS];
+
+  // core cycles from the first edge out of a core reset to the first beat taken
+  logic source_in_reset = 1'b0;
+  logic awaiting_first_take = 1'b0;
+  int reset_release_cycle = 0;
+  int first_take_delay = -1;
 
   function automatic int nonzero_levels(input logic [63:0] data);
     int count;
@@ -249,12 +263,25 @@ module whitefish_rbin_tb;
     source_state <= draw;
     junk_state <= junk;
 
+    source_in_reset <= !core_rst_n;
+    if (!core_rst_n)
+      awaiting_first_take <= 1'b1;
+    else if (source_in_reset)
+      reset_release_cycle <= core_cycle;
+
     // the beat taken at this edge
     if (q_valid && q_ready === 1'b1 && core_rst_n) begin
       beat = beat_memory[source_offered];
       if (first_take_cycle < 0)
         first_take_cycle <= core_cycle;
       last_take_cycle <= core_cycle;
+      if (awaiting_first_take) begin
+        first_take_delay <= source_in_reset ? 0 : core_cycle - reset_release_cycle;
+        awaiting_first_take <= 1'b0;
+      end
+      if (beat[90])
+        tu_first_take[tu_taken_next] <= core_cycle;
+      tu_last_take[beat[90] ? tu_taken_next : tu_taken_next - 1] <= core_cycle;
       if (!(beat[90] && beat[64])) begin
         levels_taken <= levels_taken + 4;
         nonzero_taken <= nonzero_taken + nonzero_levels(beat[63:0]);
@@ -491,6 +518,12 @@ module whitefish_rbin_tb;
       end_run();
     end
   end
+
+  // time of the latest rising hclk edge, to place core reset pulses against it
+  realtime hclk_rise_ns = 0.0;
+
+  always @(posedge hclk)
+    hclk_rise_ns = $realtime;
 
   // fabric checks, and the read data at the end of every data phase
   logic fabric_checks_on = 1'b0;
@@ -765,6 +798,14 @@ module whitefish_rbin_tb;
     return tu;
   endfunction
 
+  function automatic int first_closing_tu(input int from);
+    int tu;
+    tu = from;
+    while (tu < tu_total - 1 && tu_rc_index[tu] < 0)
+      tu++;
+    return tu;
+  endfunction
+
   // first TU of the CTU with the fewest beats
   function automatic int smallest_ctu_start();
     int start;
@@ -856,6 +897,32 @@ module whitefish_rbin_tb;
     finish_traffic();
   endtask
 
+  // Every TU size, and a 32x32 TU with sub-block transform zero-out (coded
+  // 16x16, so 64 beats) followed at once by the next TU.
+  task automatic test_sizes();
+    logic [95:0] beat;
+    int pairs;
+    int tu;
+
+    start_run("sizes");
+    finish_traffic();
+
+    pairs = 0;
+    for (tu = 0; tu < tu_total - 1; tu++) begin
+      beat = beat_memory[tu_first_beat[tu]];
+      if (beat[64] || beat[89:87] != 3'd5 || beat[86:84] != 3'd5 || beat[83:81] != 3'd4 || beat[80:78] != 3'd4)
+        continue;
+      pairs++;
+      if (tu_beat_count[tu] != 64)
+        report_error($sformatf("case sizes: %s spans %0d beats, expected 64", tu_text(tu), tu_beat_count[tu]));
+      $display("sizes: %s, %0d beats and %0d words, then %s; its first beat taken %0d cycles after the last one",
+               tu_text(tu), tu_beat_count[tu], tu_word_count[tu], tu_text(tu + 1),
+               tu_first_take[tu + 1] - tu_last_take[tu]);
+    end
+    if (pairs == 0)
+      report_error("case sizes holds no 32x32 TU coded as 16x16 that another TU follows");
+  endtask
+
   task automatic test_workload();
     real span_ns;
     start_run("workload");
@@ -898,12 +965,117 @@ module whitefish_rbin_tb;
       report_error($sformatf("large_small: q_ready dropped in %0d cycles of the offered stream", q_stall_cycles));
   endtask
 
+  // core cycles from the end of a core reset to the first beat taken
+  task automatic report_first_take(input string figure);
+    int cycles;
+    cycles = 0;
+    while (awaiting_first_take && cycles < READY_LIMIT) begin
+      @(negedge core_clk);
+      cycles++;
+    end
+    if (awaiting_first_take) begin
+      report_error($sformatf("no beat taken %0d core cycles after q_ready rose", cycles));
+      return;
+    end
+    $display("FIGURE %s %0d", figure, first_take_delay);
+    if (first_take_delay < FIRST_BEAT_FLOOR)
+      report_error($sformatf("first beat taken %0d core cycles after the core reset, before the configuration can have crossed (%0d)",
+                             first_take_delay, FIRST_BEAT_FLOOR));
+  endtask
+
+  task automatic wait_ctus_closed(input int count, input string what);
+    while (ctus_closed < count && expect_word < word_total)
+      @(negedge core_clk);
+    if (ctus_closed < count)
+      report_error($sformatf("%s: %0d of %0d CTUs closed before the stream ended", what, ctus_closed, count));
+  endtask
+
+  // One-cycle core resets at four successive core cycles after a rising hclk
+  // edge, with RC_EN 0 in the core before each. The core must get RC_EN 0
+  // again before it takes a beat, and both crossings must work afterwards.
+  // Each phase is pulsed twice, the second time after one more CONFIG write,
+  // so that the two pulses meet the configuration crossing's toggle in
+  // opposite states; a pulse that the control port misses shows only in one.
+  task automatic core_reset_pulses(input int restart);
+    logic [31:0] status;
+    realtime pulse_start;
+    logic between;
+    string place;
+    int phase;
+    int between_count;
+    int polls;
+    int rc_before;
+    int first_number;
+    int number;
+
+    between_count = 0;
+    for (int pulse = 0; pulse < 8; pulse++) begin
+      phase = pulse / 2;
+      if (config_rc_en)
+        write_config(32'h0000_00f0, 1'b1);
+      if (pulse % 2 == 1)
+        write_config(32'h0000_0070, 1'b1);
+
+      // the first core cycle after a rising hclk edge lies wholly before the next one
+      @(posedge hclk);
+      @(negedge core_clk);
+      wait_core(phase);
+      pulse_start = $realtime;
+      core_rst_n = 1'b0;
+      restart_tu = restart;
+      rc_strict_tu = restart;
+      snapshot_last = 0;
+      @(negedge core_clk);
+      core_rst_n = 1'b1;
+      between = hclk_rise_ns < pulse_start;
+      place = "across a rising hclk edge";
+      if (between) begin
+        between_count++;
+        place = "between two rising hclk edges";
+      end
+      $display("core reset pulse %0d at %0.3f ns, %0d core cycles after a rising hclk edge, %s, restart at TU %0d",
+               pulse, pulse_start, phase, place, restart);
+      wait_ready();
+
+      // configuration sent again
+      polls = 0;
+      do begin
+        read_status(status);
+        polls++;
+      end while ((status[CONFIG_BUSY_BIT] !== 1'b0 || status[CORE_RESET_BIT] !== 1'b0) && polls < POLL_LIMIT);
+      if (status[CONFIG_BUSY_BIT] !== 1'b0 || status[CORE_RESET_BIT] !== 1'b0)
+        report_error($sformatf("STATUS %08h after %0d reads following core reset pulse %0d", status, polls, pulse));
+      wait_ctus_closed(2, $sformatf("core reset pulse %0d", pulse));
+
+      // rc_ words and snapshots resume
+      write_config(CONFIG_RESET, 1'b1);
+      rc_before = rc_checked;
+      while (rc_checked == rc_before && expect_word < word_total)
+        @(negedge core_clk);
+      if (rc_checked == rc_before)
+        report_error($sformatf("no rc_ word after RC_EN was set again following core reset pulse %0d", pulse));
+      first_number = 0;
+      while (first_number == 0 && expect_word < word_total)
+        check_snapshot(first_number);
+      number = first_number;
+      while (number <= first_number && expect_word < word_total)
+        check_snapshot(number);
+      if (first_number == 0 || number <= first_number)
+        report_error($sformatf("CTU_NUMBER read %0d then %0d after core reset pulse %0d, expected it to advance",
+                               first_number, number, pulse));
+      $display("core reset pulse %0d: CONFIG_BUSY clear in read %0d, CTU_NUMBER %0d then %0d", pulse, polls,
+               first_number, number);
+    end
+    if (between_count == 0)
+      report_error("core_reset: no reset pulse fell wholly between two rising hclk edges");
+  endtask
+
   task automatic test_core_reset();
     logic [31:0] status;
     int restart;
     int held;
+    int ready_cycles;
     int polls;
-    int rc_before;
 
     start_run("reset");
     read_status(status);
@@ -926,10 +1098,12 @@ module whitefish_rbin_tb;
     if (!q_valid)
       abort_run("core_reset: the source ran dry before the reset; the case is too short");
 
-    // the source restarts at the first CTU that starts past two fifths
-    restart = first_ctu_start(tu_total * 2 / 5);
-    if (restart >= tu_total - 4)
-      abort_run("core_reset: no CTU boundary left to restart at");
+    // The source restarts at a TU that closes a CTU by itself, so that a CTU
+    // closes as early as the core allows. Its counts then differ from the
+    // case file, which does no harm while RC_EN is 0.
+    restart = first_closing_tu(tu_total * 2 / 5);
+    if (restart >= tu_total - 8)
+      abort_run("core_reset: no CTU-closing TU left to restart at");
     $display("core reset after %0d words with TU %0d offered, restart at TU %0d", expect_word, tu_taken_next, restart);
 
     // ac_ready rises with the reset so that its first edge sees a word offered
@@ -948,6 +1122,7 @@ module whitefish_rbin_tb;
     core_rst_n = 1'b1;
     @(negedge core_clk);
     wait_ready();
+    report_first_take("long_core_reset_first_beat_cycles");
 
     polls = 0;
     do begin
@@ -957,23 +1132,63 @@ module whitefish_rbin_tb;
     if (status[CORE_RESET_BIT] !== 1'b0)
       report_error("STATUS.CORE_RESET still set after the core reset");
 
-    // rc_ stays off through the reset, then comes back
-    while (ctus_closed < 2 && expect_word < word_total)
-      @(negedge core_clk);
-    if (ctus_closed < 2)
-      report_error("core_reset: fewer than two CTUs closed after the reset");
-    write_config(CONFIG_RESET, 1'b1);
-    rc_before = rc_checked;
-    while (rc_checked == rc_before && expect_word < word_total)
-      @(negedge core_clk);
-    if (rc_checked == rc_before)
-      report_error("core_reset: no rc_ word after RC_EN was set again");
+    // no rc_ word for the CTUs closed after it
+    wait_ctus_closed(3, "core_reset after the long reset");
 
-    // a reset pulse of one cycle while words flow
+    // a reset of three cycles with the source offering throughout
+    $display("short core reset after %0d words, restart at TU %0d", expect_word, restart);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    restart_tu = restart;
+    rc_strict_tu = restart;
+    wait_core(3);
+    core_rst_n = 1'b1;
+    @(negedge core_clk);
+    wait_ready();
+    report_first_take("short_core_reset_first_beat_cycles");
+    wait_ctus_closed(3, "core_reset after the short reset");
+
+    // A core reset that ends inside a fabric reset. The control port sends
+    // nothing until its own reset ends, so q_ready stays 0 until then, and
+    // the core can only use CONFIG's reset value.
+    restart = first_ctu_start(restart);
+    $display("core reset ending inside a fabric reset, restart at TU %0d", restart);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    restart_tu = restart;
+    rc_strict_tu = restart;
+    wait_core(RESET_CYCLES);
+    @(negedge hclk);
+    hresetn = 1'b0;
+    rc_mode = RC_ON;
+    repeat (4) @(negedge hclk);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    ready_cycles = 0;
+    for (int cycle = 0; cycle < FABRIC_HOLD_CYCLES; cycle++) begin
+      @(negedge core_clk);
+      if (q_ready !== 1'b0)
+        ready_cycles++;
+    end
+    if (ready_cycles > 0)
+      report_error($sformatf("q_ready 1 in %0d of the %0d core cycles after a core reset that ended inside a fabric reset",
+                             ready_cycles, FABRIC_HOLD_CYCLES));
+    @(negedge hclk);
+    hresetn = 1'b1;
+    config_rc_en = 1'b1;
+    wait_ready();
+    expect_register(ADDR_CONFIG, CONFIG_RESET, "CONFIG after the fabric reset");
+    wait_ctus_closed(3, "core_reset after the fabric reset");
+
+    // one-cycle pulses, restarting at a CTU start for the snapshot checks
+    core_reset_pulses(restart);
+
+    // a reset pulse of one cycle while words flow, with RC_EN 1
     restart = first_ctu_start(tu_total * 3 / 4);
     if (restart >= tu_total - 1)
       abort_run("core_reset: no CTU boundary left for the reset pulse");
     $display("core reset pulse after %0d words, restart at TU %0d", expect_word, restart);
+    @(negedge core_clk);
     core_rst_n = 1'b0;
     restart_tu = restart;
     rc_strict_tu = restart;
@@ -1098,6 +1313,73 @@ module whitefish_rbin_tb;
     end
   endtask
 
+  // A fabric reset alone, held for the given hclk cycles, while the core
+  // runs with RC_EN 0. CONFIG's reset value must reach the core, and every
+  // CTU taken wholly after STATUS.CONFIG_BUSY reads 0 gives its rc_ word.
+  task automatic fabric_reset_config(input int hold);
+    logic [31:0] status;
+    int first;
+    int stop;
+    int polls;
+    int strict;
+    int rc_before;
+
+    // replay part of the case with RC_EN 0 in the core
+    first = first_ctu_start(tu_total * 2 / 5);
+    stop = first_ctu_start(tu_total * 3 / 4);
+    write_config(32'h0000_00f0, 1'b1);
+    @(negedge core_clk);
+    source_stop = tu_first_beat[stop];
+    core_rst_n = 1'b0;
+    restart_tu = first;
+    rc_strict_tu = first;
+    snapshot_last = 0;
+    wait_core(RESET_CYCLES);
+    core_rst_n = 1'b1;
+    @(negedge core_clk);
+    wait_ready();
+    while (ctus_closed < 1 && expect_word < tu_first_word[stop])
+      @(negedge core_clk);
+    if (ctus_closed < 1)
+      abort_run("fabric_reset: no CTU closed with RC_EN 0 before the fabric reset");
+
+    // fabric reset alone
+    @(negedge hclk);
+    hresetn = 1'b0;
+    rc_mode = RC_EITHER;
+    repeat (hold) @(negedge hclk);
+    hresetn = 1'b1;
+    config_rc_en = 1'b1;
+    queue_transfer(1'b0, ADDR_CONFIG, '0, SIZE_WORD);
+    queue_transfer(1'b0, ADDR_STATUS, '0, SIZE_WORD);
+    run_transfers();
+    if (transfer_rdata[0] !== CONFIG_RESET)
+      report_error($sformatf("CONFIG %08h after a fabric reset of %0d hclk cycles, expected its reset value",
+                             transfer_rdata[0], hold));
+    status = transfer_rdata[1];
+    polls = 1;
+    while (status[CONFIG_BUSY_BIT] !== 1'b0 && polls < POLL_LIMIT) begin
+      read_status(status);
+      polls++;
+    end
+    if (status[CONFIG_BUSY_BIT] !== 1'b0)
+      report_error($sformatf("STATUS.CONFIG_BUSY still set %0d reads after a fabric reset of %0d hclk cycles",
+                             polls, hold));
+
+    // strict from the first CTU that starts after the read
+    strict = first_ctu_start(tu_taken_next);
+    rc_strict_tu = strict;
+    rc_mode = RC_ON;
+    if (strict >= stop)
+      report_error($sformatf("fabric_reset: no CTU left after CONFIG_BUSY cleared (TU %0d, stop at TU %0d)", strict, stop));
+    rc_before = rc_checked;
+    while (expect_word < tu_first_word[stop])
+      @(negedge core_clk);
+    wait_core(DRAIN_CYCLES);
+    $display("fabric reset of %0d hclk cycles with RC_EN 0 in the core: CONFIG_BUSY clear in read %0d, %0d rc_ words required from TU %0d, %0d checked",
+             hold, polls, tu_next_rc[stop] - tu_next_rc[strict], strict, rc_checked - rc_before);
+  endtask
+
   task automatic test_fabric_reset();
     int floor;
     int number;
@@ -1143,6 +1425,8 @@ module whitefish_rbin_tb;
 
     finish_traffic();
     expect_final_snapshot();
+    fabric_reset_config(8);
+    fabric_reset_config(1);
     overlapping_resets();
   endtask
 
@@ -1276,7 +1560,7 @@ module whitefish_rbin_tb;
     case (test_name)
       "workload": test_workload();
       "stalls": test_stalls();
-      "sizes": test_stream("sizes");
+      "sizes": test_sizes();
       "budget": test_stream("budget");
       "directed": test_stream("directed");
       "long_short": test_long_short();
