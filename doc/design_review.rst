@@ -4,8 +4,11 @@ Plan review
 
 The plan was reviewed before design work, from the requirements and the plan
 alone. Each finding below was worked through as a concrete case, and the plan
-was fixed. The last column names the test or run that covers the finding and
-its state at the commit named in the README.
+was fixed. Findings R15 to R19 come from a second reading of the plan and the
+requirements after RTL freeze. R15 needed a design change. R16 to R19 were
+already met by the specification, and each got a test. The last column names
+the test or run that covers the finding and its state at the commit named in
+the README.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -86,3 +89,28 @@ its state at the commit named in the README.
      - The platform's don't-use list bars the scan flops and clock gates, and its hold buffers are BUFx2 of the first Vt, banned in SLVT by the kit update.
      - The project's list frees SDF* and ICG*. SLVT is never the first Vt.
      - Synthesis keeps 321 clock gates and the flow swaps all flops to scan flops (runs P1 and F2). The kit-update ECO's banned-cell count is not run yet.
+   * - R15
+     - high
+     - Every TU a quarter nonzero. Two 32x32 TUs with their levels in the 36 lowest-frequency CGs (about 600 cycles each) are followed by 8x8 TUs every 16 cycles (9, 3, 3 and 1 nonzero levels in their CGs, at least 49 cycles each). With one TU per coefficient buffer only six buffers are free while two engines are busy, and ``q_ready`` drops.
+     - Each coefficient buffer queues several TUs, each aligned to its own size with its header, base and work in an eight-entry queue. The engine reads one buffer while the other fills, and the two swap at a TU boundary. The sustained workload holds three stretches of this mix.
+     - Bench run ``large_small`` fails on any ``q_ready`` drop. It dropped for 29 cycles before the fix and passes after it. The workload runs at 3.2 G levels/s with no drop, where the previous design stalled for 79 cycles. Unit test ``tb_distributor`` checks placement, swaps and room.
+   * - R16
+     - medium
+     - Configuration written, then ``core_rst_n`` alone pulsed while ``q_valid`` is held. If ``q_ready`` rose at the end of the reset, beats would be taken with the core's reset configuration for the six or more cycles the repeated transfer needs.
+     - ``q_ready`` rises only once the configuration has arrived in the core after the reset, as the interface description states.
+     - Bench run ``core_reset``: RC_EN = 0 written, long and three-cycle core resets with the source held, no ``rc_`` word afterwards, first beat 13 and 15 cycles after the reset against a floor of 4, and ``q_ready`` held at 0 while a fabric reset outlasts a core reset. Passes. A copy of the design without the gate fails it.
+   * - R17
+     - medium
+     - A core reset of one ``core_clk`` cycle falls between two ``hclk`` edges, so a level synchronizer on ``hclk`` never sees it. The fabric half of each crossing is not reset and the configuration is not sent again, so the core runs on reset values.
+     - Each half of a crossing captures its own reset in a flop that stays set until the other half acknowledges it, and the configuration is sent again after either reset.
+     - Bench run ``core_reset``: eight one-cycle pulses at four phases against ``hclk`` with RC_EN = 0, then no ``rc_`` word, CONFIG_BUSY clear, ``rc_`` words back after RC_EN = 1, snapshots advancing. Passes. A pulse that the fabric half misses while its toggle happens to look new is not visible at the ports.
+   * - R18
+     - medium
+     - Configuration written, then ``hresetn`` alone pulsed in traffic. The registers return to reset values, but nothing sends them to the core, or the core clears its copy in mid-TU.
+     - The control port sends CONFIG after either reset. The core keeps its copy through a fabric reset, applies ENGINE_MASK to TUs whose first beat follows the value's arrival and RC_EN to CTUs that close after it.
+     - Bench run ``fabric_reset``: fabric resets of eight and one ``hclk`` cycles with RC_EN = 0 in the core, CONFIG read back at its reset value, CONFIG_BUSY clear, every later CTU with its ``rc_`` word. Passes.
+   * - R19
+     - medium
+     - A 32x32 sub-block-transform TU coded as 16x16. If the quantizer sent 256 beats and the block counted 64, or the other way round, the stream would lose its TU boundaries.
+     - Exactly the coded region is sent, (coded width x coded height) / 4 beats, and ``q_first`` marks only first beats. Row stride in the buffer follows the coded width.
+     - Bench run ``sizes`` checks two such TUs (64 beats each) followed at once by the next TU, word by word. The model rejects a beat with ``q_first`` inside a coded region. Both pass.

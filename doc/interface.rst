@@ -72,6 +72,15 @@ may hold ``ac_ready`` low for any time. With ``ac_ready`` held at 1 the block
 takes a beat on every cycle of a workload of TUs of 8x8 and larger with about a
 quarter of the levels nonzero.
 
+A TU takes exactly (coded width x coded height) / 4 beats, in raster order of
+its coded region only, with ``q_first`` = 1 on its first beat and 0 on the
+others. There is no last-beat signal. The block counts the beats from the
+header, so the beat after a TU's last is taken as the first beat of the next.
+
+With the block empty and ``ac_ready`` held at 1, a 4x4 TU whose only nonzero
+level is at (0, 0) leaves as one word on ``ac_``. The word is offered at most
+26 ``core_clk`` cycles after the edge that takes the TU's last beat.
+
 One ``rc_`` word is sent for each TU with ``q_tu_ctu_end`` = 1, in TU order, in
 the cycle after that TU's last word is taken on ``ac_``, when CONFIG.RC_EN is 1.
 A CTU that has no residual is closed by an empty TU with ``q_tu_ctu_end`` = 1,
@@ -126,13 +135,25 @@ Requests that meet
    snapshot update and a CTU_NUMBER read together      the read returns the old number and copies the old counts
    CONFIG write during a core reset                    the register takes the value; the core receives it after
                                                        its reset ends, before it takes its first beat
-   CONFIG write while TUs are in flight                TUs whose first beat is taken after the new value reaches
-                                                       the core use it; the order against earlier beats is free
+   CONFIG write while TUs are in flight                see Configuration in the core below
    ``q_`` beat at the first edge of a core reset       not taken (``q_ready`` is gated by ``core_rst_n``)
    ``ac_`` word at the first edge of a core reset      not taken (``ac_valid`` is gated by ``core_rst_n``)
    AHB-Lite access at the first edge after the fabric  taken
    reset ends
    ==================================================  ===========================================================
+
+Configuration in the core
+=========================
+
+The core holds a copy of CONFIG, which the control port sends after every
+write to CONFIG and after either reset ends. STATUS.CONFIG_BUSY is 1 from the
+write or the reset until the value has arrived. The core applies a
+value at defined points. ENGINE_MASK applies to every TU whose first beat is
+taken after the value has arrived. RC_EN applies to every CTU whose last word
+is taken on ``ac_`` after the value has arrived, so an ``rc_`` word follows the
+RC_EN in force when its CTU closes. A TU in flight when the value arrives
+keeps its engine, and a CTU that closes before it follows the previous RC_EN.
+Neither field can change the ``ac_`` stream.
 
 Resets
 ======

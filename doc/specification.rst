@@ -26,9 +26,10 @@ Data flow
    TU distributor        rbin_tu_distributor    registers ``q_`` beats, assigns each TU to an engine,
                                                 writes it into a free coefficient buffer, records the
                                                 engine number in the TU order FIFO
-   coefficient buffers   rbin_coeff_buffer      two 256x64 SRAMs per engine (ping-pong), each with the
-                                                TU header and a nonzero flag for each 4x4 coefficient
-                                                group (CG)
+   coefficient buffers   rbin_coeff_buffer      two 256x64 SRAMs per engine, one filling while the
+                                                engine reads the other, each holding several TUs, with
+                                                a queue of TU headers and a nonzero flag for each 4x4
+                                                coefficient group (CG)
    binarization engine   rbin_engine            walks the TU's CGs in reverse diagonal scan and forms
                                                 bin records, one coefficient a cycle
    bin buffer            rbin_bin_buffer        64x256 SRAM per engine used as a 64-word FIFO, with a
@@ -77,9 +78,14 @@ every sign is coded and ``log2TransformRange`` is 15.
 Levels arrive in raster order of the coded region only, four horizontally
 adjacent levels a beat, as 16-bit two's complement numbers with level
 ``x + i`` in ``q_data[16*i+15:16*i]``. One beat is therefore one row of one CG,
-and a TU takes (coded width x coded height) / 4 beats. The first beat carries
-the header and the first row's first four levels. An empty TU is a single beat
-with ``q_first`` and ``q_tu_empty`` set, and its ``q_data`` is ignored.
+and a TU takes exactly (coded width x coded height) / 4 beats. Nothing outside
+the coded region is sent, so a 32x32 TU with sub-block transform zero-out to
+16x16 takes 64 beats, and a 64x64 TU takes 256. There is no last-beat signal,
+because the distributor counts the beats from the header. ``q_first`` must be
+1 on the first beat of each TU and 0 on every other beat. The first beat
+carries the header and the first row's first four levels. An empty TU is a
+single beat with ``q_first`` and ``q_tu_empty`` set, and its ``q_data`` is
+ignored.
 
 A non-empty TU must have a nonzero level at (``q_tu_last_x``, ``q_tu_last_y``)
 and no nonzero level after it in the scan order. Levels after the last
@@ -273,15 +279,14 @@ Distributor
 -----------
 
 The input stage registers every ``q_`` input before any logic. On a first beat
-the distributor picks one of the enabled engines that have a free coefficient
-buffer. It takes the engine with the least queued work, and among engines with
-equal work the first one counting on from the engine after the one that took
-the previous TU. It pushes the engine number into the TU order FIFO and
-writes the TU's beats into that buffer at address 8 y + (x / 4), with x and y
-counted over the coded region. The buffer is handed to the engine after the
-TU's last beat. The coefficient buffer sets each CG's nonzero flag as the
-beats are written. ``q_ready`` is a register, deasserted when no engine can take the next
-beat. An empty TU only writes its header, and is handed over at once.
+the distributor picks one of the enabled engines whose coefficient buffers
+have room for the TU (below). It takes the engine with the least queued work,
+and among engines with equal work the first one counting on from the engine
+after the one that took the previous TU. It pushes the engine number into the
+TU order FIFO and writes the TU's beats into that engine's filling buffer.
+The TU is handed to the engine after its last beat. ``q_ready`` is a register,
+deasserted when no engine can take the next beat. An empty TU only takes a
+queue entry, and is handed over at once.
 
 The work of a non-empty TU is the number of CGs scanned up to and including
 the one that holds the last position, in the up-right diagonal scan of the
@@ -289,7 +294,8 @@ coded region's CG grid. That CG lies at (``q_tu_last_x`` / 4,
 ``q_tu_last_y`` / 4), and the work is its scan index plus one. It bounds the
 positions the engine visits in units of 16. An empty TU has no work. The
 queued work of an engine is the sum of the work of the TUs it holds, at most
-two.
+eight. The coefficient buffer keeps each TU's work in its queue entry and
+returns it when the engine releases the TU.
 
 The pick reads registered counts. A TU counts from the fourth cycle after the
 cycle in which its first beat is dispatched, and stops counting in the fourth
@@ -301,6 +307,37 @@ and when, so the ``ac_`` stream does not depend on it.
 
 The TU order FIFO holds 64 engine numbers. Write data reaches engines 0, 2 and
 3 through pipeline registers placed on the way.
+
+Coefficient buffers
+-------------------
+
+Each engine has two 256x64 buffers. The distributor writes into one, the
+filling buffer, while the engine reads TUs from the other. A buffer holds as
+many TUs as fit, so a short TU can queue behind a long one instead of holding
+up the input (plan review finding R15).
+
+A TU of coded width W and height H takes W x H / 4 words, a power of two from 4
+to 256. It is placed at the first free base that is a multiple of its own size,
+and its rows follow one another from there, so the level at (x, y) of the
+coded region lies in word base + y x (W / 4) + x / 4. Alignment lets the
+address be formed by OR instead of an adder, at the cost of a gap of at most
+W x H / 4 - 4 words before a TU. The nonzero flags of a buffer are one per 4
+words, so CG (gx, gy) of the TU has flag base / 4 + gy x (W / 4) + gx.
+
+Every written TU gets an entry in an eight-entry queue (header, buffer, base and
+work). The engine takes TUs in queue order. Once the front TU lies in the
+filling buffer and no TU is being written, the buffers swap: the engine reads
+the former filling buffer, and the distributor starts the next TU at word 0 of
+the other, whose flags are cleared. A read and a write therefore never meet on
+one single-port macro. The swap waits for a TU that is being written, so an
+engine can idle for up to that TU's beats. The buffer reports, for each size
+of TU, whether the filling buffer has room for it and the queue has an entry,
+and the distributor reads the bit for the size in the next TU's header.
+
+The queue depth was set on the sustained workload and six other draws of its
+generator. With four entries one draw stalled for 65 cycles. With six or eight
+none did, and eight are kept for margin, at about 1,300 flops for the four
+engines.
 
 Engine
 ------
@@ -398,15 +435,23 @@ Throughput
 The quantizer delivers four levels a cycle, 3.2 G levels/s at 800 MHz. An
 engine visits one position a cycle, so four engines keep up while fewer than
 all positions need a visit. On the testbench's sustained workload (TUs of 8x8
-and larger, 24.7% of levels nonzero, concentrated at low frequencies) 57% of
-the levels are visited positions, so the engines have about 75% of capacity in
-hand on average. Bursts of large TUs use that margin up, because a TU can only
-start once its last row has arrived and the merge is in TU order. With the
-least-queued-work choice of engine the workload runs with ``q_ready`` high
-throughout (3.2 G levels/s). With round robin it stalled for 15 cycles
-(3.196 G levels/s), and with three engines for 307 cycles (3.107 G levels/s).
-Other draws of the same workload generator stall for up to about 100 cycles, so
-the margin is thin where large dense TUs come together.
+and larger, 24.7% of levels nonzero, concentrated at low frequencies) most of
+the levels lie past the last position or in all-zero CGs, so the engines have
+capacity in hand on average. Bursts of large TUs use that margin up, because a
+TU can only start once its last row has arrived and the merge is in TU order.
+
+The queue in each coefficient buffer carries such bursts. The bench's
+``large_small`` run sends two 32x32 TUs, a quarter nonzero in their 36
+lowest-frequency CGs (about 600 cycles each in one engine), and then 8x8 TUs
+every 16 cycles with 9, 3, 3 and 1 nonzero levels in their four CGs (at least
+49 cycles each). Two engines are then busy for hundreds of cycles while 8x8
+TUs arrive faster than the other two can code them. With one TU per buffer
+only six buffers were free and ``q_ready`` dropped for 29 cycles (plan review
+finding R15). With the queue the 8x8 TUs wait in the buffers and ``q_ready``
+stays high. The sustained workload holds three stretches of the same mix. It
+runs with ``q_ready`` high throughout (3.2 G levels/s), where the design with
+one TU per buffer stalled for 79 cycles (3.181 G levels/s). Six other draws of
+the workload generator also run without a stall.
 
 Record density, bin buffers and the TU order FIFO
 -------------------------------------------------
@@ -434,10 +479,10 @@ plan's 11,500. The shared logic is about 14,900 cells against the plan's
 5,000, mostly because the merger's output stage holds six 256-bit words to
 cover the round trip from a read grant to the output, and because every
 register is kept under its RTL name. The least-queued-work choice of engine
-added about 650 cells to the distributor. The planned size of the block is
-therefore about 59,000 standard cells. Four engines are kept: three would give
-about 48,000 cells, nearer the plan's figure, but nine macros and 3.107 G
-levels/s.
+added about 650 cells to the distributor. The TU queues of the coefficient
+buffers, added after RTL freeze, took the block to 62,559 cells. Four engines
+are kept: three would give about 50,000 cells, nearer the plan's figure, but
+nine macros and 3.175 G levels/s on the sustained workload (103 stall cycles).
 
 Floorplan and clocking
 ======================
@@ -458,6 +503,10 @@ placement grid, which gives W = 270.54 um, H = 180.36 um, an L of 39,036 um2
 and a notch of 108.22 by 90.18 um. The outline is fixed at these figures. The die is
 drawn as the L polygon (0, 0), (270.54, 0), (270.54, 90.18), (162.32, 90.18),
 (162.32, 180.36), (0, 180.36), on the placement grid.
+
+After RTL freeze the TU queues of the coefficient buffers (plan review finding
+R15) added about 7% of cell area. The outline stays as frozen, so the placed
+cells fill 57.8% of the free area in place of 53% (run F3).
 
 Regions and macros
 ------------------
