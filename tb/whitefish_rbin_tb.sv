@@ -24,6 +24,10 @@ module whitefish_rbin_tb;
   localparam int ERROR_PRINT_LIMIT = 25;
   localparam int FABRIC_HOLD_CYCLES = 96;
 
+  // an isolated 4x4 TU holding one level at (0, 0)
+  localparam int QUIET_CYCLES = 40;
+  localparam int LONE_TU_LATENCY_LIMIT = 26;
+
   // The configuration is sent again only once the control port has seen the
   // core reset end through a two-flop synchronizer on hclk, and it then
   // passes two core flops, so no beat can be taken earlier than this.
@@ -371,6 +375,20 @@ module whitefish_rbin_tb;
         end
       end
     endcase
+  end
+
+  // core edges from the take of a timed TU's last beat to the first ac_valid
+  int timed_last_beat = -1;
+  int timed_take_cycle = -1;
+  int timed_valid_cycle = -1;
+
+  always @(posedge core_clk) begin : latency_probe
+    if (timed_last_beat >= 0 && core_rst_n) begin
+      if (timed_take_cycle < 0 && q_valid && q_ready === 1'b1 && source_offered == timed_last_beat)
+        timed_take_cycle <= core_cycle;
+      if (timed_valid_cycle < 0 && ac_valid === 1'b1)
+        timed_valid_cycle <= core_cycle;
+    end
   end
 
   // output checks
@@ -848,8 +866,7 @@ module whitefish_rbin_tb;
   endtask
 
   // both resets, then the core starts with the source already offering
-  task automatic start_run(input string name);
-    load_case(name);
+  task automatic release_resets();
     wait_core(RESET_CYCLES);
     @(negedge hclk);
     hresetn = 1'b1;
@@ -859,6 +876,11 @@ module whitefish_rbin_tb;
     core_rst_n = 1'b1;
     @(negedge core_clk);
     wait_ready();
+  endtask
+
+  task automatic start_run(input string name);
+    load_case(name);
+    release_resets();
   endtask
 
   task automatic wait_tus_started(input int count);
@@ -921,6 +943,104 @@ module whitefish_rbin_tb;
     end
     if (pairs == 0)
       report_error("case sizes holds no 32x32 TU coded as 16x16 that another TU follows");
+  endtask
+
+  function automatic logic lone_dc_tu(input int tu);
+    logic [95:0] beat;
+    beat = beat_memory[tu_first_beat[tu]];
+    return !beat[64] && beat[89:87] == 3'd2 && beat[86:84] == 3'd2 && beat[75:71] == 5'd0 && beat[70:66] == 5'd0
+           && tu_word_count[tu] == 1;
+  endfunction
+
+  // The source holds TU tu back until every earlier word is taken and the
+  // block has been idle for QUIET_CYCLES, then offers it and the beats up to
+  // stop. Returns the core edges from the edge that takes the TU's last beat
+  // to the first edge at which ac_valid is 1, or -1.
+  task automatic time_lone_tu(input int tu, input int stop, input string where, output int cycles);
+    int waited;
+
+    cycles = -1;
+    while (expect_word < tu_first_word[tu])
+      @(negedge core_clk);
+    wait_core(QUIET_CYCLES);
+    if (ac_valid !== 1'b0 || q_valid || expect_word != tu_first_word[tu])
+      report_error($sformatf("%s: block not idle before %s (ac_valid %b, q_valid %b, stream word %0d)",
+                             where, tu_text(tu), ac_valid, q_valid, expect_word));
+
+    timed_take_cycle = -1;
+    timed_valid_cycle = -1;
+    timed_last_beat = tu_first_beat[tu] + tu_beat_count[tu] - 1;
+    source_stop = stop;
+    waited = 0;
+    while ((timed_take_cycle < 0 || timed_valid_cycle < 0) && waited < READY_LIMIT) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    timed_last_beat = -1;
+    if (timed_take_cycle < 0 || timed_valid_cycle < 0) begin
+      report_error($sformatf("%s: %s offered to an idle block, no word within %0d core cycles", where, tu_text(tu), waited));
+      return;
+    end
+
+    cycles = timed_valid_cycle - timed_take_cycle;
+    $display("%s: %s, its word offered %0d core edges after the edge that took its last beat", where, tu_text(tu), cycles);
+    if (cycles > LONE_TU_LATENCY_LIMIT)
+      report_error($sformatf("%s: %s offered to an idle block with ac_ready 1 gave its word %0d core edges after its last beat, limit %0d",
+                             where, tu_text(tu), cycles, LONE_TU_LATENCY_LIMIT));
+  endtask
+
+  // Each 4x4 TU of the case whose only level is at (0, 0) is timed on an
+  // idle block within the stream. The engines do not all answer in the same
+  // number of cycles, and which one took the TU cannot be seen at the ports,
+  // so the first of them is then replayed after a core reset with
+  // ENGINE_MASK naming one engine at a time.
+  task automatic test_directed();
+    int lone [$];
+    int cycles;
+    int worst;
+    int tu;
+
+    load_case("directed");
+    for (tu = 0; tu < tu_total; tu++)
+      if (lone_dc_tu(tu))
+        lone.push_back(tu);
+    if (lone.size() == 0)
+      abort_run("case directed holds no 4x4 TU with its only nonzero level at (0, 0)");
+    source_stop = tu_first_beat[lone[0]];
+    release_resets();
+
+    worst = -1;
+    for (int i = 0; i < lone.size(); i++) begin
+      time_lone_tu(lone[i], i + 1 < lone.size() ? tu_first_beat[lone[i + 1]] : MAX_BEATS, "directed", cycles);
+      worst = cycles > worst ? cycles : worst;
+    end
+    finish_traffic();
+
+    // replay on each engine
+    tu = lone[0];
+    for (int engine = 0; engine < 4; engine++) begin
+      @(negedge core_clk);
+      core_rst_n = 1'b0;
+      restart_tu = tu;
+      rc_strict_tu = tu;
+      source_stop = tu_first_beat[tu];
+      write_config({24'd0, 4'(1 << engine), 4'h1}, 1'b0);
+      while (reset_edges < RESET_CYCLES)
+        @(negedge core_clk);
+      core_rst_n = 1'b1;
+      @(negedge core_clk);
+      wait_ready();
+      time_lone_tu(tu, tu_first_beat[tu] + tu_beat_count[tu], $sformatf("directed, engine %0d alone", engine), cycles);
+      worst = cycles > worst ? cycles : worst;
+      while (expect_word < tu_first_word[tu] + tu_word_count[tu])
+        @(negedge core_clk);
+    end
+    wait_core(QUIET_CYCLES);
+    if (ac_valid !== 1'b0)
+      report_error("directed: ac_valid 1 after the replayed TUs");
+
+    if (worst >= 0)
+      $display("FIGURE isolated_tu_latency_cycles %0d", worst);
   endtask
 
   task automatic test_workload();
@@ -1562,7 +1682,7 @@ module whitefish_rbin_tb;
       "stalls": test_stalls();
       "sizes": test_sizes();
       "budget": test_stream("budget");
-      "directed": test_stream("directed");
+      "directed": test_directed();
       "long_short": test_long_short();
       "large_small": test_large_small();
       "core_reset": test_core_reset();
