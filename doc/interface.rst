@@ -78,8 +78,9 @@ others. There is no last-beat signal. The block counts the beats from the
 header, so the beat after a TU's last is taken as the first beat of the next.
 
 With the block empty and ``ac_ready`` held at 1, a 4x4 TU whose only nonzero
-level is at (0, 0) leaves as one word on ``ac_``. The word is offered at most
-26 ``core_clk`` cycles after the edge that takes the TU's last beat.
+level is at (0, 0) leaves as one word on ``ac_``. ``ac_valid`` is 1 at the
+26th rising edge of ``core_clk`` after the edge that takes the TU's last beat,
+or earlier.
 
 One ``rc_`` word is sent for each TU with ``q_tu_ctu_end`` = 1, in TU order, in
 the cycle after that TU's last word is taken on ``ac_``, when CONFIG.RC_EN is 1.

@@ -334,6 +334,14 @@ engine can idle for up to that TU's beats. The buffer reports, for each size
 of TU, whether the filling buffer has room for it and the queue has an entry,
 and the distributor reads the bit for the size in the next TU's header.
 
+The room bits and the work value rest on the distributor's pipeline depth
+rather than on a handshake. A starting TU clears every room bit for exactly the
+cycle after the distributor's own hold-off on that engine ends, and the buffer
+samples the TU's work at its last beat, one cycle after the distributor has it
+for a TU of four beats to the near engine. A pipeline stage added on the way to
+an engine needs a longer blank and a later sample. An empty TU carries no work,
+so the buffer stores zero for it in place of the distributor's value.
+
 The queue depth was set on the sustained workload and six other draws of its
 generator. With four entries one draw stalled for 65 cycles. With six or eight
 none did, and eight are kept for margin, at about 1,300 flops for the four
