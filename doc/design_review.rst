@@ -78,17 +78,17 @@ the README.
      - medium
      - A coefficient buffer turned 90 degrees has its M4 supply stripes parallel to the M5 straps.
      - Every macro stands upright with its pin edge east or west.
-     - The flow's supply connection check and the floorplan check pass and fail on a rotated macro. Sign-off's macros and grid checks pass in run F2.
+     - The flow's supply connection check and the floorplan check pass and fail on a rotated macro. Sign-off's macros and grid checks pass in runs F2 and F3.
    * - R13
      - medium
      - AHB-Lite at 2.5 ns with 1.25 ns in and 1.25 ns out leaves -75 ps for an input-to-output path.
      - ``ahb_hreadyout`` from a flop, ``ahb_hrdata`` from a read mux on the registered address, STATUS from flops.
-     - Sign-off timing of both modes meets on ``hclk`` with no input-to-output path (run F2).
+     - Sign-off timing of both modes meets on ``hclk`` with no input-to-output path (runs F2 and F3).
    * - R14
      - medium
      - The platform's don't-use list bars the scan flops and clock gates, and its hold buffers are BUFx2 of the first Vt, banned in SLVT by the kit update.
      - The project's list frees SDF* and ICG*. SLVT is never the first Vt.
-     - Synthesis keeps 321 clock gates and the flow swaps all flops to scan flops (runs P1 and F2). The kit-update ECO's banned-cell count is not run yet.
+     - Synthesis keeps 345 clock gates and the flow swaps all flops to scan flops (runs P1, F2 and F3). The kit-update ECO's banned-cell count is not run yet.
    * - R15
      - high
      - Every TU a quarter nonzero. Two 32x32 TUs with their levels in the 36 lowest-frequency CGs (about 600 cycles each) are followed by 8x8 TUs every 16 cycles (9, 3, 3 and 1 nonzero levels in their CGs, at least 49 cycles each). With one TU per coefficient buffer only six buffers are free while two engines are busy, and ``q_ready`` drops.

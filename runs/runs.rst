@@ -9,19 +9,22 @@ is in this folder, named in the last column.
 
 .. table:: Runs
 
-   ====  =======  ===================  ======  =====  =====  ========  =====  ======  ==========================
-   Run   Commit   Stage reached        WNS     TNS    Hold   Overflow  DRC    Area    Record
-   ====  =======  ===================  ======  =====  =====  ========  =====  ======  ==========================
-   S1    a58602f  synthesis            (+3)    --     --     --        --     10,053  synthesis.rst
-   P1    deb07b4  global placement     +30.5   0      --     --        --     11,640  placement.rst
-   F1    a9a785b  GDS and sign-off     +151.2  0      +5.2   3         0 (518)  12,841  signoff_f1.rst
-   I1    36d6f56  GDS and IR check     --      --     --     2         --       --      ir.rst
-   F2    7258576  GDS and sign-off     +100.5  0      +7.2   2         0 (518)  12,918  signoff_f2.rst
-   ====  =======  ===================  ======  =====  =====  ========  =====  ======  ==========================
+   ===  =======  ================  ======  ===  ====  ========  =======  ======  ==============
+   Run  Commit   Stage reached     WNS     TNS  Hold  Overflow  DRC      Area    Record
+   ===  =======  ================  ======  ===  ====  ========  =======  ======  ==============
+   S1   a58602f  synthesis         (+3)    --   --    --        --       10,053  synthesis.rst
+   P1   deb07b4  global placement  +30.5   0    --    --        --       11,640  placement.rst
+   F1   a9a785b  GDS and sign-off  +151.2  0    +5.2  3         0 (518)  12,841  signoff_f1.rst
+   I1   36d6f56  GDS and IR check  --      --   --    2         --       --      ir.rst
+   F2   7258576  GDS and sign-off  +100.5  0    +7.2  2         0 (518)  12,918  signoff_f2.rst
+   S2   84d9263  synthesis         (+14)   --   --    --        --       10,746  synthesis.rst
+   F3   af113d9  GDS and sign-off  +126.9  0    +7.5  3         0 (518)  13,765  signoff_f3.rst
+   ===  =======  ================  ======  ===  ====  ========  =======  ======  ==============
 
 The synthesis slack in parentheses is synthesis's own layout estimate. The
 placement area is that of the scan netlist, which sets the outline. F1's
 figures are sign-off's, on the extracted layout: hold in the func mode at FF
 (in F1 the shift mode missed by 120.2 ps), overflow as tracks over the adjusted
 capacity at the end of global routing, and DRC as sign-off's deck with the
-router's own markers in parentheses.
+router's own markers in parentheses. F3 is the first run that printed
+SIGNOFF PASS.

@@ -82,3 +82,30 @@ Not run
 Clock tree synthesis, routing and the full sign-off were not run, so no
 figure here rests on extracted parasitics, and every path through the SRAM
 macros rests on their typical-only timing view.
+
+After the TU queues (run S2)
+============================
+
+Commit 84d9263 added a queue of eight TUs to each engine's coefficient
+buffers (plan review finding R15). ``make synth`` on that commit gave the
+figures below, 15 s on 4 threads.
+
+.. table:: Whole block, S1 against S2
+
+   =====================================  ===========  ===========
+   Figure                                 S1           S2
+   =====================================  ===========  ===========
+   standard cells                         58,565       62,559
+   registers                              21,768       23,251
+   standard-cell area (um2)               10,053       10,746
+   core_clk by the layout estimate        +3 ps        +14 ps
+   =====================================  ===========  ===========
+
+Against S1, the coefficient buffers grew from 2,126 to 4,497 cells and from 752
+to 2,076 registers, and the distributor from 1,348 to 2,251 cells, about 650
+of which came earlier with the least-queued-work choice of engine. The first version of
+the queue, at commit bc9d72a, missed the estimate by 7 ps on a path from the
+far pipeline registers of the distributor through the placement of a new TU
+to the buffer's room bits. Commit 84d9263 forms the aligned place of every
+size from the registered fill pointer ahead of the header, and blanks the
+room bits for a cycle after a start, which took the path off the clock.
