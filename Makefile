@@ -83,6 +83,7 @@ $(SYNTH_DIR)/cell_count.txt: $(SYNTH_HIER_NETLIST) scripts/cell_count.py
 	@cat $@
 
 include tools/tools.mk
+include eco/eco.mk
 
 # own simulation checks, a scan shift through every chain of the stitched
 # netlist and the RTL from an unknown start through both resets
@@ -111,15 +112,30 @@ $(OWN_DIR)/xreset:
 	mkdir -p $@
 
 # whole sign-off from a clean checkout: every stage to GDS, the sign-off
-# command and the project's own checks; RECORD=1 records the figures
+# command and the project's own checks, then the kit-update ECO on the routed
+# database and its own sign-off; RECORD=1 records the figures
 RECORD ?=
 SIGNOFF_OUT := $(BUILD)/signoff
+ECO_SIGNOFF_OUT := $(BUILD)/signoff-eco
 
-.PHONY: signoff
+.PHONY: signoff signoff-frozen signoff-eco
 
-signoff: gds
+signoff:
+	$(MAKE) --no-print-directory signoff-frozen || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	exit $${status:-0}
+
+signoff-frozen: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(if $(RECORD),--record) --out $(SIGNOFF_OUT) \
 	  || { echo "sign-off did not pass"; status=1; }; \
 	$(MAKE) --no-print-directory check_floorplan reset-sim scan-sim clock_report CLOCK_STAGE=6_final \
+	  || status=1; \
+	exit $${status:-0}
+
+signoff-eco: eco
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(if $(RECORD),--record) --out $(ECO_SIGNOFF_OUT) \
+	  || { echo "ECO sign-off did not pass"; status=1; }; \
+	$(MAKE) --no-print-directory eco-check || status=1; \
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ECO_RESULTS)/6_final.v OWN_DIR=$(BUILD)/ownchecks-eco \
 	  || status=1; \
 	exit $${status:-0}
