@@ -562,3 +562,50 @@ Clocks
 (0.43 W, 0.44 H), and a trunk runs to the centroid before the tree. The SRAM
 clock pins hang on the register tree. ``hclk`` has a small tree of its own at
 the south edge.
+
+Kit-update ECO
+==============
+
+The late kit release bans the three-high AOI and OAI cells (AOI33, OAI33,
+AOI333, OAI333) in every threshold and the SLVT INVxp33, INVxp67 and BUFx2,
+and raises wire capacitance per unit length by 12% on M1 to M3 and 7% on M4
+to M7. The block takes it by ECO on the signed-off routed database. The frozen
+RTL, constraints and flow stay as they are, and ``make signoff`` rebuilds the
+frozen database before the ECO runs on it. The ECO needs no RTL or test
+change, so it has no patch.
+
+``eco/kit_update.py`` writes a run-time copy of the platform's wire RC
+(``setRC.tcl``) and extraction rules (``rcx_patterns.rules``) with the
+coupling and fringe capacitance of every table of M1 to M7 scaled, and the
+flow's don't-use list with the banned cells added. ``eco/eco.tcl`` then runs on
+the routed database with that copy:
+
+#. Every banned instance is swapped in place for the same cell at LVT, or
+   else RVT, which has the same footprint. The three-high AOI and OAI cells
+   have no permitted twin and would need a decomposition. The don't-use list
+   has barred every ``xp`` cell and SLVT BUFx2 since the first synthesis, so
+   the frozen netlist holds none of them, and the script stops if it finds one.
+#. The routed wires are extracted with the new rules at both corners.
+#. If the update breaks setup, hold, slew or capacitance, or a cell was
+   swapped, the fill is taken out, the repair runs against the extracted wires
+   with no margin beyond the constraints' uncertainty, only new and resized
+   cells are legalized, the nets that touch a changed cell are routed again
+   incrementally, and the fill goes back.
+#. The database is written for the final report, which extracts it with the
+   new rules, and for the GDS merge.
+
+The ECO's own sign-off configuration, ``whitefish_rbin_eco``, takes the same
+locked limits, extracts every corner with the new rules, and freezes the
+ports, pin shapes and order, the outline and the logic against the
+signed-off DEF. ``scripts/eco_check.py`` counts banned instances and the share
+of changed standard-cell instances (added, removed, resized or moved), which
+must stay at or under 5%.
+
+Setup was closed with margin and SLVT kept under 1% of cells for this update.
+On the signed-off database the raised capacitance adds 9.3% to the extracted
+wire capacitance and costs 2 ps of setup at the slow corner in the flow's
+timing (90.0 to 88.1 ps), and nothing needs repair, so the ECO changes no
+instance. Its repair path was run on two copies: one with 25 planted SLVT
+BUFx2 cells, which it swapped to LVT and routed again, and one with a setup
+margin of 110 ps asked for, where it resized two cells on the worst path,
+routed four nets again and gained 1.1 ps.
