@@ -36,6 +36,25 @@ def components(path):
     return cells
 
 
+def outline_and_pins(path):
+    die = None
+    pins = []
+    inside = False
+    with open(path) as text:
+        for line in text:
+            if line.startswith("DIEAREA"):
+                die = line.strip()
+            elif line.startswith("PINS "):
+                inside = True
+            elif line.startswith("END PINS"):
+                break
+            elif inside:
+                pins.append(line.strip())
+    if die is None or not pins:
+        raise SystemExit(f"{path}: no DIEAREA or PINS section")
+    return die, pins
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--frozen", required=True, help="DEF of the signed-off database")
@@ -72,7 +91,15 @@ def main():
            f"{100 * share:.2f}% ({changed} of {len(frozen)}: {len(added)} added, {len(removed)} removed, "
            f"{len(resized)} resized or swapped, {len(moved)} moved; at most {100 * args.max_changed:g}%)")
 
-    print(f"{2 - failed} passed, {failed} failed")
+    frozen_die, frozen_pins = outline_and_pins(args.frozen)
+    eco_die, eco_pins = outline_and_pins(args.eco)
+    differing = [pin for pin, other in zip(eco_pins, frozen_pins) if pin != other]
+    same = eco_die == frozen_die and len(eco_pins) == len(frozen_pins) and not differing
+    report(same, "outline, pins and pin order as signed off",
+           f"die {'equal' if eco_die == frozen_die else 'changed'}, {len(eco_pins)} of {len(frozen_pins)} pin lines, "
+           f"{len(differing)} differ" + (f", such as {differing[0][:60]}" if differing else ""))
+
+    print(f"{3 - failed} passed, {failed} failed")
     return 1 if failed else 0
 
 
