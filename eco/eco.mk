@@ -27,7 +27,7 @@ eco_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	RCX_RULES=$(ECO_KIT)/rcx_patterns.rules \
 	$(FLOW_TOOL_SETTINGS)
 
-.PHONY: eco eco-kit eco-check
+.PHONY: eco eco-kit eco-check eco-views
 
 eco: $(ECO_RESULTS)/6_final.gds
 
@@ -58,3 +58,6 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
 eco-check: $(ECO_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.def $(ECO_KIT)/dont_use.txt
 	$(PYTHON) scripts/eco_check.py --frozen $(FLOW_RESULTS)/6_final.def --eco $(ECO_RESULTS)/6_final.def \
 	  --banned $(ECO_KIT)/banned.txt
+
+eco-views: $(ECO_RESULTS)/6_final.gds
+	$(call hand_off,$(eco_make),$(ECO_RESULTS),$(VIEWS_DIR)/eco)

@@ -57,7 +57,7 @@ stage_start = @mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS) && date +%s > $(FLOW_LOGS)/
 picture = QT_QPA_PLATFORM=offscreen FLOW_WORK=$(FLOW_WORK) FLOW_HOME=$(FLOW_HOME) PICTURE_STAGE=$(1) PICTURE_NAME=$(2) \
 	openroad -no_init -exit $(CURDIR)/flow/picture.tcl
 
-.PHONY: floorplan place check_floorplan cts grt route final gds clock_report
+.PHONY: floorplan place check_floorplan cts grt route final gds clock_report views
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
@@ -121,6 +121,25 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
 
 # skew and insertion delay of each clock at each corner, on the latest layout
 CLOCK_STAGE ?= $(if $(wildcard $(FLOW_RESULTS)/6_final.def),6_final,4_cts)
+# Hand-off views. Each corner's timing model is written in a session of its own, because
+# with both corners loaded the fast model takes the slow corner's delays.
+VIEWS_DIR ?= $(CURDIR)/build/views
+
+define hand_off
+	$(1) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow
+	$(1) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast
+	mkdir -p $(3)
+	cp $(2)/6_final.gds $(3)/whitefish_rbin.gds
+	cp $(2)/whitefish_rbin.lef $(2)/whitefish_rbin_slow.lib $(2)/whitefish_rbin_fast.lib $(3)/
+	cp $(2)/6_final.v $(3)/whitefish_rbin.v
+	cp $(2)/6_final.spef $(3)/whitefish_rbin.spef
+	cp $(2)/6_final.sdc $(3)/whitefish_rbin.sdc
+	ls -l $(3)
+endef
+
+views: $(FLOW_RESULTS)/6_final.gds $(CURDIR)/flow/views.tcl
+	$(call hand_off,$(ROUTE_MAKE),$(FLOW_RESULTS),$(VIEWS_DIR)/frozen)
+
 flow_libs = $(shell MAKEFLAGS= $(MAKE) -s --no-print-directory -f $(CURDIR)/scripts/platform.mk \
 	FLOW_HOME=$(FLOW_HOME) ASAP7_USE_VT="LVT RVT SLVT" print-$(1)_NLDM_LIB_FILES) \
 	$(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram_256x64.lib fakeram7_64x256.lib)
