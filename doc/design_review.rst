@@ -88,7 +88,7 @@ the README.
      - medium
      - The platform's don't-use list bars the scan flops and clock gates, and its hold buffers are BUFx2 of the first Vt, banned in SLVT by the kit update.
      - The project's list frees SDF* and ICG*. SLVT is never the first Vt.
-     - Synthesis keeps 345 clock gates and the flow swaps all flops to scan flops (runs P1, F2 and F3). The kit-update ECO's banned-cell count is not run yet.
+     - Synthesis keeps 345 clock gates and the flow swaps all flops to scan flops (runs P1, F2 and F3). The kit-update ECO finds no banned instance in the signed-off database (run F4).
    * - R15
      - high
      - Every TU a quarter nonzero. Two 32x32 TUs with their levels in the 36 lowest-frequency CGs (about 600 cycles each) are followed by 8x8 TUs every 16 cycles (9, 3, 3 and 1 nonzero levels in their CGs, at least 49 cycles each). With one TU per coefficient buffer only six buffers are free while two engines are busy, and ``q_ready`` drops.

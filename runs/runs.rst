@@ -19,6 +19,7 @@ is in this folder, named in the last column.
    F2   7258576  GDS and sign-off  +100.5  0    +7.2  2         0 (518)  12,918  signoff_f2.rst
    S2   84d9263  synthesis         (+14)   --   --    --        --       10,746  synthesis.rst
    F3   af113d9  GDS and sign-off  +126.9  0    +7.5  3         0 (518)  13,765  signoff_f3.rst
+   F4   a2da8fe  ECO and sign-off  +125.3  0    +7.9  --        0 (518)  13,765  signoff_f4.rst
    ===  =======  ================  ======  ===  ====  ========  =======  ======  ==============
 
 The synthesis slack in parentheses is synthesis's own layout estimate. The
@@ -27,4 +28,5 @@ figures are sign-off's, on the extracted layout: hold in the func mode at FF
 (in F1 the shift mode missed by 120.2 ps), overflow as tracks over the adjusted
 capacity at the end of global routing, and DRC as sign-off's deck with the
 router's own markers in parentheses. F3 is the first run that printed
-SIGNOFF PASS.
+SIGNOFF PASS. F4's row is the ECO level, on the frozen level's routing with
+the raised wire capacitance.
