@@ -65,6 +65,19 @@ every pin line with the signed-off DEF. In F4 it passed its first two items
 (the third was added afterwards), and the scan shift simulation of the ECO
 netlist passed on all eight chains.
 
+With the pending row in place, ``make signoff-eco THREADS=8`` was run again
+on the ECO level in the working tree at commit 5a51274 (39 minutes). The
+verdict was the one expected for an item that only the command cannot judge,
+and the figures matched those that F4 recorded::
+
+   OPEN  frozen       0 of 1 items passed
+         error run: frozen.start is the final layout itself [open: tool: ...]
+   PASS  record       24 of 24 items passed
+   SIGNOFF OPEN whitefish_rbin_eco (not signed off): 29 passed; open: frozen
+
+The ECO check passed all three of its items there, and the scan shift
+simulation of the ECO netlist passed on all eight chains.
+
 The ECO script's repair path did not run in F4. It was tried on two copies of
 the database in the working tree: with 25 SLVT BUFx2 cells planted, it swapped
 them to LVT and routed the touched nets again, and with a setup margin of
