@@ -25,6 +25,7 @@
       "+test=directed",
       "+test=long_short",
       "+test=large_small",
+      "+test=queue_pause",
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=empty_ctu",

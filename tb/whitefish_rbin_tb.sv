@@ -28,6 +28,14 @@ module whitefish_rbin_tb;
   localparam int QUIET_CYCLES = 40;
   localparam int LONE_TU_LATENCY_LIMIT = 26;
 
+  // queue_pause: X is long, H closes a CTU, and W, written after H, stops
+  // for QUEUE_PAUSE_CYCLES after its first QUEUE_PAUSE_AFTER_BEATS beats
+  localparam int QUEUE_X = 0;
+  localparam int QUEUE_H = 1;
+  localparam int QUEUE_W = 2;
+  localparam int QUEUE_PAUSE_CYCLES = 1500;
+  localparam int QUEUE_PAUSE_AFTER_BEATS = 4;
+
   // The configuration is sent again only once the control port has seen the
   // core reset end through a two-flop synchronizer on hclk, and it then
   // passes two core flops, so no beat can be taken earlier than this.
@@ -391,6 +399,15 @@ module whitefish_rbin_tb;
     end
   end
 
+  // queue_pause events
+  logic queue_probe_on = 1'b0;
+  int pause_take_cycle = -1;
+  int resume_take_cycle = -1;
+  int w_last_take_cycle = -1;
+  int x_last_word_cycle = -1;
+  int h_word_cycle = -1;
+  int h_rc_cycle = -1;
+
   // output checks
   int expect_word = 0;
   int expect_tu = 0;
@@ -534,6 +551,27 @@ module whitefish_rbin_tb;
       report_error($sformatf("watchdog: run passed %0d core cycles (stream word %0d of %0d)",
                              cycle_limit, expect_word, word_total));
       end_run();
+    end
+  end
+
+  always @(posedge core_clk) begin : queue_probe
+    if (queue_probe_on && core_rst_n) begin
+      if (q_valid && q_ready === 1'b1) begin
+        if (source_offered == tu_first_beat[QUEUE_W] + QUEUE_PAUSE_AFTER_BEATS - 1)
+          pause_take_cycle <= core_cycle;
+        if (source_offered == tu_first_beat[QUEUE_W] + QUEUE_PAUSE_AFTER_BEATS)
+          resume_take_cycle <= core_cycle;
+        if (source_offered == tu_first_beat[QUEUE_W] + tu_beat_count[QUEUE_W] - 1)
+          w_last_take_cycle <= core_cycle;
+      end
+      if (ac_valid === 1'b1 && ac_ready === 1'b1) begin
+        if (expect_word == tu_first_word[QUEUE_X] + tu_word_count[QUEUE_X] - 1)
+          x_last_word_cycle <= core_cycle;
+        if (expect_word == tu_first_word[QUEUE_H])
+          h_word_cycle <= core_cycle;
+      end
+      if (rc_valid === 1'b1 && rc_due && rc_due_index == tu_rc_index[QUEUE_H])
+        h_rc_cycle <= core_cycle;
     end
   end
 
@@ -1083,6 +1121,116 @@ module whitefish_rbin_tb;
     $display("FIGURE large_small_q_ready_drops %0d", q_stall_cycles);
     if (q_stall_cycles != 0)
       report_error($sformatf("large_small: q_ready dropped in %0d cycles of the offered stream", q_stall_cycles));
+  endtask
+
+  // X, a long TU, is coded from one buffer of a single engine while H, which
+  // closes a CTU, waits committed in the other and W is written behind H.
+  // The source stops inside W for QUEUE_PAUSE_CYCLES, far longer than X and H
+  // take, so H's first word and its CTU's rc_ word must come before W's last
+  // beat is taken. The case runs once for each engine alone.
+  task automatic test_queue_pause();
+    int word_after;
+    int rc_after;
+    int gap;
+    int worst_word;
+    int worst_rc;
+    int shortest_gap;
+    int waited;
+
+    load_case("queue_pause");
+    if (tu_total < 4 || tu_beat_count[QUEUE_X] != 256 || tu_rc_index[QUEUE_X] >= 0 || tu_rc_index[QUEUE_H] < 0
+        || tu_beat_count[QUEUE_H] != 16 || tu_beat_count[QUEUE_W] != 64)
+      abort_run("case queue_pause does not start with a 32x32 TU, an 8x8 TU closing its CTU and a 16x16 TU");
+    $display("queue_pause: X %s", tu_text(QUEUE_X));
+    $display("queue_pause: H %s", tu_text(QUEUE_H));
+    $display("queue_pause: W %s, paused for %0d cycles after %0d beats", tu_text(QUEUE_W), QUEUE_PAUSE_CYCLES,
+             QUEUE_PAUSE_AFTER_BEATS);
+    source_stop = 0;
+    release_resets();
+
+    worst_word = -MAX_BEATS;
+    worst_rc = -MAX_BEATS;
+    shortest_gap = MAX_BEATS;
+    for (int engine = 0; engine < 4; engine++) begin
+      @(negedge core_clk);
+      core_rst_n = 1'b0;
+      restart_tu = 0;
+      rc_strict_tu = 0;
+      source_stop = tu_first_beat[QUEUE_W] + QUEUE_PAUSE_AFTER_BEATS;
+      write_config({24'd0, 4'(1 << engine), 4'h1}, 1'b0);
+      pause_take_cycle = -1;
+      resume_take_cycle = -1;
+      w_last_take_cycle = -1;
+      x_last_word_cycle = -1;
+      h_word_cycle = -1;
+      h_rc_cycle = -1;
+      queue_probe_on = 1'b1;
+      while (reset_edges < RESET_CYCLES)
+        @(negedge core_clk);
+      core_rst_n = 1'b1;
+      @(negedge core_clk);
+      wait_ready();
+
+      // pause inside W
+      waited = 0;
+      while (pause_take_cycle < 0 && waited < PROGRESS_LIMIT) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      if (pause_take_cycle < 0)
+        abort_run($sformatf("queue_pause, engine %0d alone: beat %0d of W not taken", engine, QUEUE_PAUSE_AFTER_BEATS));
+      while (core_cycle < pause_take_cycle + QUEUE_PAUSE_CYCLES)
+        @(negedge core_clk);
+      source_stop = beat_total;
+
+      while (expect_word < word_total)
+        @(negedge core_clk);
+      wait_core(DRAIN_CYCLES);
+      queue_probe_on = 1'b0;
+      if (q_valid || source_offered != beat_total)
+        report_error($sformatf("queue_pause, engine %0d alone: source stopped at beat %0d of %0d", engine,
+                               source_offered, beat_total));
+      if (ac_valid !== 1'b0)
+        report_error($sformatf("queue_pause, engine %0d alone: ac_valid still 1 after the last expected word", engine));
+      if (resume_take_cycle < 0 || w_last_take_cycle < 0 || x_last_word_cycle < 0 || h_word_cycle < 0 || h_rc_cycle < 0) begin
+        report_error($sformatf("queue_pause, engine %0d alone: events missing (resume %0d, W last beat %0d, X last word %0d, H first word %0d, H rc_ %0d)",
+                               engine, resume_take_cycle, w_last_take_cycle, x_last_word_cycle, h_word_cycle, h_rc_cycle));
+        continue;
+      end
+
+      gap = resume_take_cycle - pause_take_cycle - 1;
+      word_after = h_word_cycle - w_last_take_cycle;
+      rc_after = h_rc_cycle - w_last_take_cycle;
+      $display("queue_pause, engine %0d alone: no beat for %0d cycles inside W; X's last word %0d cycles before the pause ended; H's first word %0d and its rc_ word %0d cycles after W's last beat",
+               engine, gap, resume_take_cycle - x_last_word_cycle, word_after, rc_after);
+
+      // the check means nothing unless X is done while W is paused
+      if (x_last_word_cycle >= resume_take_cycle)
+        report_error($sformatf("queue_pause, engine %0d alone: X's last word came %0d cycles after the pause in W ended, so the pause is too short to show a wait for W",
+                               engine, x_last_word_cycle - resume_take_cycle));
+      if (word_after > 0)
+        report_error($sformatf("queue_pause, engine %0d alone: H's first word taken %0d cycles after W's last beat, so the committed H waited for W's input",
+                               engine, word_after));
+      if (rc_after > 0)
+        report_error($sformatf("queue_pause, engine %0d alone: rc_ word of the CTU that H closes %0d cycles after W's last beat, so it waited for W's input",
+                               engine, rc_after));
+      // a pause carries no beat, so H must be out before the source resumes
+      if (h_word_cycle >= resume_take_cycle)
+        report_error($sformatf("queue_pause, engine %0d alone: H's first word taken %0d cycles after the source resumed inside W, so H waited through the pause",
+                               engine, h_word_cycle - resume_take_cycle));
+      if (h_rc_cycle >= resume_take_cycle)
+        report_error($sformatf("queue_pause, engine %0d alone: rc_ word of the CTU that H closes %0d cycles after the source resumed inside W, so it waited through the pause",
+                               engine, h_rc_cycle - resume_take_cycle));
+      worst_word = word_after > worst_word ? word_after : worst_word;
+      worst_rc = rc_after > worst_rc ? rc_after : worst_rc;
+      shortest_gap = gap < shortest_gap ? gap : shortest_gap;
+    end
+
+    if (shortest_gap < MAX_BEATS) begin
+      $display("FIGURE queue_pause_cycles %0d", shortest_gap);
+      $display("FIGURE queue_pause_h_word_after_w_cycles %0d", worst_word);
+      $display("FIGURE queue_pause_h_rc_after_w_cycles %0d", worst_rc);
+    end
   endtask
 
   // core cycles from the end of a core reset to the first beat taken
@@ -1685,6 +1833,7 @@ module whitefish_rbin_tb;
       "directed": test_directed();
       "long_short": test_long_short();
       "large_small": test_large_small();
+      "queue_pause": test_queue_pause();
       "core_reset": test_core_reset();
       "fabric_reset": test_fabric_reset();
       "empty_ctu": test_empty_ctu();

@@ -445,6 +445,27 @@ def case_large_small():
     return large_small_stretch(random.Random(1010), 120)
 
 
+def case_queue_pause():
+    # X, a long TU alone in the read buffer; H closes the CTU and W follows it
+    # into the filling buffer, where the bench pauses W for a long time
+    rng = random.Random(1012)
+    levels = zero_grid(32, 32)
+    order = model.make_tu(5, 5, None, empty=1).scan_order()
+    for index in range(512):
+        x, y = order[index]
+        if index == 511 or rng.random() < 0.85:
+            levels[y][x] = signed(rng, rng.choice((1, 1, 1, 2, 2, 3, 4, 6)))
+    tus = [model.make_tu(5, 5, levels, dq=1)]
+    tus.append(natural_tu(rng, 3, 3, 0, 1, ctu_end=1))
+    tus.append(natural_tu(rng, 4, 4, 0, 1))
+    tus.append(natural_tu(rng, 3, 3, 1, 1))
+    tus.append(natural_tu(rng, 2, 2, 0, 0, ctu_end=1))
+    tus.append(natural_tu(rng, 4, 4, 0, 1))
+    tus.append(empty_tu(rng, ctu_end=0))
+    tus.append(natural_tu(rng, 3, 3, 0, 1, ctu_end=1))
+    return tus
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "stalls": case_stalls,
@@ -456,6 +477,7 @@ CASE_BUILDERS = {
     "empty_ctu": case_empty_ctu,
     "regs": case_regs,
     "large_small": case_large_small,
+    "queue_pause": case_queue_pause,
 }
 
 

@@ -476,7 +476,8 @@ def test_rejects_broken_tu():
 CASES = Path(__file__).resolve().parent / "cases"
 
 
-CASE_NAMES = ("workload", "stalls", "sizes", "budget", "directed", "long_short", "reset", "empty_ctu", "regs")
+CASE_NAMES = ("workload", "stalls", "sizes", "budget", "directed", "long_short", "large_small", "queue_pause", "reset",
+              "empty_ctu", "regs")
 
 
 @pytest.mark.parametrize("name", CASE_NAMES)
