@@ -6,7 +6,9 @@ The plan was reviewed before design work, from the requirements and the plan
 alone. Each finding below was worked through as a concrete case, and the plan
 was fixed. Findings R15 to R19 come from a second reading of the plan and the
 requirements after RTL freeze. R15 needed a design change. R16 to R19 were
-already met by the specification, and each got a test. The last column names
+already met by the specification, and each got a test. R20 comes from a
+reading of the queued coefficient buffers of R15 against the specification and
+their RTL, and needed a design change, after which the RTL was frozen again. The last column names
 the test or run that covers the finding and its state at the commit named in
 the README.
 
@@ -114,3 +116,8 @@ the README.
      - A 32x32 sub-block-transform TU coded as 16x16. If the quantizer sent 256 beats and the block counted 64, or the other way round, the stream would lose its TU boundaries.
      - Exactly the coded region is sent, (coded width x coded height) / 4 beats, and ``q_first`` marks only first beats. Row stride in the buffer follows the coded width.
      - Bench run ``sizes`` checks two such TUs (64 beats each) followed at once by the next TU, word by word. The model rejects a beat with ``q_first`` inside a coded region. Both pass.
+   * - R20
+     - high
+     - An engine codes X (32x32) from its read buffer. H (8x8, closing a CTU) is written into the filling buffer, then W (16x16) starts there and the quantizer pauses inside W. X is released and H is the front TU, but the swap waits for W's last beat and the engine may not read the filling buffer, so H's words, every later TU's words and the ``rc_`` word of H's CTU wait on W's input for as long as the pause lasts.
+     - The engine reads a written TU from either buffer. A read and a write of one macro in a cycle are arbitrated, the write first and the read repeated, so a read is refused only in a cycle in which a beat of a later TU is written into the same macro. Placement is stated as the RTL does it: the first aligned base at or above the fill pointer, with no gap reused before a swap.
+     - Bench run ``queue_pause``: the case on each engine alone, with a pause of 1,500 cycles after W's fourth beat. It fails when H's first word or its ``rc_`` word comes after the source resumes or after W's last beat. Before the fix H's first word came 37 cycles and its ``rc_`` word 91 cycles after W's last beat (16 errors). After it, H's first word comes 1,011 cycles before W's last beat. Unit test ``tb_distributor`` checks the grant and the refusals against the beats written. Both pass.

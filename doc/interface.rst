@@ -82,6 +82,11 @@ level is at (0, 0) leaves as one word on ``ac_``. ``ac_valid`` is 1 at the
 26th rising edge of ``core_clk`` after the edge that takes the TU's last beat,
 or earlier.
 
+A TU's words and the ``rc_`` word of a CTU that it closes do not wait for
+input that comes after the TU. Once its last beat is taken, a later TU can
+delay it by at most one cycle for each of its own beats that is taken, and a
+gap in ``q_valid`` delays it not at all.
+
 One ``rc_`` word is sent for each TU with ``q_tu_ctu_end`` = 1, in TU order, in
 the cycle after that TU's last word is taken on ``ac_``, when CONFIG.RC_EN is 1.
 A CTU that has no residual is closed by an empty TU with ``q_tu_ctu_end`` = 1,
@@ -133,6 +138,8 @@ Requests that meet
    Case                                                Outcome
    ==================================================  ===========================================================
    packer write and merger read on one bin buffer      the write goes first; the read follows in the next cycle
+   distributor write and engine read on one            the write goes first; the engine repeats the row read in
+   coefficient macro                                   the next cycle
    snapshot update and a CTU_NUMBER read together      the read returns the old number and copies the old counts
    CONFIG write during a core reset                    the register takes the value; the core receives it after
                                                        its reset ends, before it takes its first beat

@@ -317,22 +317,32 @@ many TUs as fit, so a short TU can queue behind a long one instead of holding
 up the input (plan review finding R15).
 
 A TU of coded width W and height H takes W x H / 4 words, a power of two from 4
-to 256. It is placed at the first free base that is a multiple of its own size,
-and its rows follow one another from there, so the level at (x, y) of the
-coded region lies in word base + y x (W / 4) + x / 4. Alignment lets the
-address be formed by OR instead of an adder, at the cost of a gap of at most
-W x H / 4 - 4 words before a TU. The nonzero flags of a buffer are one per 4
+to 256. It is placed at the first base at or above the fill pointer that is a
+multiple of its own size, and its rows follow one another from there, so the level at (x, y) of the
+coded region lies in word base + y x (W / 4) + x / 4. The fill pointer then
+moves to the TU's end and only grows until the buffers swap, so neither an
+alignment gap nor the words of a released TU are used again before the swap.
+Alignment lets the address be formed by OR instead of an adder, at the cost of
+a gap of at most W x H / 4 - 4 words before a TU. The nonzero flags of a buffer are one per 4
 words, so CG (gx, gy) of the TU has flag base / 4 + gy x (W / 4) + gx.
 
 Every written TU gets an entry in an eight-entry queue (header, buffer, base and
-work). The engine takes TUs in queue order. Once the front TU lies in the
-filling buffer and no TU is being written, the buffers swap: the engine reads
-the former filling buffer, and the distributor starts the next TU at word 0 of
-the other, whose flags are cleared. A read and a write therefore never meet on
-one single-port macro. The swap waits for a TU that is being written, so an
-engine can idle for up to that TU's beats. The buffer reports, for each size
-of TU, whether the filling buffer has room for it and the queue has an entry,
-and the distributor reads the bit for the size in the next TU's header.
+work) at its last beat. The engine takes TUs in queue order, from either
+buffer, so a TU can be read as soon as its last beat is written, also while a
+later TU is being written into the same buffer (plan review finding R20).
+Each macro has a single port, so a row read and a write of one macro in the
+same cycle are arbitrated: the write goes first, and the engine repeats the
+refused read in the next cycle. A read is refused only in a cycle in which a
+beat after the first of a later TU is written into the macro that holds the
+front TU, so the wait is bounded by beats that arrive, one cycle for each, and
+a pause of the quantizer never holds up a written TU. The later TU shares the
+buffer with the front one, so it has at most 128 beats. Once the front TU lies
+in the filling buffer, the buffers swap at the next TU boundary of the fill
+side: the distributor starts the next TU at word 0 of the other buffer, whose
+flags are cleared, and no read of the front TU is refused after that. The
+buffer reports, for each size of TU, whether the filling buffer has room for
+it and the queue has an entry, and the distributor reads the bit for the size
+in the next TU's header.
 
 The room bits and the work value rest on the distributor's pipeline depth
 rather than on a handshake. A starting TU clears every room bit for exactly the

@@ -22,6 +22,7 @@ module rbin_coeff_buffer
   output logic [63:0]             tu_cg_nz,
   input  logic                    rd_en,
   input  logic [COEFF_ADDR_W-1:0] rd_addr,
+  output logic                    rd_grant,
   output logic [COEFF_DATA_W-1:0] rd_data,
   input  logic                    tu_release
 );
@@ -86,8 +87,8 @@ module rbin_coeff_buffer
   assign new_base  = swap ? 7'd0 : aligned_base[new_size];
   assign new_end   = swap ? 7'(1 << new_size) : aligned_end[new_size];
 
-  // the engine turns to the filling buffer once its front TU lies there,
-  // at a TU boundary of the fill side
+  // the buffers swap once the front TU lies in the filling buffer, at a TU
+  // boundary of the fill side
   always_comb begin
     if (count != '0) begin
       front_in_fill = !head.hdr.empty && head.sel == fill_sel;
@@ -207,10 +208,10 @@ module rbin_coeff_buffer
     end
   end
 
-  // macros
+  // macros, a write wins over a read
   for (genvar b = 0; b < 2; b++) begin : gen_port
     assign ram_write[b] = cb_wr_en && cur_sel == b[0];
-    assign ram_read[b]  = rd_en && head.sel == b[0];
+    assign ram_read[b]  = rd_en && rd_grant && head.sel == b[0] && !ram_write[b];
     assign ram_ce[b]    = ram_write[b] || ram_read[b];
     assign ram_addr[b]  = ram_write[b] ? cur_addr : rd_addr;
   end
@@ -233,8 +234,42 @@ module rbin_coeff_buffer
     .rdata (ram_rdata[1])
   );
 
-  // engine side
-  assign tu_valid = count != '0 && (head.hdr.empty || head.sel != fill_sel);
+  // queued TUs in the read buffer, a prefix of the queue; the front TU lies in
+  // the filling buffer once there are none. Kept as a register so that the
+  // grant does not wait on the queue's head.
+  logic [COUNT_W-1:0] read_count;
+  logic [COUNT_W-1:0] read_count_next;
+  logic [COUNT_W-1:0] count_next;
+  logic               head_in_fill;
+
+  assign count_next = count + COUNT_W'(push) - COUNT_W'(tu_release);
+
+  always_comb begin
+    if (swap) begin
+      read_count_next = count - COUNT_W'(tu_release) + COUNT_W'(push && push_entry.sel == fill_sel);
+    end else if (tu_release && read_count != '0) begin
+      read_count_next = read_count - 1'b1;
+    end else begin
+      read_count_next = read_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_count   <= '0;
+      head_in_fill <= 1'b0;
+    end else begin
+      read_count   <= read_count_next;
+      head_in_fill <= read_count_next == '0 && count_next != '0;
+    end
+  end
+
+  // a read is refused while a beat after the first is written into the front
+  // TU's macro; a start swaps away from a front TU in the filling buffer
+  assign rd_grant = !(cb_wr_en && !cb_hdr_en && head_in_fill);
+
+  // engine side; every queued TU is complete, also one in the filling buffer
+  assign tu_valid = count != '0;
   assign tu_hdr   = head.hdr;
   assign tu_base  = head.base;
   assign tu_cg_nz = cg_flags[head.sel];

@@ -11,6 +11,7 @@ module rbin_engine
   input  logic [63:0]  tu_cg_nz,
   output logic         rd_en,
   output logic [7:0]   rd_addr,
+  input  logic         rd_grant,
   input  logic [63:0]  rd_data,
   output logic         tu_release,
 
@@ -44,6 +45,7 @@ module rbin_engine
     .tu_cg_nz   (tu_cg_nz),
     .rd_en      (rd_en),
     .rd_addr    (rd_addr),
+    .rd_grant   (rd_grant),
     .rd_data    (rd_data),
     .tu_release (tu_release),
     .tok_valid  (tok_valid),

@@ -11,6 +11,7 @@ module rbin_engine_fetch
   input  logic [63:0]       tu_cg_nz,
   output logic              rd_en,
   output logic [7:0]        rd_addr,
+  input  logic              rd_grant,
   input  logic [63:0]       rd_data,
   output logic              tu_release,
 
@@ -43,6 +44,7 @@ module rbin_engine_fetch
   logic [7:0]  row_coded;
   logic [7:0]  col_coded;
   logic        reading;
+  logic        read_go;
   logic [1:0]  phase;
   logic [1:0]  slot_busy;
   logic [1:0]  slot_ready;
@@ -83,10 +85,13 @@ module rbin_engine_fetch
   assign coded = first || cg_final || cg_nz;
   assign tok_space = tok_count < 3'd4;
 
+  // a refused row read holds the read address and phase until it is granted
+  assign read_go = !rd_en || rd_grant;
+
   assign take_tu = (state == WALK_IDLE) && tu_valid && tok_space && (hdr_count < 2'd2);
-  assign start_read = (state == WALK_CG) && !reading && need_data && !slot_busy[fill_slot] && tok_space;
+  assign start_read = (state == WALK_CG) && !reading && need_data && !slot_busy[fill_slot] && tok_space && read_go;
   assign push_plain = (state == WALK_CG) && !reading && !need_data && tok_space;
-  assign push_read = reading && (phase == 2'd3);
+  assign push_read = reading && (phase == 2'd3) && read_go;
   assign cg_step = push_plain || push_read;
   assign drained = !rd_en && !capture;
 
@@ -166,7 +171,7 @@ module rbin_engine_fetch
           if (start_read) begin
             reading <= 1'b1;
             phase <= 2'd1;
-          end else if (reading) begin
+          end else if (reading && read_go) begin
             phase <= phase + 2'd1;
             if (phase == 2'd3)
               reading <= 1'b0;
@@ -226,18 +231,17 @@ module rbin_engine_fetch
       rd_en <= 1'b0;
       capture <= 1'b0;
     end else begin
-      rd_en <= start_read || reading;
-      capture <= rd_en;
+      rd_en <= start_read || reading || !read_go;
+      capture <= rd_en && rd_grant;
     end
   end
 
   always_ff @(posedge clk) begin
-    rd_slot <= fill_slot;
+    if (read_go) begin
+      rd_slot <= fill_slot;
+      rd_addr <= {base, 2'b00} | 8'({ys, start_read ? 2'd0 : phase, 3'b000} >> (2'd3 - shift)) | {5'd0, xs};
+    end
     capture_slot <= rd_slot;
-  end
-
-  always_ff @(posedge clk) begin
-    rd_addr <= {base, 2'b00} | 8'({ys, start_read ? 2'd0 : phase, 3'b000} >> (2'd3 - shift)) | {5'd0, xs};
   end
 
   // two CG registers, filled and emptied in turn

@@ -175,6 +175,7 @@ module whitefish_rbin
     logic [63:0]  tu_cg_nz;
     logic         rd_en;
     logic [7:0]   rd_addr;
+    logic         rd_grant;
     logic [63:0]  rd_data;
     logic         tu_release;
     logic         bb_wr_en;
@@ -202,6 +203,7 @@ module whitefish_rbin
       .tu_cg_nz        (tu_cg_nz),
       .rd_en           (rd_en),
       .rd_addr         (rd_addr),
+      .rd_grant        (rd_grant),
       .rd_data         (rd_data),
       .tu_release      (tu_release)
     );
@@ -216,6 +218,7 @@ module whitefish_rbin
       .tu_cg_nz    (tu_cg_nz),
       .rd_en       (rd_en),
       .rd_addr     (rd_addr),
+      .rd_grant    (rd_grant),
       .rd_data     (rd_data),
       .tu_release  (tu_release),
       .bb_wr_en    (bb_wr_en),

@@ -32,6 +32,7 @@ module engine_tb;
   int    space_pct;
   int    fill_gap;
   int    reset_at;
+  int    refuse_pct;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -45,6 +46,7 @@ module engine_tb;
   logic [63:0]  tu_cg_nz;
   logic         rd_en;
   logic [7:0]   rd_addr;
+  logic         rd_grant;
   logic [63:0]  rd_data;
   logic         tu_release;
   logic         bb_wr_en;
@@ -62,6 +64,7 @@ module engine_tb;
     .tu_cg_nz    (tu_cg_nz),
     .rd_en       (rd_en),
     .rd_addr     (rd_addr),
+    .rd_grant    (rd_grant),
     .rd_data     (rd_data),
     .tu_release  (tu_release),
     .bb_wr_en    (bb_wr_en),
@@ -168,10 +171,20 @@ module engine_tb;
   assign tu_base = buffer_base[read_side];
   assign tu_cg_nz = buffer_nz[read_side];
 
+  // a refused read leaves unrelated data on the read port
   always_ff @(posedge clk) begin
-    if (rd_en)
+    if (rd_en && rd_grant)
       rd_data <= buffer[read_side][rd_addr];
+    else if (rd_en)
+      rd_data <= filler(cycle, 302);
   end
+
+  // refusals from a hash of the seed and the cycle, apart from the space pattern
+  function automatic logic refused(input int at);
+    logic [63:0] x;
+    x = filler(-seed, at + 303);
+    return int'(x % 64'd100) < refuse_pct;
+  endfunction
 
   // record text for reports
   function automatic string describe(input logic [31:0] rec);
@@ -276,10 +289,27 @@ module engine_tb;
     end
   end
 
+  // a refused read is presented again in the next cycle, at the same address
+  int          refusals;
+  logic        retry_due;
+  logic [7:0]  retry_addr;
+
+  always @(posedge clk) begin
+    if (rst_n && retry_due && (rd_en !== 1'b1 || rd_addr !== retry_addr)) begin
+      $display("ERROR cycle %0d: refused read of word %0d not repeated", cycle, retry_addr);
+      errors++;
+    end
+    if (rst_n && rd_en && !rd_grant)
+      refusals++;
+    retry_due <= rst_n && rd_en && !rd_grant;
+    retry_addr <= rd_addr;
+  end
+
   // bin buffer space and buffer refills, changed between clock edges
   always @(negedge clk) begin
     cycle++;
     bb_wr_space = ($urandom_range(99) < space_pct);
+    rd_grant = !refused(cycle);
     if (rst_n && tu_release && !tu_valid) begin
       $display("ERROR cycle %0d: release with no TU", cycle);
       errors++;
@@ -348,13 +378,18 @@ module engine_tb;
       fill_gap = 0;
     if (!$value$plusargs("reset_at=%d", reset_at))
       reset_at = -1;
+    if (!$value$plusargs("refuse=%d", refuse_pct))
+      refuse_pct = 0;
     void'($urandom(seed));
 
     load_case();
-    $display("case %s: %0d TUs, %0d beats, %0d words, space %0d%%, gap %0d, seed %0d",
-             case_name, tu_total, beat_total, word_total, space_pct, fill_gap, seed);
+    $display("case %s: %0d TUs, %0d beats, %0d words, space %0d%%, gap %0d, refusals %0d%%, seed %0d",
+             case_name, tu_total, beat_total, word_total, space_pct, fill_gap, refuse_pct, seed);
 
     errors = 0;
+    refusals = 0;
+    retry_due = 1'b0;
+    rd_grant = 1'b1;
     next_word = 0;
     next_tu = 0;
     read_side = 0;
@@ -396,6 +431,11 @@ module engine_tb;
     end
     $display("TUs at a nonzero base by coded width 4, 8, 16, 32: %0d, %0d, %0d, %0d",
              offset_tus[0], offset_tus[1], offset_tus[2], offset_tus[3]);
+    $display("refused reads %0d", refusals);
+    if (refuse_pct > 0 && refusals == 0) begin
+      $display("ERROR: no read refused");
+      errors++;
+    end
     $display("FIGURE cycles %0d", done_cycle - first_cycle);
     $display("FIGURE cycles_per_tu %0.2f", real'(done_cycle - first_cycle) / tu_total);
     $display("FIGURE levels_per_cycle %0.3f", real'(level_total) / real'(done_cycle - first_cycle));

@@ -25,11 +25,14 @@ for name in $cases; do
   run +case=$name +space=20 +seed=3 +gap=5
   run +case=$name +space=3 +seed=4
   run +case=$name +space=90 +seed=5 +gap=200
+  run +case=$name +space=100 +seed=6 +refuse=30
+  run +case=$name +space=70 +seed=7 +refuse=80
 done
 
 # a core reset at several points of a long case, and right after the first TU starts
 for at in 5 40 300 1234 5000 20011; do
   run +case=workload +space=60 +seed=$at +reset_at=$at
+  run +case=workload +space=60 +seed=$at +reset_at=$at +refuse=50
 done
 run +case=reset +space=50 +seed=9 +reset_at=777
 

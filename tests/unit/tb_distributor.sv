@@ -38,8 +38,10 @@ module tb_distributor;
   logic [ENGINES-1:0][63:0]       tu_cg_nz;
   logic [ENGINES-1:0]             rd_en;
   logic [ENGINES-1:0][7:0]        rd_addr;
+  logic [ENGINES-1:0]             rd_grant;
   logic [ENGINES-1:0][63:0]       rd_data;
   logic [ENGINES-1:0]             tu_release;
+  logic [ENGINES-1:0]             read_done;
 
   // taps inside the buffers
   logic [ENGINES-1:0][1:0]        macro_write;
@@ -47,13 +49,23 @@ module tb_distributor;
   logic [ENGINES-1:0][1:0][7:0]   macro_addr;
   logic [ENGINES-1:0]             swap;
   logic [ENGINES-1:0][6:0]        placement;
+  logic [ENGINES-1:0]             fill_macro;
+  logic [ENGINES-1:0]             head_macro;
+  logic [ENGINES-1:0]             queue_used;
+  logic [ENGINES-1:0]             head_empty;
+  logic [ENGINES-1:0]             head_in_fill;
 
+  // a TU may carry a pause of the quantizer before one of its beats
   typedef struct {
     tu_header_t  hdr;
     logic [15:0] level [32][32];
+    int          pause_beat;
+    int          pause_cycles;
   } tu_t;
 
   tu_t                            tus [$];
+  tu_t                            directed [$];
+  logic                           pausing = 1'b0;
   int                             beats_offered = 0;
   int                             beats_taken = 0;
   int                             tus_pushed = 0;
@@ -92,8 +104,17 @@ module tb_distributor;
   int                             holding_tu [ENGINES];
   int                             released_tu [ENGINES];
   logic [ENGINES-1:0]             hold = '0;
+  logic [ENGINES-1:0]             keep = '0;
+  int                             refusals [ENGINES];
+  int                             refusal_run [ENGINES];
+  int                             longest_refusal_run [ENGINES];
+  int                             released_at [int];
+  int                             committed_at [int];
+  int                             cycle = 0;
   int                             most_entries [ENGINES];
   int                             swaps [ENGINES];
+  int                             swaps_under_read [ENGINES];
+  int                             fill_model [ENGINES];
   int                             offer_wait [ENGINES];
   int                             longest_offer_wait [ENGINES];
   int                             offer_wait_run [ENGINES];
@@ -104,6 +125,7 @@ module tb_distributor;
   int                             room_stops = 0;
   int                             work_checks = 0;
   int                             drains = 0;
+  int                             front_in_fill_reads = 0;
 
   rbin_tu_distributor #(
     .NUM_ENGINES (ENGINES)
@@ -179,12 +201,27 @@ module tb_distributor;
     tu.hdr.last_y  = 5'($urandom_range((1 << tu.hdr.log2zh) - 1));
     tu.hdr.ctu_end = $urandom_range(3) == 0;
     tu.hdr.empty   = $urandom_range(99) < empty_percent;
+    tu.pause_beat   = -1;
+    tu.pause_cycles = 0;
     density = $urandom_range(60);
     for (int y = 0; y < 32; y++) begin
       for (int x = 0; x < 32; x++) begin
         tu.level[y][x] = ($urandom_range(99) < density && (x < 8 || y < 8)) ? 16'($urandom) : 16'd0;
       end
     end
+    return tu;
+  endfunction
+
+  function automatic tu_t sized_tu(int log2z);
+    tu_t tu;
+    tu = random_tu();
+    tu.hdr.log2zw = 3'(log2z);
+    tu.hdr.log2zh = 3'(log2z);
+    tu.hdr.log2w  = 3'(log2z);
+    tu.hdr.log2h  = 3'(log2z);
+    tu.hdr.last_x = 5'($urandom_range((1 << log2z) - 1));
+    tu.hdr.last_y = 5'($urandom_range((1 << log2z) - 1));
+    tu.hdr.empty  = 1'b0;
     return tu;
   endfunction
 
@@ -262,7 +299,7 @@ module tb_distributor;
       int  width;
       int  height;
       @(negedge clk);
-      while (!input_on) begin
+      while (!input_on && directed.size() == 0) begin
         q_valid    = 1'b0;
         q_data     = 'x;
         q_first    = 1'bx;
@@ -270,13 +307,21 @@ module tb_distributor;
         @(negedge clk);
       end
       input_idle = 1'b0;
-      tu = random_tu();
+      tu = (directed.size() != 0) ? directed.pop_front() : random_tu();
       width  = 1 << tu.hdr.log2zw;
       height = 1 << tu.hdr.log2zh;
       for (int y = 0; y < height; y++) begin
         for (int x = 0; x < width; x += 4) begin
           if (x != 0 || y != 0) begin
             @(negedge clk);
+          end
+          if ((y * width + x) / 4 == tu.pause_beat) begin
+            q_valid = 1'b0;
+            q_data  = 'x;
+            q_first = 1'bx;
+            pausing = 1'b1;
+            repeat (tu.pause_cycles) @(negedge clk);
+            pausing = 1'b0;
           end
           while ($urandom_range(99) >= valid_percent) begin
             q_valid = 1'b0;
@@ -382,12 +427,20 @@ module tb_distributor;
       // swap only between TUs on both sides
       if (rst_n && swap[e]) begin
         swaps[e]++;
+        fill_model[e] = 0;
         if (writing_tu[e] >= 0 && !cb_commit[e]) begin
           fail($sformatf("engine %0d buffers swap with tu %0d written up to beat %0d",
                          e, writing_tu[e], beats_written[e]));
         end
-        if (holding_tu[e] >= 0) begin
-          fail($sformatf("engine %0d buffers swap while the engine reads tu %0d", e, holding_tu[e]));
+        // the other macro, whose flags are cleared, holds no live TU
+        foreach (live_tus[e][i]) begin
+          if (!tus[live_tus[e][i]].hdr.empty && tu_macro[live_tus[e][i]] != int'(fill_macro[e])) begin
+            fail($sformatf("engine %0d buffers swap with live tu %0d in macro %0d, the filling one is %0d",
+                           e, live_tus[e][i], tu_macro[live_tus[e][i]], fill_macro[e]));
+          end
+        end
+        if (holding_tu[e] >= 0 && !tus[holding_tu[e]].hdr.empty) begin
+          swaps_under_read[e]++;
         end
       end
 
@@ -442,6 +495,12 @@ module tb_distributor;
             tu_macro[index] = 0;
             tu_place[index] = int'(placement[e]);
           end
+          // the first base aligned to the size at or above the fill pointer
+          if (int'(placement[e]) != ((fill_model[e] + (1 << size) - 1) & ~((1 << size) - 1))) begin
+            fail($sformatf("engine %0d tu %0d of %0d groups placed at group %0d with the fill pointer at %0d",
+                           e, index, 1 << size, placement[e], fill_model[e]));
+          end
+          fill_model[e] = int'(placement[e]) + (1 << size);
           if (int'(placement[e]) % (1 << size) != 0) begin
             fail($sformatf("engine %0d tu %0d of %0d groups placed at group %0d, not aligned to its size",
                            e, index, 1 << size, placement[e]));
@@ -519,6 +578,7 @@ module tb_distributor;
                            e, index, cb_work[e], scan_groups(tus[index].hdr)));
           end
           tu_written[index] = 1'b1;
+          committed_at[index] = cycle;
           live_tus[e].push_back(index);
           writing_tu[e] = -1;
         end
@@ -543,6 +603,31 @@ module tb_distributor;
         end
       end
 
+      // a read of a TU is refused exactly when its macro is written, and a
+      // granted read is served by that macro
+      read_done[e] = rst_n && rd_en[e] && rd_grant[e];
+      if (rst_n && head_in_fill[e] != (queue_used[e] && head_macro[e] == fill_macro[e])) begin
+        fail($sformatf("engine %0d front tu in the filling buffer %0d, queue used %0d, macro %0d, filling %0d",
+                       e, head_in_fill[e], queue_used[e], head_macro[e], fill_macro[e]));
+      end
+      if (rst_n && queue_used[e] && !head_empty[e] && rd_grant[e] != !macro_write[e][head_macro[e]]) begin
+        fail($sformatf("engine %0d grant %0d with macros %b written and the front tu in macro %0d",
+                       e, rd_grant[e], macro_write[e], head_macro[e]));
+      end
+      if (rst_n && macro_read[e] != (read_done[e] ? 2'b01 << head_macro[e] : 2'b00)) begin
+        fail($sformatf("engine %0d macros %b read, read %0d grant %0d for macro %0d",
+                       e, macro_read[e], rd_en[e], rd_grant[e], head_macro[e]));
+      end
+      if (rst_n && rd_en[e] && !rd_grant[e]) begin
+        refusals[e]++;
+        refusal_run[e]++;
+        if (refusal_run[e] > longest_refusal_run[e]) begin
+          longest_refusal_run[e] = refusal_run[e];
+        end
+      end else begin
+        refusal_run[e] = 0;
+      end
+
       // a written TU that the engine could take but is not offered
       if (!hold[e] && holding_tu[e] < 0 && live_tus[e].size() != 0 && !tu_valid[e]) begin
         offer_wait[e]++;
@@ -555,6 +640,7 @@ module tb_distributor;
       end
     end
 
+    cycle++;
     cycles_since_push    <= order_push ? 0 : cycles_since_push + 1;
     cycles_since_release <= tu_release != '0 ? 0 : cycles_since_release + 1;
     space_before         <= cb_space;
@@ -582,6 +668,7 @@ module tb_distributor;
       .tu_cg_nz        (tu_cg_nz[e]),
       .rd_en           (rd_en[e]),
       .rd_addr         (rd_addr[e]),
+      .rd_grant        (rd_grant[e]),
       .rd_data         (rd_data[e]),
       .tu_release      (tu_release[e])
     );
@@ -591,6 +678,11 @@ module tb_distributor;
     assign macro_addr[e]  = u_cbuf.ram_addr;
     assign swap[e]        = u_cbuf.swap;
     assign placement[e]   = u_cbuf.new_base;
+    assign fill_macro[e]  = u_cbuf.fill_sel;
+    assign head_macro[e]  = u_cbuf.head.sel;
+    assign queue_used[e]  = u_cbuf.count != '0;
+    assign head_empty[e]  = u_cbuf.head.hdr.empty;
+    assign head_in_fill[e] = u_cbuf.head_in_fill;
 
     // a single-port macro cannot serve a write and a read in one cycle
     for (genvar b = 0; b < 2; b++) begin : gen_macro
@@ -667,6 +759,9 @@ module tb_distributor;
                 rd_en[e]   = 1'b1;
                 rd_addr[e] = 8'(4 * int'(tu_base[e]) + (y << shift) + x / 4);
                 @(negedge clk);
+                while (!read_done[e]) begin
+                  @(negedge clk);
+                end
                 rd_en[e]   = 1'b0;
                 rd_addr[e] = 'x;
                 if (rd_data[e] !== row_word(index, y, x)) begin
@@ -675,8 +770,18 @@ module tb_distributor;
                 end
               end
             end
+
+            // the flags stay while other TUs are written and the buffers swap
+            if ((tu_cg_nz[e] & covered) !== flags) begin
+              fail($sformatf("engine %0d tu %0d flags %h after the reads, expected %h",
+                             e, index, tu_cg_nz[e] & covered, flags));
+            end
           end
           repeat ($urandom_range(release_delay)) @(negedge clk);
+          while (keep[e]) begin
+            @(negedge clk);
+          end
+          released_at[index] = cycle;
           tu_release[e] = 1'b1;
           @(negedge clk);
           tu_release[e] = 1'b0;
@@ -689,7 +794,7 @@ module tb_distributor;
 
   // stop the input after the TU under way and wait for every TU to come out;
   // then no queued work may be left
-  task automatic drain();
+  task automatic drain(bit restart = 1'b1);
     int waited;
     input_on = 1'b0;
     waited = 0;
@@ -712,7 +817,7 @@ module tb_distributor;
     end
     drains++;
     @(negedge clk);
-    input_on = 1'b1;
+    input_on = restart;
   endtask
 
   // one engine alone takes the input while its engine side waits, so that
@@ -737,6 +842,66 @@ module tb_distributor;
     drain();
     cfg_mask     = 4'hF;
     largest_log2 = 5;
+  endtask
+
+  // the front TU lies complete in the filling buffer while the next TU of that
+  // buffer is written; the engine must read it during a pause of the quantizer,
+  // or between the beats of that TU
+  task automatic front_in_fill(int e, int pause);
+    int first;
+    int started;
+    int refused_before;
+    int beats_before;
+    int waited;
+    drain(1'b0);
+    cfg_mask      = 4'(1 << e);
+    valid_percent = (pause > 0) ? 100 : 50;
+    keep[e]       = 1'b1;
+    first         = tus.size();
+    directed.push_back(sized_tu(3));
+    directed.push_back(sized_tu(3));
+    directed.push_back(sized_tu(4));
+    if (pause > 0) begin
+      directed[2].pause_beat   = 20;
+      directed[2].pause_cycles = pause;
+    end
+    waited = 0;
+    while ((pause > 0 ? !pausing : writing_tu[e] != first + 2) && waited < 5000) begin
+      @(negedge clk);
+      waited++;
+    end
+    @(negedge clk);
+    if (holding_tu[e] != first || writing_tu[e] != first + 2 || !tu_written.exists(first + 1)) begin
+      fail($sformatf("engine %0d holds tu %0d and writes tu %0d, expected %0d and %0d with tu %0d written",
+                     e, holding_tu[e], writing_tu[e], first, first + 2, first + 1));
+    end else if (tu_macro[first + 1] != int'(fill_macro[e]) || tu_macro[first + 2] != tu_macro[first + 1]) begin
+      fail($sformatf("engine %0d tus %0d and %0d in macros %0d and %0d, the filling one is %0d",
+                     e, first + 1, first + 2, tu_macro[first + 1], tu_macro[first + 2], fill_macro[e]));
+    end
+    started        = cycle;
+    refused_before = refusals[e];
+    beats_before   = beats_written[e];
+    keep[e]        = 1'b0;
+    waited = 0;
+    while (!released_at.exists(first + 1) && !committed_at.exists(first + 2) && waited < 5000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!released_at.exists(first + 1) || (pause > 0 && !pausing)) begin
+      fail($sformatf("engine %0d tu %0d waited for the last beat of tu %0d", e, first + 1, first + 2));
+    end else if (pause == 0 && refusals[e] - refused_before > beats_written[e] - beats_before) begin
+      fail($sformatf("engine %0d tu %0d refused %0d reads with %0d beats of tu %0d written",
+                     e, first + 1, refusals[e] - refused_before, beats_written[e] - beats_before, first + 2));
+    end else if (pause == 0 && refusals[e] == refused_before) begin
+      fail($sformatf("engine %0d tu %0d read with no read refused", e, first + 1));
+    end else begin
+      front_in_fill_reads++;
+    end
+    $display("engine %0d read tu %0d from the filling buffer while tu %0d was written, pause %0d: released %0d cycles after the tu before it, %0d reads refused, %0d beats written",
+             e, first + 1, first + 2, pause, cycle - started, refusals[e] - refused_before,
+             beats_written[e] - beats_before);
+    drain();
+    cfg_mask = 4'hF;
   endtask
 
   initial begin
@@ -795,6 +960,12 @@ module tb_distributor;
     hold_back(0, 3, 2000);
     hold_back(1, 2, 2000);
 
+    // a complete TU read from the filling buffer, near and far engines
+    front_in_fill(1, 400);
+    front_in_fill(3, 400);
+    front_in_fill(0, 0);
+    front_in_fill(2, 0);
+
     // one engine held back while the others take the input
     @(negedge clk);
     valid_percent = 90;
@@ -829,6 +1000,18 @@ module tb_distributor;
         fail($sformatf("engine %0d buffers swapped only %0d times", e, swaps[e]));
       end
     end
+    if (front_in_fill_reads != 4) begin
+      fail($sformatf("only %0d of 4 tus read from the filling buffer", front_in_fill_reads));
+    end
+    for (int e = 0; e < ENGINES; e++) begin
+      if (longest_offer_wait[e] > 1) begin
+        fail($sformatf("engine %0d idle for %0d cycles with a written tu not offered", e, longest_offer_wait[e]));
+      end
+      if (refusals[e] == 0 || swaps_under_read[e] == 0) begin
+        fail($sformatf("engine %0d: %0d reads refused, %0d swaps while a tu was read",
+                       e, refusals[e], swaps_under_read[e]));
+      end
+    end
     if (work_checks < 1000 || drains < 6) begin
       fail($sformatf("queued work checked in only %0d cycles and %0d drains", work_checks, drains));
     end
@@ -838,8 +1021,8 @@ module tb_distributor;
              offset_places[0], offset_places[1], offset_places[2], offset_places[3],
              queue_full_stops, room_stops, work_checks, drains);
     for (int e = 0; e < ENGINES; e++) begin
-      $display("engine %0d: %0d swaps, %0d cycles with a written tu not offered, at most %0d in a row",
-               e, swaps[e], offer_wait[e], longest_offer_wait[e]);
+      $display("engine %0d: %0d swaps, %0d of them while a tu was read, %0d reads refused, at most %0d in a row, %0d cycles with a written tu not offered, at most %0d in a row",
+               e, swaps[e], swaps_under_read[e], refusals[e], longest_refusal_run[e], offer_wait[e], longest_offer_wait[e]);
     end
     if (reports > reports_shown) begin
       $display("%0d more failures not shown", reports - reports_shown);
