@@ -18,9 +18,8 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
 
 # floorplan
 export RBIN_TARGET_UTILIZATION = 0.53
-# outline fixed at RTL freeze (run F1): W = 270.54 um, H = 180.36 um
-export RBIN_FROZEN_HEIGHT      = 180.36
-export RBIN_PLACED_UTILIZATION_MAX = 0.60
+# outline fixed at the restated RTL freeze (commit aac1a76): W = 277.02 um, H = 184.68 um
+export RBIN_FROZEN_HEIGHT      = 184.68
 export RBIN_HALO_PIN_EDGE      = 5.0
 export RBIN_HALO_OTHER         = 2.0
 # Macros stand on a multiple of both the row height (0.27 um) and the M4 track pitch (0.048 um),

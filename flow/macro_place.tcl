@@ -44,23 +44,28 @@ foreach inst [$block getInsts] {
       set orient R0
     }
   } else {
-    # bin buffers at the corner end, clear of the merger at the inner corner
+    # Bin buffers at the corner end, clear of the merger at the inner corner. Those of the
+    # outer bands stand against the die's north and south edges, because the read buses of
+    # engines 0 to 2 reach the merger through the channels on either side of engine 1's.
+    # Engines 1 and 3 face their pins to the merger, so that their read registers sit on its
+    # side and the 256 read wires do not cross their own macro on M6, which overflowed at
+    # the pin edge; the packer's narrower input crosses instead.
     if { $engine == 0 } {
       set x [expr { $x1 - $halo_other - $width }]
-      set y [expr { max($band_middle - $height / 2.0, $corner_y + $clearance) }]
+      set y [expr { max($y1 - $halo_other - $grid_y - $height, $corner_y + $clearance) }]
       set orient R0
     } elseif { $engine == 1 } {
       set x [expr { $corner_x - $clearance - $width }]
       set y [expr { $band_middle - $height / 2.0 }]
-      set orient R0
+      set orient MY
     } elseif { $engine == 2 } {
       set x [expr { $x1 - $halo_other - $width }]
-      set y [expr { min($band_middle - $height / 2.0, $corner_y - $clearance - $height) }]
+      set y [expr { min($y0 + $halo_other + 1.0, $corner_y - $clearance - $height) }]
       set orient R0
     } else {
-      set x [expr { $x0 + $halo_other }]
+      set x [expr { $x0 + $halo_pin }]
       set y [expr { min($halo_other + 1.0, $corner_y - $clearance - $height) }]
-      set orient MY
+      set orient R0
     }
   }
 

@@ -56,13 +56,14 @@ foreach inst [$block getInsts] {
 set utilization $::env(RBIN_TARGET_UTILIZATION)
 set l_area [expr { $cell_area / $utilization + $macro_area }]
 set height [expr { sqrt($l_area / 1.2) }]
-set height [expr { ceil($height / 1.08) * 1.08 }]
+# the small offsets keep a product that is exact in decimal from rounding up a step
+set height [expr { ceil($height / 1.08 - 1e-6) * 1.08 }]
 
 # the outline was fixed at RTL freeze, so the formula above is only reported against it
 if {[info exists ::env(RBIN_FROZEN_HEIGHT)] && $::env(RBIN_FROZEN_HEIGHT) ne ""} {
   set height $::env(RBIN_FROZEN_HEIGHT)
 }
-set width [expr { ceil(1.5 * $height / 0.54) * 0.54 }]
+set width [expr { ceil(1.5 * $height / 0.54 - 1e-6) * 0.54 }]
 set corner_x [expr { 0.6 * $width }]
 set corner_y [expr { 0.5 * $height }]
 
