@@ -57,7 +57,7 @@ stage_start = @mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS) && date +%s > $(FLOW_LOGS)/
 picture = QT_QPA_PLATFORM=offscreen FLOW_WORK=$(FLOW_WORK) FLOW_HOME=$(FLOW_HOME) PICTURE_STAGE=$(1) PICTURE_NAME=$(2) \
 	openroad -no_init -exit $(CURDIR)/flow/picture.tcl
 
-.PHONY: floorplan place check_floorplan cts grt route final gds clock_report views
+.PHONY: floorplan place check_floorplan power_sources cts grt route final gds clock_report views
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
@@ -77,7 +77,15 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb
 
 check_floorplan: $(FLOW_RESULTS)/3_place.odb
 	python3 $(CURDIR)/scripts/check_floorplan.py --def $(FLOW_RESULTS)/3_place.def \
-		--config $(FLOW_CONFIG)
+		--config $(FLOW_CONFIG) --netlist $(abspath $(FLOW_NETLIST))
+	python3 $(CURDIR)/scripts/power_sources.py $(FLOW_RESULTS)/2_floorplan.def > $(FLOW_REPORTS)/power_sources.toml
+	@diff -u $(CURDIR)/signoff/whitefish_rbin.power.toml $(FLOW_REPORTS)/power_sources.toml \
+		|| { echo "signoff/whitefish_rbin.power.toml differs from the feed points of this floorplan (make power_sources)"; exit 1; }
+	@echo "IR feed points equal to those of this floorplan"
+
+# IR feed points of the sign-off configurations, from this floorplan
+power_sources: $(FLOW_RESULTS)/2_floorplan.odb
+	python3 $(CURDIR)/scripts/power_sources.py $(FLOW_RESULTS)/2_floorplan.def > $(CURDIR)/signoff/whitefish_rbin.power.toml
 
 # clock tree and timing repair at both corners
 cts: $(FLOW_RESULTS)/4_cts.odb

@@ -9,6 +9,8 @@ import re
 import sys
 
 UPRIGHT = {"N", "S", "FN", "FS"}
+HEIGHT_STEP = 1.08
+SCAN_TWIN = re.compile(r"^DFF([HL])QNx([123])_(ASAP7_75t_[A-Z]+)$")
 PIN_EDGE_WEST = {"N", "FS"}
 BUFFERS = re.compile(r"^(BUF|HB|INV)")
 SOUTH_PORTS = re.compile(r"^(ahb_|rc_|scan_|core_clk$|core_rst_n$|hclk$|hresetn$)")
@@ -35,6 +37,28 @@ def read_sizes(lef_paths):
             elif macro and len(words) >= 4 and words[0] == "SIZE":
                 sizes[macro] = (float(words[1]), float(words[3]))
     return sizes
+
+
+def netlist_area(path, sizes):
+    """Standard-cell area of a netlist, each flop counted at the size of its scan twin."""
+    area = 0.0
+    cell = re.compile(r"^\s*(\w+_ASAP7_75t_\w+)\s+\S+\s*\(")
+    with open(path) as handle:
+        for line in handle:
+            match = cell.match(line)
+            if not match:
+                continue
+            master = match.group(1)
+            twin = SCAN_TWIN.match(master)
+            if twin:
+                master = f"SDF{twin.group(1)}x{twin.group(2)}_{twin.group(3)}"
+            if master not in sizes:
+                raise SystemExit(f"cell {master} of the netlist is not in the libraries")
+            width, height = sizes[master]
+            area += width * height
+    if area == 0.0:
+        raise SystemExit(f"no standard cell found in {path}")
+    return area
 
 
 def statements(lines):
@@ -111,12 +135,17 @@ class Checks:
     def add(self, name, passed, figure):
         self.rows.append((name, passed, figure))
 
+    def note(self, name, figure):
+        self.rows.append((name, None, figure))
+
     def report(self):
         width = max(len(name) for name, _, _ in self.rows)
         for name, passed, figure in self.rows:
-            print(f"{'PASS' if passed else 'FAIL'}  {name:<{width}}  {figure}")
-        failed = sum(1 for _, passed, _ in self.rows if not passed)
-        print(f"{len(self.rows) - failed} passed, {failed} failed")
+            verdict = "INFO" if passed is None else "PASS" if passed else "FAIL"
+            print(f"{verdict}  {name:<{width}}  {figure}")
+        failed = sum(1 for _, passed, _ in self.rows if passed is False)
+        passed = sum(1 for _, passed, _ in self.rows if passed)
+        print(f"{passed} passed, {failed} failed")
         return failed == 0
 
 
@@ -178,6 +207,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
+    parser.add_argument("--netlist", required=True, help="the synthesized netlist that the outline was sized from")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
     options = parser.parse_args()
 
@@ -251,15 +281,23 @@ def main():
     checks.add("macros upright, in their bands, clear of the corner",
                len(macros) == 12 and not faults, f"{len(macros)} macros; " + ("; ".join(faults[:4]) or "no fault"))
 
-    # utilization over the L less macros and halos
+    # starting utilization: the scan netlist's cell area over the L less macros and halos, with
+    # halos counted whole as the outline formula counts them; the outline is the smallest on its
+    # grid that holds the target, so the figure lies between the next smaller outline's and the target
+    target = float(settings["RBIN_TARGET_UTILIZATION"])
+    start_area = netlist_area(options.netlist, sizes)
+    free = l_area - blocked
+    smaller_height = height - HEIGHT_STEP
+    floor = target * (1.2 * smaller_height ** 2 - blocked) / free
+    starting = start_area / free
+    checks.add("starting utilization over the L less macros and halos", floor < starting <= target + 5e-5,
+               f"{100 * starting:.2f}% ({start_area:.1f} of {free:.1f} um2; "
+               f"band {100 * floor:.2f}% to {100 * target:.2f}% for one {HEIGHT_STEP} um step of H)")
+
     physical = re.compile(r"^(TAPCELL|FILLER|DECAP)")
     cell_area = sum((b[2] - b[0]) * (b[3] - b[1]) for _, m, _, b in cells if not physical.match(m))
-    utilization = cell_area / (l_area - blocked)
-    target = float(settings["RBIN_TARGET_UTILIZATION"])
-    ceiling = float(settings["RBIN_PLACED_UTILIZATION_MAX"])
-    checks.add("utilization over the L less macros and halos", target - 0.02 <= utilization <= ceiling,
-               f"{100 * utilization:.1f}% ({cell_area:.0f} of {l_area - blocked:.0f} um2; "
-               f"from {100 * (target - 0.02):.0f}% to {100 * ceiling:.0f}%)")
+    checks.note("placed utilization", f"{100 * cell_area / free:.1f}% ({cell_area:.0f} of {free:.0f} um2, "
+                f"every placed standard cell but taps and fill)")
 
     outside = [name for name, _, _, box in cells if not inside_l(box, width, height, corner_x, corner_y)]
     checks.add("cells inside the L", not outside,

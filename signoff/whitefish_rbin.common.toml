@@ -153,52 +153,3 @@ reason = "word addresses only, htrans[1] alone tells a transfer, and CONFIG uses
 what = "latch"
 names = ["scan_lockup_0"]
 reason = "the lockup latch between the hclk flops and the core_clk flops of scan chain 0, which the stitching adds"
-
-# IR feed points. They stand for the chip's bumps, one every 50 um in both directions for each
-# rail, with the ground bumps moved by 25 um in x, on a lattice that runs on past the die's edges.
-# A bump's 16 um pad feeds each M9 strap of its rail that lies wholly under it, over the length
-# that it covers, by points one strap width apart (scripts/power_sources.py on the floorplan DEF).
-# A single point per bump would crowd the bump's whole current into one square of the thin M9.
-[power]
-sources.VDD = [
-    ["M9", 20.740, 17.800], ["M9", 20.740, 19.400], ["M9", 20.740, 21.000], ["M9", 20.740, 22.600], ["M9", 20.740, 24.200], ["M9", 20.740, 25.800], ["M9", 20.740, 27.400], ["M9", 20.740, 29.000], ["M9", 20.740, 30.600], ["M9", 20.740, 32.200], ["M9", 31.540, 17.800], ["M9", 31.540, 19.400], ["M9", 31.540, 21.000], ["M9", 31.540, 22.600], ["M9", 31.540, 24.200], ["M9", 31.540, 25.800], ["M9", 31.540, 27.400], ["M9", 31.540, 29.000], ["M9", 31.540, 30.600], ["M9", 31.540, 32.200],
-    ["M9", 20.740, 67.800], ["M9", 20.740, 69.400], ["M9", 20.740, 71.000], ["M9", 20.740, 72.600], ["M9", 20.740, 74.200], ["M9", 20.740, 75.800], ["M9", 20.740, 77.400], ["M9", 20.740, 79.000], ["M9", 20.740, 80.600], ["M9", 20.740, 82.200], ["M9", 31.540, 67.800], ["M9", 31.540, 69.400], ["M9", 31.540, 71.000], ["M9", 31.540, 72.600], ["M9", 31.540, 74.200], ["M9", 31.540, 75.800], ["M9", 31.540, 77.400], ["M9", 31.540, 79.000], ["M9", 31.540, 80.600], ["M9", 31.540, 82.200],
-    ["M9", 20.740, 117.800], ["M9", 20.740, 119.400], ["M9", 20.740, 121.000], ["M9", 20.740, 122.600], ["M9", 20.740, 124.200], ["M9", 20.740, 125.800], ["M9", 20.740, 127.400], ["M9", 20.740, 129.000], ["M9", 20.740, 130.600], ["M9", 20.740, 132.200], ["M9", 31.540, 117.800], ["M9", 31.540, 119.400], ["M9", 31.540, 121.000], ["M9", 31.540, 122.600], ["M9", 31.540, 124.200], ["M9", 31.540, 125.800], ["M9", 31.540, 127.400], ["M9", 31.540, 129.000], ["M9", 31.540, 130.600], ["M9", 31.540, 132.200],
-    ["M9", 20.740, 167.815], ["M9", 20.740, 169.415], ["M9", 20.740, 171.014], ["M9", 20.740, 172.615], ["M9", 20.740, 174.215], ["M9", 20.740, 175.815], ["M9", 20.740, 177.415], ["M9", 20.740, 179.014], ["M9", 31.540, 167.815], ["M9", 31.540, 169.415], ["M9", 31.540, 171.014], ["M9", 31.540, 172.615], ["M9", 31.540, 174.215], ["M9", 31.540, 175.815], ["M9", 31.540, 177.415], ["M9", 31.540, 179.014],
-    ["M9", 74.740, 17.800], ["M9", 74.740, 19.400], ["M9", 74.740, 21.000], ["M9", 74.740, 22.600], ["M9", 74.740, 24.200], ["M9", 74.740, 25.800], ["M9", 74.740, 27.400], ["M9", 74.740, 29.000], ["M9", 74.740, 30.600], ["M9", 74.740, 32.200],
-    ["M9", 74.740, 67.800], ["M9", 74.740, 69.400], ["M9", 74.740, 71.000], ["M9", 74.740, 72.600], ["M9", 74.740, 74.200], ["M9", 74.740, 75.800], ["M9", 74.740, 77.400], ["M9", 74.740, 79.000], ["M9", 74.740, 80.600], ["M9", 74.740, 82.200],
-    ["M9", 74.740, 117.800], ["M9", 74.740, 119.400], ["M9", 74.740, 121.000], ["M9", 74.740, 122.600], ["M9", 74.740, 124.200], ["M9", 74.740, 125.800], ["M9", 74.740, 127.400], ["M9", 74.740, 129.000], ["M9", 74.740, 130.600], ["M9", 74.740, 132.200],
-    ["M9", 74.740, 167.815], ["M9", 74.740, 169.415], ["M9", 74.740, 171.014], ["M9", 74.740, 172.615], ["M9", 74.740, 174.215], ["M9", 74.740, 175.815], ["M9", 74.740, 177.415], ["M9", 74.740, 179.014],
-    ["M9", 117.940, 17.800], ["M9", 117.940, 19.400], ["M9", 117.940, 21.000], ["M9", 117.940, 22.600], ["M9", 117.940, 24.200], ["M9", 117.940, 25.800], ["M9", 117.940, 27.400], ["M9", 117.940, 29.000], ["M9", 117.940, 30.600], ["M9", 117.940, 32.200], ["M9", 128.740, 17.800], ["M9", 128.740, 19.400], ["M9", 128.740, 21.000], ["M9", 128.740, 22.600], ["M9", 128.740, 24.200], ["M9", 128.740, 25.800], ["M9", 128.740, 27.400], ["M9", 128.740, 29.000], ["M9", 128.740, 30.600], ["M9", 128.740, 32.200],
-    ["M9", 117.940, 67.800], ["M9", 117.940, 69.400], ["M9", 117.940, 71.000], ["M9", 117.940, 72.600], ["M9", 117.940, 74.200], ["M9", 117.940, 75.800], ["M9", 117.940, 77.400], ["M9", 117.940, 79.000], ["M9", 117.940, 80.600], ["M9", 117.940, 82.200], ["M9", 128.740, 67.800], ["M9", 128.740, 69.400], ["M9", 128.740, 71.000], ["M9", 128.740, 72.600], ["M9", 128.740, 74.200], ["M9", 128.740, 75.800], ["M9", 128.740, 77.400], ["M9", 128.740, 79.000], ["M9", 128.740, 80.600], ["M9", 128.740, 82.200],
-    ["M9", 117.940, 117.800], ["M9", 117.940, 119.400], ["M9", 117.940, 121.000], ["M9", 117.940, 122.600], ["M9", 117.940, 124.200], ["M9", 117.940, 125.800], ["M9", 117.940, 127.400], ["M9", 117.940, 129.000], ["M9", 117.940, 130.600], ["M9", 117.940, 132.200], ["M9", 128.740, 117.800], ["M9", 128.740, 119.400], ["M9", 128.740, 121.000], ["M9", 128.740, 122.600], ["M9", 128.740, 124.200], ["M9", 128.740, 125.800], ["M9", 128.740, 127.400], ["M9", 128.740, 129.000], ["M9", 128.740, 130.600], ["M9", 128.740, 132.200],
-    ["M9", 117.940, 167.815], ["M9", 117.940, 169.415], ["M9", 117.940, 171.014], ["M9", 117.940, 172.615], ["M9", 117.940, 174.215], ["M9", 117.940, 175.815], ["M9", 117.940, 177.415], ["M9", 117.940, 179.014], ["M9", 128.740, 167.815], ["M9", 128.740, 169.415], ["M9", 128.740, 171.014], ["M9", 128.740, 172.615], ["M9", 128.740, 174.215], ["M9", 128.740, 175.815], ["M9", 128.740, 177.415], ["M9", 128.740, 179.014],
-    ["M9", 171.940, 17.800], ["M9", 171.940, 19.400], ["M9", 171.940, 21.000], ["M9", 171.940, 22.600], ["M9", 171.940, 24.200], ["M9", 171.940, 25.800], ["M9", 171.940, 27.400], ["M9", 171.940, 29.000], ["M9", 171.940, 30.600], ["M9", 171.940, 32.200],
-    ["M9", 171.940, 67.800], ["M9", 171.940, 69.400], ["M9", 171.940, 71.000], ["M9", 171.940, 72.600], ["M9", 171.940, 74.200], ["M9", 171.940, 75.800], ["M9", 171.940, 77.400], ["M9", 171.940, 79.000], ["M9", 171.940, 80.600], ["M9", 171.940, 82.200],
-    ["M9", 225.940, 17.800], ["M9", 225.940, 19.400], ["M9", 225.940, 21.000], ["M9", 225.940, 22.600], ["M9", 225.940, 24.200], ["M9", 225.940, 25.800], ["M9", 225.940, 27.400], ["M9", 225.940, 29.000], ["M9", 225.940, 30.600], ["M9", 225.940, 32.200],
-    ["M9", 225.940, 67.800], ["M9", 225.940, 69.400], ["M9", 225.940, 71.000], ["M9", 225.940, 72.600], ["M9", 225.940, 74.200], ["M9", 225.940, 75.800], ["M9", 225.940, 77.400], ["M9", 225.940, 79.000], ["M9", 225.940, 80.600], ["M9", 225.940, 82.200],
-    ["M9", 269.140, 17.800], ["M9", 269.140, 19.400], ["M9", 269.140, 21.000], ["M9", 269.140, 22.600], ["M9", 269.140, 24.200], ["M9", 269.140, 25.800], ["M9", 269.140, 27.400], ["M9", 269.140, 29.000], ["M9", 269.140, 30.600], ["M9", 269.140, 32.200],
-    ["M9", 269.140, 67.800], ["M9", 269.140, 69.400], ["M9", 269.140, 71.000], ["M9", 269.140, 72.600], ["M9", 269.140, 74.200], ["M9", 269.140, 75.800], ["M9", 269.140, 77.400], ["M9", 269.140, 79.000], ["M9", 269.140, 80.600], ["M9", 269.140, 82.200],
-]
-sources.VSS = [
-    ["M9", 4.540, 17.800], ["M9", 4.540, 19.400], ["M9", 4.540, 21.000], ["M9", 4.540, 22.600], ["M9", 4.540, 24.200], ["M9", 4.540, 25.800], ["M9", 4.540, 27.400], ["M9", 4.540, 29.000], ["M9", 4.540, 30.600], ["M9", 4.540, 32.200],
-    ["M9", 4.540, 67.800], ["M9", 4.540, 69.400], ["M9", 4.540, 71.000], ["M9", 4.540, 72.600], ["M9", 4.540, 74.200], ["M9", 4.540, 75.800], ["M9", 4.540, 77.400], ["M9", 4.540, 79.000], ["M9", 4.540, 80.600], ["M9", 4.540, 82.200],
-    ["M9", 4.540, 117.800], ["M9", 4.540, 119.400], ["M9", 4.540, 121.000], ["M9", 4.540, 122.600], ["M9", 4.540, 124.200], ["M9", 4.540, 125.800], ["M9", 4.540, 127.400], ["M9", 4.540, 129.000], ["M9", 4.540, 130.600], ["M9", 4.540, 132.200],
-    ["M9", 4.540, 167.815], ["M9", 4.540, 169.415], ["M9", 4.540, 171.014], ["M9", 4.540, 172.615], ["M9", 4.540, 174.215], ["M9", 4.540, 175.815], ["M9", 4.540, 177.415], ["M9", 4.540, 179.014],
-    ["M9", 47.740, 17.800], ["M9", 47.740, 19.400], ["M9", 47.740, 21.000], ["M9", 47.740, 22.600], ["M9", 47.740, 24.200], ["M9", 47.740, 25.800], ["M9", 47.740, 27.400], ["M9", 47.740, 29.000], ["M9", 47.740, 30.600], ["M9", 47.740, 32.200],
-    ["M9", 47.740, 67.800], ["M9", 47.740, 69.400], ["M9", 47.740, 71.000], ["M9", 47.740, 72.600], ["M9", 47.740, 74.200], ["M9", 47.740, 75.800], ["M9", 47.740, 77.400], ["M9", 47.740, 79.000], ["M9", 47.740, 80.600], ["M9", 47.740, 82.200],
-    ["M9", 47.740, 117.800], ["M9", 47.740, 119.400], ["M9", 47.740, 121.000], ["M9", 47.740, 122.600], ["M9", 47.740, 124.200], ["M9", 47.740, 125.800], ["M9", 47.740, 127.400], ["M9", 47.740, 129.000], ["M9", 47.740, 130.600], ["M9", 47.740, 132.200],
-    ["M9", 47.740, 167.815], ["M9", 47.740, 169.415], ["M9", 47.740, 171.014], ["M9", 47.740, 172.615], ["M9", 47.740, 174.215], ["M9", 47.740, 175.815], ["M9", 47.740, 177.415], ["M9", 47.740, 179.014],
-    ["M9", 101.740, 17.800], ["M9", 101.740, 19.400], ["M9", 101.740, 21.000], ["M9", 101.740, 22.600], ["M9", 101.740, 24.200], ["M9", 101.740, 25.800], ["M9", 101.740, 27.400], ["M9", 101.740, 29.000], ["M9", 101.740, 30.600], ["M9", 101.740, 32.200],
-    ["M9", 101.740, 67.800], ["M9", 101.740, 69.400], ["M9", 101.740, 71.000], ["M9", 101.740, 72.600], ["M9", 101.740, 74.200], ["M9", 101.740, 75.800], ["M9", 101.740, 77.400], ["M9", 101.740, 79.000], ["M9", 101.740, 80.600], ["M9", 101.740, 82.200],
-    ["M9", 101.740, 117.800], ["M9", 101.740, 119.400], ["M9", 101.740, 121.000], ["M9", 101.740, 122.600], ["M9", 101.740, 124.200], ["M9", 101.740, 125.800], ["M9", 101.740, 127.400], ["M9", 101.740, 129.000], ["M9", 101.740, 130.600], ["M9", 101.740, 132.200],
-    ["M9", 101.740, 167.815], ["M9", 101.740, 169.415], ["M9", 101.740, 171.014], ["M9", 101.740, 172.615], ["M9", 101.740, 174.215], ["M9", 101.740, 175.815], ["M9", 101.740, 177.415], ["M9", 101.740, 179.014],
-    ["M9", 144.940, 17.800], ["M9", 144.940, 19.400], ["M9", 144.940, 21.000], ["M9", 144.940, 22.600], ["M9", 144.940, 24.200], ["M9", 144.940, 25.800], ["M9", 144.940, 27.400], ["M9", 144.940, 29.000], ["M9", 144.940, 30.600], ["M9", 144.940, 32.200], ["M9", 155.740, 17.800], ["M9", 155.740, 19.400], ["M9", 155.740, 21.000], ["M9", 155.740, 22.600], ["M9", 155.740, 24.200], ["M9", 155.740, 25.800], ["M9", 155.740, 27.400], ["M9", 155.740, 29.000], ["M9", 155.740, 30.600], ["M9", 155.740, 32.200],
-    ["M9", 144.940, 67.800], ["M9", 144.940, 69.400], ["M9", 144.940, 71.000], ["M9", 144.940, 72.600], ["M9", 144.940, 74.200], ["M9", 144.940, 75.800], ["M9", 144.940, 77.400], ["M9", 144.940, 79.000], ["M9", 144.940, 80.600], ["M9", 144.940, 82.200], ["M9", 155.740, 67.800], ["M9", 155.740, 69.400], ["M9", 155.740, 71.000], ["M9", 155.740, 72.600], ["M9", 155.740, 74.200], ["M9", 155.740, 75.800], ["M9", 155.740, 77.400], ["M9", 155.740, 79.000], ["M9", 155.740, 80.600], ["M9", 155.740, 82.200],
-    ["M9", 144.940, 117.800], ["M9", 144.940, 119.400], ["M9", 144.940, 121.000], ["M9", 144.940, 122.600], ["M9", 144.940, 124.200], ["M9", 144.940, 125.800], ["M9", 144.940, 127.400], ["M9", 144.940, 129.000], ["M9", 144.940, 130.600], ["M9", 144.940, 132.200], ["M9", 155.740, 117.800], ["M9", 155.740, 119.400], ["M9", 155.740, 121.000], ["M9", 155.740, 122.600], ["M9", 155.740, 124.200], ["M9", 155.740, 125.800], ["M9", 155.740, 127.400], ["M9", 155.740, 129.000], ["M9", 155.740, 130.600], ["M9", 155.740, 132.200],
-    ["M9", 144.940, 167.815], ["M9", 144.940, 169.415], ["M9", 144.940, 171.014], ["M9", 144.940, 172.615], ["M9", 144.940, 174.215], ["M9", 144.940, 175.815], ["M9", 144.940, 177.415], ["M9", 144.940, 179.014], ["M9", 155.740, 167.815], ["M9", 155.740, 169.415], ["M9", 155.740, 171.014], ["M9", 155.740, 172.615], ["M9", 155.740, 174.215], ["M9", 155.740, 175.815], ["M9", 155.740, 177.415], ["M9", 155.740, 179.014],
-    ["M9", 198.940, 17.800], ["M9", 198.940, 19.400], ["M9", 198.940, 21.000], ["M9", 198.940, 22.600], ["M9", 198.940, 24.200], ["M9", 198.940, 25.800], ["M9", 198.940, 27.400], ["M9", 198.940, 29.000], ["M9", 198.940, 30.600], ["M9", 198.940, 32.200],
-    ["M9", 198.940, 67.800], ["M9", 198.940, 69.400], ["M9", 198.940, 71.000], ["M9", 198.940, 72.600], ["M9", 198.940, 74.200], ["M9", 198.940, 75.800], ["M9", 198.940, 77.400], ["M9", 198.940, 79.000], ["M9", 198.940, 80.600], ["M9", 198.940, 82.200],
-    ["M9", 252.940, 17.800], ["M9", 252.940, 19.400], ["M9", 252.940, 21.000], ["M9", 252.940, 22.600], ["M9", 252.940, 24.200], ["M9", 252.940, 25.800], ["M9", 252.940, 27.400], ["M9", 252.940, 29.000], ["M9", 252.940, 30.600], ["M9", 252.940, 32.200],
-    ["M9", 252.940, 67.800], ["M9", 252.940, 69.400], ["M9", 252.940, 71.000], ["M9", 252.940, 72.600], ["M9", 252.940, 74.200], ["M9", 252.940, 75.800], ["M9", 252.940, 77.400], ["M9", 252.940, 79.000], ["M9", 252.940, 80.600], ["M9", 252.940, 82.200],
-]

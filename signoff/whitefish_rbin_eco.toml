@@ -1,4 +1,4 @@
-include = ["signoff/whitefish_rbin.limits.toml", "signoff/whitefish_rbin.common.toml"]
+include = ["signoff/whitefish_rbin.limits.toml", "signoff/whitefish_rbin.common.toml", "signoff/whitefish_rbin.power.toml"]
 design = "design.json"
 
 [vars]
