@@ -24,8 +24,7 @@
       "+test=budget",
       "+test=directed",
       "+test=long_short",
-      "+test=large_small",
-      "+test=queue_pause",
+      "+test=queues",
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=empty_ctu",

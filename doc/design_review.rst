@@ -95,7 +95,7 @@ the README.
      - high
      - Every TU a quarter nonzero. Two 32x32 TUs with their levels in the 36 lowest-frequency CGs (about 600 cycles each) are followed by 8x8 TUs every 16 cycles (9, 3, 3 and 1 nonzero levels in their CGs, at least 49 cycles each). With one TU per coefficient buffer only six buffers are free while two engines are busy, and ``q_ready`` drops.
      - Each coefficient buffer queues several TUs, each aligned to its own size with its header, base and work in an eight-entry queue. The engine reads one buffer while the other fills, and the two swap at a TU boundary. The sustained workload holds three stretches of this mix.
-     - Bench run ``large_small`` fails on any ``q_ready`` drop. It dropped for 29 cycles before the fix and passes after it. The workload runs at 3.2 G levels/s with no drop, where the previous design stalled for 79 cycles. Unit test ``tb_distributor`` checks placement, swaps and room.
+     - Bench run ``queues``, case ``large_small``, fails on any ``q_ready`` drop. It dropped for 29 cycles before the fix and passes after it. The workload runs at 3.2 G levels/s with no drop, where the previous design stalled for 79 cycles. Unit test ``tb_distributor`` checks placement, swaps and room.
    * - R16
      - medium
      - Configuration written, then ``core_rst_n`` alone pulsed while ``q_valid`` is held. If ``q_ready`` rose at the end of the reset, beats would be taken with the core's reset configuration for the six or more cycles the repeated transfer needs.
@@ -120,4 +120,4 @@ the README.
      - high
      - An engine codes X (32x32) from its read buffer. H (8x8, closing a CTU) is written into the filling buffer, then W (16x16) starts there and the quantizer pauses inside W. X is released and H is the front TU, but the swap waits for W's last beat and the engine may not read the filling buffer, so H's words, every later TU's words and the ``rc_`` word of H's CTU wait on W's input for as long as the pause lasts.
      - The engine reads a written TU from either buffer. A read and a write of one macro in a cycle are arbitrated, the write first and the read repeated, so a read is refused only in a cycle in which a beat of a later TU is written into the same macro. Placement is stated as the RTL does it: the first aligned base at or above the fill pointer, with no gap reused before a swap.
-     - Bench run ``queue_pause``: the case on each engine alone, with a pause of 1,500 cycles after W's fourth beat. It fails when H's first word or its ``rc_`` word comes after the source resumes or after W's last beat. Before the fix H's first word came 37 cycles and its ``rc_`` word 91 cycles after W's last beat (16 errors). After it, H's first word comes 1,011 cycles before W's last beat. Unit test ``tb_distributor`` checks the grant and the refusals against the beats written. Both pass.
+     - Bench run ``queues``, case ``queue_pause``: the case on each engine alone, with a pause of 1,500 cycles after W's fourth beat. It fails when H's first word or its ``rc_`` word comes after the source resumes or after W's last beat. Before the fix H's first word came 37 cycles and its ``rc_`` word 91 cycles after W's last beat (16 errors). After it, H's first word comes 1,011 cycles before W's last beat. Unit test ``tb_distributor`` checks the grant and the refusals against the beats written. Both pass.

@@ -1834,6 +1834,10 @@ module whitefish_rbin_tb;
       "long_short": test_long_short();
       "large_small": test_large_small();
       "queue_pause": test_queue_pause();
+      "queues": begin
+        test_large_small();
+        test_queue_pause();
+      end
       "core_reset": test_core_reset();
       "fabric_reset": test_fabric_reset();
       "empty_ctu": test_empty_ctu();

@@ -16,7 +16,7 @@ done
 files+=(rtl/macros/*.sv tb/*.sv)
 
 runs=("+test=workload" "+test=stalls +seed=1" "+test=stalls +seed=2" "+test=sizes"
-      "+test=budget" "+test=directed" "+test=long_short" "+test=large_small" "+test=queue_pause"
+      "+test=budget" "+test=directed" "+test=long_short" "+test=queues"
       "+test=core_reset" "+test=fabric_reset" "+test=empty_ctu" "+test=regs")
 if [[ $# -gt 0 ]]; then
   runs=()
