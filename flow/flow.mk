@@ -130,18 +130,29 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
 # skew and insertion delay of each clock at each corner, on the latest layout
 CLOCK_STAGE ?= $(if $(wildcard $(FLOW_RESULTS)/6_final.def),6_final,4_cts)
 # Hand-off views. Each corner's timing model is written in a session of its own, because
-# with both corners loaded the fast model takes the slow corner's delays.
+# with both corners loaded the fast model takes the slow corner's delays. The router's abstract
+# blocks the whole bounding box, notch included, so it stays in the results under a name of its
+# own, and the hand-off LEF is cut to the L of the routed DEF and checked against that DEF.
 VIEWS_DIR ?= $(CURDIR)/build/views
 
 define hand_off
 	$(1) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow
+	mv $(2)/whitefish_rbin.lef $(2)/whitefish_rbin_abstract.lef
+	$(1) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_typical CORNERS=typical \
+		TYPICAL_LIB_FILES="$(CLOCK_LIBS_typical)"
 	$(1) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast
 	mkdir -p $(3)
 	cp $(2)/6_final.gds $(3)/whitefish_rbin.gds
-	cp $(2)/whitefish_rbin.lef $(2)/whitefish_rbin_slow.lib $(2)/whitefish_rbin_fast.lib $(3)/
+	cp $(2)/whitefish_rbin_slow.lib $(2)/whitefish_rbin_typical.lib $(2)/whitefish_rbin_fast.lib $(3)/
 	cp $(2)/6_final.v $(3)/whitefish_rbin.v
 	cp $(2)/6_final.spef $(3)/whitefish_rbin.spef
 	cp $(2)/6_final.sdc $(3)/whitefish_rbin.sdc
+	rm -f $(3)/whitefish_rbin.lef
+	$(PYTHON) $(CURDIR)/scripts/abstract_lef.py $(2)/whitefish_rbin_abstract.lef --def $(2)/6_final.def \
+		-o $(2)/whitefish_rbin_l.lef
+	$(PYTHON) $(CURDIR)/scripts/check_lef.py $(2)/whitefish_rbin_l.lef --def $(2)/6_final.def \
+		--ac-pins $(CURDIR)/flow/ac_pins.csv
+	cp $(2)/whitefish_rbin_l.lef $(3)/whitefish_rbin.lef
 	ls -l $(3)
 endef
 
