@@ -36,6 +36,16 @@ module whitefish_rbin_tb;
   localparam int QUEUE_PAUSE_CYCLES = 1500;
   localparam int QUEUE_PAUSE_AFTER_BEATS = 4;
 
+  // idle_swap: P and E are 4x4 TUs that reach an idle engine, L and M fill a
+  // whole buffer, L follows P at once and M follows G, which is written behind
+  // F while F is the front TU in the filling buffer
+  localparam int SWAP_P = 0;
+  localparam int SWAP_L = 1;
+  localparam int SWAP_E = 2;
+  localparam int SWAP_F = 3;
+  localparam int SWAP_G = 4;
+  localparam int SWAP_M = 5;
+
   // The configuration is sent again only once the control port has seen the
   // core reset end through a two-flop synchronizer on hclk, and it then
   // passes two core flops, so no beat can be taken earlier than this.
@@ -573,6 +583,15 @@ module whitefish_rbin_tb;
       if (rc_valid === 1'b1 && rc_due && rc_due_index == tu_rc_index[QUEUE_H])
         h_rc_cycle <= core_cycle;
     end
+  end
+
+  // idle_swap events
+  logic swap_probe_on = 1'b0;
+  int e_word_cycle = -1;
+
+  always @(posedge core_clk) begin : swap_probe
+    if (swap_probe_on && core_rst_n && ac_valid === 1'b1 && ac_ready === 1'b1 && expect_word == tu_first_word[SWAP_E])
+      e_word_cycle <= core_cycle;
   end
 
   // time of the latest rising hclk edge, to place core reset pulses against it
@@ -1233,6 +1252,88 @@ module whitefish_rbin_tb;
     end
   endtask
 
+  // P commits into an empty queue, so the buffers swap at its last beat and L
+  // is written into the other buffer. E does the same, F and G follow it into
+  // the other buffer, and E's release leaves F at the front in the filling
+  // buffer, so the buffers swap again at G's last beat. Neither swap may come
+  // later than the other, so L may wait no longer than M for room. P's and E's
+  // words must come as soon as an isolated TU's, because the later beats go
+  // into the other buffer. The case runs once for each engine alone.
+  task automatic test_idle_swap();
+    int latency;
+    int l_wait;
+    int m_wait;
+    int worst_latency;
+    int worst_l_wait;
+    int worst_m_wait;
+    string where;
+
+    load_case("idle_swap");
+    if (tu_total != 6 || !lone_dc_tu(SWAP_P) || !lone_dc_tu(SWAP_E) || tu_beat_count[SWAP_F] != 4
+        || tu_beat_count[SWAP_G] != 64 || tu_beat_count[SWAP_L] != 256 || tu_beat_count[SWAP_M] != 256)
+      abort_run("case idle_swap does not hold P, L, E, F, G and M as the bench expects");
+    $display("idle_swap: P %s, L %s", tu_text(SWAP_P), tu_text(SWAP_L));
+    $display("idle_swap: E %s, F %s, G %s, M %s", tu_text(SWAP_E), tu_text(SWAP_F), tu_text(SWAP_G),
+             tu_text(SWAP_M));
+    source_stop = 0;
+    release_resets();
+
+    worst_latency = -1;
+    worst_l_wait = -1;
+    worst_m_wait = -1;
+    for (int engine = 0; engine < 4; engine++) begin
+      where = $sformatf("idle_swap, engine %0d alone", engine);
+      @(negedge core_clk);
+      core_rst_n = 1'b0;
+      restart_tu = 0;
+      rc_strict_tu = 0;
+      source_stop = 0;
+      write_config({24'd0, 4'(1 << engine), 4'h1}, 1'b0);
+      e_word_cycle = -1;
+      swap_probe_on = 1'b1;
+      while (reset_edges < RESET_CYCLES)
+        @(negedge core_clk);
+      core_rst_n = 1'b1;
+      @(negedge core_clk);
+      wait_ready();
+
+      time_lone_tu(SWAP_P, tu_first_beat[SWAP_E], where, latency);
+      worst_latency = latency > worst_latency ? latency : worst_latency;
+      time_lone_tu(SWAP_E, beat_total, where, latency);
+      worst_latency = latency > worst_latency ? latency : worst_latency;
+      while (expect_word < word_total)
+        @(negedge core_clk);
+      wait_core(DRAIN_CYCLES);
+      swap_probe_on = 1'b0;
+      if (q_valid || source_offered != beat_total)
+        report_error($sformatf("%s: source stopped at beat %0d of %0d", where, source_offered, beat_total));
+      if (ac_valid !== 1'b0)
+        report_error($sformatf("%s: ac_valid still 1 after the last expected word", where));
+
+      // M's wait is a reference only if E was released before G's last beat
+      if (e_word_cycle < 0 || e_word_cycle >= tu_last_take[SWAP_G]) begin
+        report_error($sformatf("%s: E's word taken at cycle %0d, not before G's last beat at %0d, so F did not lead the queue when G was committed",
+                               where, e_word_cycle, tu_last_take[SWAP_G]));
+        continue;
+      end
+
+      l_wait = tu_last_take[SWAP_L] - tu_last_take[SWAP_P] - tu_beat_count[SWAP_L];
+      m_wait = tu_last_take[SWAP_M] - tu_last_take[SWAP_G] - tu_beat_count[SWAP_M];
+      $display("%s: q_ready low for %0d cycles while L followed P, and for %0d while M followed G", where,
+               l_wait, m_wait);
+      if (l_wait > m_wait)
+        report_error($sformatf("%s: q_ready low for %0d cycles while L followed P, more than the %0d while M followed G, so the buffers did not swap at P's last beat",
+                               where, l_wait, m_wait));
+      worst_l_wait = l_wait > worst_l_wait ? l_wait : worst_l_wait;
+      worst_m_wait = m_wait > worst_m_wait ? m_wait : worst_m_wait;
+    end
+
+    if (worst_latency >= 0)
+      $display("FIGURE idle_swap_latency_cycles %0d", worst_latency);
+    $display("FIGURE idle_swap_l_wait_cycles %0d", worst_l_wait);
+    $display("FIGURE idle_swap_m_wait_cycles %0d", worst_m_wait);
+  endtask
+
   // core cycles from the end of a core reset to the first beat taken
   task automatic report_first_take(input string figure);
     int cycles;
@@ -1834,9 +1935,11 @@ module whitefish_rbin_tb;
       "long_short": test_long_short();
       "large_small": test_large_small();
       "queue_pause": test_queue_pause();
+      "idle_swap": test_idle_swap();
       "queues": begin
         test_large_small();
         test_queue_pause();
+        test_idle_swap();
       end
       "core_reset": test_core_reset();
       "fabric_reset": test_fabric_reset();

@@ -466,6 +466,26 @@ def case_queue_pause():
     return tus
 
 
+def lone_dc_tu(value, chroma=0, dq=1):
+    levels = zero_grid(4, 4)
+    levels[0][0] = value
+    return model.make_tu(2, 2, levels, chroma=chroma, dq=dq)
+
+
+def case_idle_swap():
+    # P reaches an idle engine and L, which fills a whole buffer, follows it at
+    # once. Later E reaches an idle engine, F and G queue behind it in the other
+    # buffer, and M, as large as L, follows G at once.
+    rng = random.Random(1013)
+    tus = [lone_dc_tu(1)]
+    tus.append(natural_tu(rng, 5, 5, 0, 1, ctu_end=1, cutoff=0.5))
+    tus.append(lone_dc_tu(-2, chroma=1))
+    tus.append(natural_tu(rng, 2, 2, 0, 1))
+    tus.append(natural_tu(rng, 4, 4, 0, 0))
+    tus.append(natural_tu(rng, 5, 5, 0, 1, ctu_end=1, cutoff=0.5))
+    return tus
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "stalls": case_stalls,
@@ -478,6 +498,7 @@ CASE_BUILDERS = {
     "regs": case_regs,
     "large_small": case_large_small,
     "queue_pause": case_queue_pause,
+    "idle_swap": case_idle_swap,
 }
 
 

@@ -476,7 +476,7 @@ def test_rejects_broken_tu():
 CASES = Path(__file__).resolve().parent / "cases"
 
 
-CASE_NAMES = ("workload", "stalls", "sizes", "budget", "directed", "long_short", "large_small", "queue_pause", "reset",
+CASE_NAMES = ("workload", "stalls", "sizes", "budget", "directed", "long_short", "large_small", "queue_pause", "idle_swap", "reset",
               "empty_ctu", "regs")
 
 
