@@ -339,7 +339,9 @@ a pause of the quantizer never holds up a written TU. The later TU shares the
 buffer with the front one, so it has at most 128 beats. Once the front TU lies
 in the filling buffer, the buffers swap at the next TU boundary of the fill
 side: the distributor starts the next TU at word 0 of the other buffer, whose
-flags are cleared, and no read of the front TU is refused after that. The
+flags are cleared, and no read of the front TU is refused after that. A TU
+whose last beat finds its engine's queue empty is the front TU from that beat,
+so the buffers swap at it. The
 buffer reports, for each size of TU, whether the filling buffer has room for
 it and the queue has an entry, and the distributor reads the bit for the size
 in the next TU's header.
@@ -498,7 +500,8 @@ plan's 11,500. The shared logic is about 14,900 cells against the plan's
 cover the round trip from a read grant to the output, and because every
 register is kept under its RTL name. The least-queued-work choice of engine
 added about 650 cells to the distributor. The TU queues of the coefficient
-buffers, added after RTL freeze, took the block to 62,559 cells. Four engines
+buffers and their read arbitration (plan review findings R15 and R20) took the
+block to 63,325 cells at the restated freeze (aac1a76). Four engines
 are kept: three would give about 50,000 cells, nearer the plan's figure, but
 nine macros and 3.175 G levels/s on the sustained workload (103 stall cycles).
 
@@ -515,16 +518,38 @@ area is A / 0.53 + M, with A the standard-cell area of the scan netlist and M
 the area of the macros and their halos (5 um on a macro's pin edge and 2 um
 on the others), so that the cells start at 53% of the free area.
 
-With A = 11,724 um2 and M = 16,908 um2 (the scan netlist at RTL freeze) the
-L needs 39,029 um2. H is rounded up to a multiple of 1.08 um and W to the
-placement grid, which gives W = 270.54 um, H = 180.36 um, an L of 39,036 um2
-and a notch of 108.22 by 90.18 um. The outline is fixed at these figures. The die is
-drawn as the L polygon (0, 0), (270.54, 0), (270.54, 90.18), (162.32, 90.18),
-(162.32, 180.36), (0, 180.36), on the placement grid.
+The RTL was first frozen at commit a9a785b, with an outline of 270.54 by
+180.36 um from A = 11,724 um2. Two findings of a later reading of the plan
+changed the coefficient buffers after that freeze (R15 and R20), which added
+about 6% of cell area, so the placed cells filled 57.8% of that outline's free
+area (run F3). That freeze and its outline are superseded. The RTL is frozen
+again at commit aac1a76, and the outline is derived afresh from its scan
+netlist.
 
-After RTL freeze the TU queues of the coefficient buffers (plan review finding
-R15) added about 7% of cell area. The outline stays as frozen, so the placed
-cells fill 57.8% of the free area in place of 53% (run F3).
+With A = 12,487.9 um2 and M = 16,907.8 um2 the L needs 40,469.8 um2. H is the
+smallest multiple of 1.08 um for which 1.2 H^2 reaches that, and W is 1.5 H
+rounded up to the placement grid. M counts every halo whole, also where a halo
+reaches past the die's edge, and the floorplan check measures the free area
+the same way. The rounding of H sets the band of the starting utilization: the
+next smaller H would leave the cells above 53%, so the figure lies between
+51.95% and 53.00% for these areas.
+
+.. table:: Outline at the restated freeze
+
+   ======================  ===============================================================
+   Item                    Value
+   ======================  ===============================================================
+   die polygon (um)        (0, 0), (277.02, 0), (277.02, 92.34), (166.212, 92.34),
+                           (166.212, 184.68), (0, 184.68)
+   bounding box            277.02 x 184.68 um, 51,160.0 um2
+   L area                  40,928.0 um2
+   notch                   110.808 x 92.34 um at the northeast corner
+   free area (L - M)       24,020.3 um2
+   starting utilization    51.99% (band 51.95% to 53.00%)
+   ======================  ===============================================================
+
+The die is drawn as the L polygon, on the placement grid, and is fixed at these
+figures.
 
 Regions and macros
 ------------------
@@ -536,7 +561,12 @@ and the south leg holds engine 3. In each band the two coefficient buffers sit
 at the outer end, because they carry 64 bits, and the bin buffer towards the
 inner corner, because it carries 256 bits to the merger. The engine's logic
 lies between them. Every macro stands upright (R0 or MY), so its pin edge
-faces east or west and its M4 supply stripes cross the M5 straps. The
+faces east or west and its M4 supply stripes cross the M5 straps. The bin
+buffers of engines 0 and 2 stand against the die's north and south edges, which
+leaves channels of 18 and 20 um below and above engine 1's bin buffer for the
+read buses on their way to the merger. The bin buffers of engines 1 and 3 face
+their pins to the merger, so that their read registers sit on the merger's
+side and no 256-bit read bus crosses its own macro. The
 distributor takes a 12 um strip at the west edge of the middle band under the
 ``q_`` pins, the merger sits at the inner corner with no macro within 30 um,
 and the registers and counters at the east end of the south edge.
