@@ -25,10 +25,9 @@ Layout
 Global routing ended with 3 gcell edges over their adjusted capacity by one
 track each, all with free tracks, and 20% of the routing resources used. The
 router left 518 markers on M4 and M5, all where the ``ac_`` pins meet the
-notch, which the router takes as an obstruction::
-
-   [WARNING DRT-9950] 518 violations lie between ports or fixed metal and a notch
-   of the die, which counts as an obstruction (first: ac_data[0]). No wire mends them.
+notch, which the router takes as an obstruction. Its own lines on them are
+kept with the tools' log excerpts (``tools/logs/router_notch.txt``), and run F5
+explains them.
 
 Sign-off's own DRC deck, which ran on 107 of the die's 532 windows, found no
 marker beyond the rule classes that stock blocks break too, and LVS passed.
