@@ -10,7 +10,8 @@ already met by the specification, and each got a test. R20 comes from a
 reading of the queued coefficient buffers of R15 against the specification and
 their RTL, and needed a design change, after which the RTL was frozen again. The last column names
 the test or run that covers the finding and its state at the commit named in
-the README.
+the README. Every bench run named passes in run F5, whose sign-off bench,
+coverage and mutant checks ran the twelve runs at commit a5ab308.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -40,7 +41,7 @@ the README.
      - high
      - A 32x32 TU with its last position at 703, followed by many 8x8 TUs. The other engines' bin buffers fill while the merger waits, and ``q_ready`` drops for about 115 cycles.
      - ZRUN records carry four zero significance bins, the TU order FIFO is 64 deep, CGs with no nonzero level cost one cycle with no read, and each TU goes to the free engine with the least queued work.
-     - Bench run ``long_short`` reports 0 stall cycles; bench run ``workload`` gives 3.2003 G coefficients/s with no stall. Both pass. Other draws of the workload generator still stall (see the specification's Sizing section).
+     - Bench run ``long_short`` reports 0 stall cycles; bench run ``workload`` gives 3.2002 G coefficients/s with no stall (run F5). Both pass. Other draws of the workload generator still stall (see the specification's Sizing section).
    * - R5
      - high
      - ``ac_ready`` registered before use. The coder drops ready while word W5 is presented, and the output register loads W6, so W5 is lost.
@@ -75,22 +76,22 @@ the README.
      - high
      - Two engines in the upper half of the west leg need about 106% utilization.
      - Regions sized by area: three equal bands in the west leg and the fourth engine in the south leg.
-     - Per-region utilization at the first placement (run P1): 52.6% to 55.9%, so the bands were kept.
+     - Per-region utilization at the first placement (run P1): 52.6% to 55.9%, so the bands were kept. On the restated outline (run F5): 53.4% to 55.2%.
    * - R12
      - medium
      - A coefficient buffer turned 90 degrees has its M4 supply stripes parallel to the M5 straps.
      - Every macro stands upright with its pin edge east or west.
-     - The flow's supply connection check and the floorplan check pass and fail on a rotated macro. Sign-off's macros and grid checks pass in runs F2 and F3.
+     - The flow's supply connection check and the floorplan check pass and fail on a rotated macro. Sign-off's macros and grid checks pass in runs F2, F3 and F5.
    * - R13
      - medium
      - AHB-Lite at 2.5 ns with 1.25 ns in and 1.25 ns out leaves -75 ps for an input-to-output path.
      - ``ahb_hreadyout`` from a flop, ``ahb_hrdata`` from a read mux on the registered address, STATUS from flops.
-     - Sign-off timing of both modes meets on ``hclk`` with no input-to-output path (runs F2 and F3).
+     - Sign-off timing of both modes meets on ``hclk`` with no input-to-output path (runs F2, F3 and F5).
    * - R14
      - medium
      - The platform's don't-use list bars the scan flops and clock gates, and its hold buffers are BUFx2 of the first Vt, banned in SLVT by the kit update.
      - The project's list frees SDF* and ICG*. SLVT is never the first Vt.
-     - Synthesis keeps 345 clock gates and the flow swaps all flops to scan flops (runs P1, F2 and F3). The kit-update ECO finds no banned instance in the signed-off database (run F4).
+     - Synthesis keeps 345 clock gates and the flow swaps all flops to scan flops (runs P1, F2, F3 and F5). The kit-update ECO finds no banned instance in the signed-off database (runs F4 and F5).
    * - R15
      - high
      - Every TU a quarter nonzero. Two 32x32 TUs with their levels in the 36 lowest-frequency CGs (about 600 cycles each) are followed by 8x8 TUs every 16 cycles (9, 3, 3 and 1 nonzero levels in their CGs, at least 49 cycles each). With one TU per coefficient buffer only six buffers are free while two engines are busy, and ``q_ready`` drops.

@@ -641,11 +641,11 @@ signed-off DEF. ``scripts/eco_check.py`` counts banned instances and the share
 of changed standard-cell instances (added, removed, resized or moved), which
 must stay at or under 5%.
 
-Setup was closed with margin and SLVT kept under 1% of cells for this update.
-On the signed-off database the raised capacitance adds 9.3% to the extracted
-wire capacitance and costs 2 ps of setup at the slow corner in the flow's
-timing (90.0 to 88.1 ps), and nothing needs repair, so the ECO changes no
-instance. Its repair path was run on two copies: one with 25 planted SLVT
+Setup was closed with margin and SLVT kept near 1% of cells for this update.
+On the signed-off database of run F5 the raised capacitance adds 9.2% to the
+extracted wire capacitance and costs 2 ps of setup at the slow corner in the
+flow's timing (109.3 to 107.1 ps), and nothing needs repair, so the ECO
+changes no instance. Its repair path was run on two copies: one with 25 planted SLVT
 BUFx2 cells, which it swapped to LVT and routed again, and one with a setup
 margin of 110 ps asked for, where it resized two cells on the worst path,
 routed four nets again and gained 1.1 ps.

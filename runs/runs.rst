@@ -20,6 +20,9 @@ is in this folder, named in the last column.
    S2   84d9263  synthesis         (+14)   --   --    --        --       10,746  synthesis.rst
    F3   af113d9  GDS and sign-off  +126.9  0    +7.5  3         0 (518)  13,765  signoff_f3.rst
    F4   a2da8fe  ECO and sign-off  +125.3  0    +7.9  --        0 (518)  13,765  signoff_f4.rst
+   S3   aac1a76  synthesis         (-12)   --   --    --        --       10,791  synthesis.rst
+   F5   a5ab308  GDS and sign-off  +139.2  0    +8.2  0         0 (518)  13,696  signoff_f5.rst
+   F5e  a5ab308  ECO and sign-off  +131.5  0    +8.4  --        0 (518)  13,696  signoff_f5.rst
    ===  =======  ================  ======  ===  ====  ========  =======  ======  ==============
 
 The synthesis slack in parentheses is synthesis's own layout estimate. The
@@ -29,4 +32,6 @@ figures are sign-off's, on the extracted layout: hold in the func mode at FF
 capacity at the end of global routing, and DRC as sign-off's deck with the
 router's own markers in parentheses. F3 is the first run that printed
 SIGNOFF PASS. F4's row is the ECO level, on the frozen level's routing with
-the raised wire capacitance.
+the raised wire capacitance, and F5e is the same for run F5. F5 is the first
+run on the outline of the restated freeze, and the first whose global routing
+ends with no overflow.

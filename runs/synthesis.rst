@@ -51,7 +51,8 @@ utilization over the L less the macros and their halos.
    total                58,565  21,768  10,053.1        12
    ===================  ======  ======  ==============  ======
 
-The planned size is 102,000 cells, so synthesis stands at 57% of it.
+The locked ceiling is 102,000 cells, twice the requirements' estimate of about
+51,000, so synthesis stands at 57% of it.
 
 What the first run found
 ========================
@@ -109,3 +110,32 @@ far pipeline registers of the distributor through the placement of a new TU
 to the buffer's room bits. Commit 84d9263 forms the aligned place of every
 size from the registered fill pointer ahead of the header, and blanks the
 room bits for a cycle after a start, which took the path off the clock.
+
+At the restated freeze (run S3)
+===============================
+
+Commit aac1a76 lets an engine read a written TU from either coefficient
+buffer, with a write and a read of one macro arbitrated (plan review finding
+R20), and freezes the RTL again. ``make synth`` on it gave the figures below,
+21 s of processor time.
+
+.. table:: Whole block, S2 against S3
+
+   =====================================  ===========  ===========
+   Figure                                 S2           S3
+   =====================================  ===========  ===========
+   standard cells                         62,559       63,325
+   registers                              23,251       23,271
+   standard-cell area (um2)               10,746       10,791
+   scan netlist cell area (um2)           12,441.0     12,487.9
+   core_clk by the layout estimate        +14 ps       -12 ps
+   =====================================  ===========  ===========
+
+The coefficient buffers grew from 4,497 to 4,786 cells and gained 20
+registers, the count of queued TUs in the read buffer that makes the read
+grant one gate from registers. The rest of the difference is synthesis's
+run-to-run variation in units that did not change. The layout estimate misses
+the clock by 12 ps on a path from engine 2's pass-1 registers into its bypass
+FIFO, the same kind of path as S1's worst before repair, which placement's
+buffering and repair close (run F5). The scan netlist's cell area sets the
+outline of the restated freeze.

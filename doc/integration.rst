@@ -1,0 +1,235 @@
+====================================
+Whitefish-RBIN integration notes
+====================================
+
+The chip places two Whitefish-RBIN blocks, one per encode pipe, each with the
+arithmetic coder of its pipe in the block's notch. This page gives what chip
+integration needs to place, supply, clock, time and test the block. Port and
+register behaviour is in the interface description (*Whitefish-RBIN
+interface*), and the design itself in the specification.
+
+Views
+=====
+
+Two levels are handed off. The frozen level is the signed-off database. The
+kit-update level is the same database after the late kit release's ECO, which
+changed no instance, so both levels have the same netlist, placement and
+routing, and the kit-update level is the one to take. Every view below comes
+from release run F5 at commit a5ab308.
+
+.. table:: Hand-off views, in ``build/views/frozen`` (``make views``) and ``build/views/eco`` (``make eco-views``)
+
+   ================================  ===============================================================
+   File                              What it is
+   ================================  ===============================================================
+   ``whitefish_rbin.gds``            layout with the kit's cells merged; the SRAMs are abstracts,
+                                     since the kit ships no layout for them
+   ``whitefish_rbin.lef``            abstract: SIZE is the bounding box, obstructions and OVERLAP
+                                     cover the L only, signal pins as routed, supply pins on M8
+                                     and M9
+   ``whitefish_rbin_slow.lib``       timing model at SS (0.63 V, 100 C)
+   ``whitefish_rbin_typical.lib``    timing model at TT
+   ``whitefish_rbin_fast.lib``       timing model at FF (0.77 V, 25 C)
+   ``whitefish_rbin.v``              routed netlist, scan chains included
+   ``whitefish_rbin.spef``           extracted parasitics of the routed database
+   ``whitefish_rbin.sdc``            the functional constraints as the flow last read them
+   ================================  ===============================================================
+
+Each timing model is written in a session of its own corner, from the
+functional constraints with the clock tree built, the extracted parasitics and
+ideal drivers at the inputs, because a driving cell would be counted into
+every arc. The chip must add its own drivers. The models leave out the
+crossings' bounds between ``core_clk`` and ``hclk`` (path exceptions with
+``-from`` and ``-to`` on clocks) and the shift mode. The SRAMs have only a
+typical timing view, which sign-off derates by 10%, so every timing and power
+figure that rests on them, in the models and on this page, is an estimate.
+
+The kit's technology LEF does not define the OVERLAP layer. A reader without
+it warns and drops the OVERLAP shapes, and then sees the L only through the
+obstructions, which the chip's technology LEF can put right by defining the
+layer.
+
+Outline and pins
+================
+
+The block is an L drawn as a polygon, with its origin at the lower left.
+
+.. table:: Outline
+
+   ======================  ===============================================================
+   Item                    Value
+   ======================  ===============================================================
+   die polygon (um)        (0, 0), (277.02, 0), (277.02, 92.34), (166.212, 92.34),
+                           (166.212, 184.68), (0, 184.68)
+   bounding box            277.02 x 184.68 um, 51,160.0 um2
+   L area                  40,928.0 um2
+   notch                   110.808 x 92.34 um, from (166.212, 92.34) to the bounding
+                           box's northeast corner
+   ======================  ===============================================================
+
+Nothing of the block lies in the notch, on any layer. The coder placed there
+meets the block's ``ac_`` pins on the notch's two inner edges.
+
+.. table:: Pin edges and layers
+
+   ===========================================  ==================================  =======
+   Pins                                         Edge                                Layer
+   ===========================================  ==================================  =======
+   ``q_*``                                      west                                M4
+   ``ac_data[127:0]``                           notch floor, from the inner corner  M5
+                                                eastwards
+   ``ac_data[255:128]``                         notch wall, from the inner corner   M4
+                                                northwards
+   ``ac_valid``, ``ac_ready``, ``ac_tu_last``   notch floor, next to the corner     M5
+   ``ahb_*``, ``rc_*``, ``scan_*``, clocks and  south                               M5
+   resets
+   ``VDD``, ``VSS``                             straps over the whole L             M8, M9
+   ===========================================  ==================================  =======
+
+The ``ac_`` pins follow the coder's pin order, which ``flow/ac_pins.csv``
+gives as each port's edge and offset from the inner corner. The coder must
+place its pins to that table. Every signal pin is 24 nm wide and 84 nm long,
+on the routing grid of its layer, with one end on the block's edge. The LEF
+obstructs the block's area on every routing layer, so the chip's router must
+reach each pin from outside the edge it lies on.
+
+Power
+=====
+
+M8 and M9 are the chip's supply layers. The block's M8 and M9 straps are its
+supply pins, 1.6 um wide, with one strap of each rail every 10.8 um on each
+layer, VDD and VSS alternating. M8 runs horizontally and M9 vertically, over
+the whole L. The chip's grid joins the block on these straps.
+
+Static IR drop is held to 2.5% per rail. The block's own drop, from the straps'
+feed points to the cells, is 1.10% on VDD and 1.05% on VSS (run F5,
+with 3 mW for each 256x64 SRAM and 5 mW for each 64x256 SRAM on top of their
+own power). The feed points model the chip's bumps as 16 um pads on a 50 um
+lattice for each rail, the ground bumps 25 um east of the supply bumps, with
+the lattice's origin half a pitch from the block's lower left corner, and each
+pad feeding the M9 straps of its rail that lie wholly under it. The feed points
+are listed in ``signoff/whitefish_rbin.power.toml``. The drop of the chip's own
+grid and bumps adds to the block's, so the chip has 1.40% (VDD) and 1.45% (VSS) of the 2.5% per
+rail left for them if the bumps land as modelled. Where they land otherwise,
+the block's drop must be measured again with the chip's feed points. Total
+power on the sustained workload is 82.5 mW at TT (run F5).
+
+Clocks and resets
+=================
+
+.. table:: Clocks
+
+   ==========  =========  ===========================  ======================================
+   Clock       Period     Uncertainty (setup, hold)    Relation
+   ==========  =========  ===========================  ======================================
+   core_clk    1,250 ps   35 ps, 8 ps                  asynchronous to hclk
+   hclk        2,500 ps   75 ps, 8 ps                  asynchronous to core_clk
+   ==========  =========  ===========================  ======================================
+
+Each clock has a tree of its own inside the block, built from its pin. The
+chip must balance its clock to the block's pin with the insertion delays
+below, measured from the pin to the registers on the routed database
+(run F5).
+
+.. table:: Insertion delay and skew inside the block
+
+   ==========  ======  ===============  ===============  ==========
+   Clock       Corner  Mean insertion   Range at flops   Skew
+   ==========  ======  ===============  ===============  ==========
+   core_clk    SS      254.3 ps         240.6 to 268.6   28.0 ps
+   core_clk    TT      185.6 ps         177.2 to 197.0   19.8 ps
+   core_clk    FF      147.5 ps         138.8 to 157.5   18.7 ps
+   hclk        SS      241.3 ps         240.6 to 242.0   1.5 ps
+   hclk        TT      179.4 ps         178.7 to 180.3   1.7 ps
+   hclk        FF      144.6 ps         143.8 to 145.7   1.8 ps
+   ==========  ======  ===============  ===============  ==========
+
+Both resets are synchronous and active low, each in its own domain:
+``core_rst_n`` with ``core_clk`` and ``hresetn`` with ``hclk``. Each must be
+held for at least eight cycles of its own clock from power-up. Either may be
+asserted alone at any time, and they may be released in either order. A core
+reset alone empties the core and drops the TUs in flight, and the coder drops
+a TU that it saw only in part. The control port keeps working through it.
+After a core reset ``q_ready`` rises once the configuration has reached the
+core, a few ``core_clk`` cycles after the reset ends. A fabric reset alone
+returns the registers to their reset values while the core keeps working,
+and CONFIG's reset value is then sent to the core. The interface description
+gives the exact behaviour of each port.
+
+Timing at the ports
+===================
+
+The block was closed to the budgets below in the functional mode at SS and FF,
+with every input driven by ``BUFx4_ASAP7_75t_R`` and every output loaded with
+5 fF. A budget is the part of the clock period that the chip uses outside the
+block, counted from the mean clock arrival at the block's registers. An input
+must therefore be stable at the pin no later than its budget after that
+arrival, and hold until it. An output is valid at the pin no later than the
+period less its budget after that arrival. The chip's side must meet the
+budget with its own launch or capture path, its wires and its clock skew to
+the block.
+
+.. table:: Port budgets (functional mode)
+
+   ======================================  ============  ============  =========
+   Ports                                   Input         Output        Clock
+   ======================================  ============  ============  =========
+   ``q_*`` (``q_ready`` out)               500 ps        500 ps        core_clk
+   ``ac_*`` (``ac_ready`` in)              440 ps        440 ps        core_clk
+   ``rc_*``                                --            650 ps        core_clk
+   ``core_rst_n``                          300 ps        --            core_clk
+   ``ahb_*``, ``hresetn``                  1,250 ps      1,250 ps      hclk
+   ``scan_en``, ``scan_in``, ``scan_out``  500 ps        500 ps        core_clk
+   ======================================  ============  ============  =========
+
+``core_rst_n`` has 300 ps because it also gates ``q_ready``, ``ac_valid`` and
+``rc_valid`` on the way out. ``ac_ready`` drives the load enable of the
+output stage directly, so the coder's ready must meet 440 ps. No ``ahb_``
+input reaches an ``ahb_`` output in the same cycle.
+
+Test
+====
+
+Every flop is a scan flop, in eight chains between ``scan_in[7:0]`` and
+``scan_out[7:0]``, stitched by location. Their lengths are 2,909 flops for seven chains and 2,908 for one (run
+F5). Chain 0 holds the ``hclk`` flops at its end, behind a lockup latch.
+``scan_en`` = 1 selects shift, and also holds every clock gate open through
+its test enable. In the shift mode both clock ports carry the same 100 MHz
+tester clock, so the two domains are timed together, and the scan ports have
+4 ns of the 10 ns period outside the block. There is no capture-at-speed mode.
+
+Kit-update ECO level
+====================
+
+The late kit release bans the three-high AOI and OAI cells and three SLVT
+cells, and raises wire capacitance by 12% on M1 to M3 and 7% on M4 to M7. The
+signed-off database holds no banned cell and meets every target with the raised
+capacitance (setup +131.5 ps at SS, hold +8.4 ps at FF, IR drop 1.10% and 1.05%, run F5), so the ECO changed no instance and its
+GDS equals the frozen level's. The ECO level's sign-off passes every check but
+the one that compares the ECO with its start, which the sign-off command
+refuses to run when the two are the same file content. The project's own ECO
+check (no banned instance, no changed instance, outline, pins and pin order
+equal) stands in for it. Integration should take the ECO level's database and
+GDS (``build/eco/results``, views in ``build/views/eco``).
+
+Known limits
+============
+
+* The SRAMs have only a typical timing view and no layout, so paths through
+  them, their power and the IR drop are estimates, and the GDS holds their
+  abstracts only.
+* The latency of an isolated 4x4 TU is exactly at the interface's bound of 26
+  ``core_clk`` cycles on three of the four engines (run F5).
+* The block's drop of 1.10% (VDD) rests on the bump model above. Other bump
+  places give another figure.
+* The router leaves 518 markers where the ``ac_`` pins end on the notch's
+  edge, which it takes as an obstruction. None is between two pieces of metal,
+  and sign-off's DRC deck, which judges a sample of 107 of 532 windows in each
+  run, found nothing in the 8 of the 17 pin windows that its draws covered
+  (run F5).
+* The timing models have ideal input drivers and leave out the crossings'
+  bounds and the shift mode.
+* A core reset pulse that the fabric half misses while its toggle happens to
+  look new is not visible at the ports (plan review finding R17).
+* The ECO level's comparison with its start is not run by the sign-off
+  command, as described above.
