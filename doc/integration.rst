@@ -28,7 +28,7 @@ from release run F5 at commit a5ab308.
                                      cover the L only, signal pins as routed, supply pins on M8
                                      and M9
    ``whitefish_rbin_slow.lib``       timing model at SS (0.63 V, 100 C)
-   ``whitefish_rbin_typical.lib``    timing model at TT
+   ``whitefish_rbin_typical.lib``    timing model at TT (0.70 V, 25 C)
    ``whitefish_rbin_fast.lib``       timing model at FF (0.77 V, 25 C)
    ``whitefish_rbin.v``              routed netlist, scan chains included
    ``whitefish_rbin.spef``           extracted parasitics of the routed database
@@ -39,8 +39,8 @@ Each timing model is written in a session of its own corner, from the
 functional constraints with the clock tree built, the extracted parasitics and
 ideal drivers at the inputs, because a driving cell would be counted into
 every arc. The chip must add its own drivers. The models leave out the
-crossings' bounds between ``core_clk`` and ``hclk`` (path exceptions with
-``-from`` and ``-to`` on clocks) and the shift mode. The SRAMs have only a
+crossings' bounds between ``core_clk`` and ``hclk`` and the shift mode, so
+they can be tighter than the block there. The SRAMs have only a
 typical timing view, which sign-off derates by 10%, so every timing and power
 figure that rests on them, in the models and on this page, is an estimate.
 
@@ -61,7 +61,7 @@ The block is an L drawn as a polygon, with its origin at the lower left.
    ======================  ===============================================================
    die polygon (um)        (0, 0), (277.02, 0), (277.02, 92.34), (166.212, 92.34),
                            (166.212, 184.68), (0, 184.68)
-   bounding box            277.02 x 184.68 um, 51,160.0 um2
+   bounding box            277.02 x 184.68 um, 51,160.1 um2
    L area                  40,928.0 um2
    notch                   110.808 x 92.34 um, from (166.212, 92.34) to the bounding
                            box's northeast corner
@@ -102,17 +102,16 @@ layer, VDD and VSS alternating. M8 runs horizontally and M9 vertically, over
 the whole L. The chip's grid joins the block on these straps.
 
 Static IR drop is held to 2.5% per rail. The block's own drop, from the straps'
-feed points to the cells, is 1.10% on VDD and 1.05% on VSS (run F5,
-with 3 mW for each 256x64 SRAM and 5 mW for each 64x256 SRAM on top of their
+feed points to the cells, is 1.10% on VDD and 1.05% on VSS (run F5, with 3 mW for each 256x64 SRAM and 5 mW for each 64x256 SRAM on top of their
 own power). The feed points model the chip's bumps as 16 um pads on a 50 um
 lattice for each rail, the ground bumps 25 um east of the supply bumps, with
 the lattice's origin half a pitch from the block's lower left corner, and each
 pad feeding the M9 straps of its rail that lie wholly under it. The feed points
 are listed in ``signoff/whitefish_rbin.power.toml``. The drop of the chip's own
-grid and bumps adds to the block's, so the chip has 1.40% (VDD) and 1.45% (VSS) of the 2.5% per
-rail left for them if the bumps land as modelled. Where they land otherwise,
-the block's drop must be measured again with the chip's feed points. Total
-power on the sustained workload is 82.5 mW at TT (run F5).
+grid and bumps adds to the block's, so the chip has 1.40% on VDD and 1.45% on
+VSS of the 2.5% per rail left for them if the bumps land as modelled. Where
+they land otherwise, the block's drop must be measured again with the chip's
+feed points. Total power on the sustained workload is 82.5 mW at TT (run F5).
 
 Clocks and resets
 =================

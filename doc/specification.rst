@@ -541,7 +541,7 @@ next smaller H would leave the cells above 53%, so the figure lies between
    ======================  ===============================================================
    die polygon (um)        (0, 0), (277.02, 0), (277.02, 92.34), (166.212, 92.34),
                            (166.212, 184.68), (0, 184.68)
-   bounding box            277.02 x 184.68 um, 51,160.0 um2
+   bounding box            277.02 x 184.68 um, 51,160.1 um2
    L area                  40,928.0 um2
    notch                   110.808 x 92.34 um at the northeast corner
    free area (L - M)       24,020.3 um2

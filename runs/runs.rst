@@ -23,6 +23,7 @@ is in this folder, named in the last column.
    S3   aac1a76  synthesis         (-12)   --   --    --        --       10,791  synthesis.rst
    F5   a5ab308  GDS and sign-off  +139.2  0    +8.2  0         0 (518)  13,696  signoff_f5.rst
    F5e  a5ab308  ECO and sign-off  +131.5  0    +8.4  --        0 (518)  13,696  signoff_f5.rst
+   R1   a5ab308  release runs      +139.2  0    +8.2  0         0 (518)  13,696  release_1_0.rst
    ===  =======  ================  ======  ===  ====  ========  =======  ======  ==============
 
 The synthesis slack in parentheses is synthesis's own layout estimate. The
@@ -34,4 +35,5 @@ router's own markers in parentheses. F3 is the first run that printed
 SIGNOFF PASS. F4's row is the ECO level, on the frozen level's routing with
 the raised wire capacitance, and F5e is the same for run F5. F5 is the first
 run on the outline of the restated freeze, and the first whose global routing
-ends with no overflow.
+ends with no overflow. R1 is the release of F5's commit: the views and both
+levels' release runs, whose frozen-level figures it lists.
