@@ -24,5 +24,7 @@ included. Each step used at most 4 threads.
    =================================  ========
 
 The mutant check and the early run, which covers two modes at three corners,
-are nearly all of the time. Earlier runs took 21 min 49 s at af113d9 and 15 min 46 s at 695e1c7. The
+are nearly all of the time. A second run at commit 437f4a7, which adds only documents, passed in 17 min 50 s
+with the machine otherwise idle. Earlier runs took 21 min 49 s at af113d9 and
+15 min 46 s at 695e1c7. The
 four-state reset simulation took less than a second.
