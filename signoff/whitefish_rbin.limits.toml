@@ -68,3 +68,8 @@ min = 3.2
 figure = "bench_nonzero_pct"
 min = 20
 max = 30
+
+[[goal]]
+figure = "die_area_um2"
+min = 51160.0
+max = 51160.1
