@@ -24,6 +24,7 @@ EQ_RUN := $(EQ_DIR)/run
 FLOW_NETLIST := $(abspath $(SYNTH_NETLIST))
 FLOW_SDC := $(abspath constraints/func.sdc)
 FLOW_THREADS := $(THREADS)
+FLOW_DONT_USE_FILE := $(abspath $(SYNTH_DIR)/dont_use.txt)
 
 -include flow/flow.mk
 
@@ -74,6 +75,8 @@ synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/cell_count.txt
 
 $(FLOW_NETLIST): $(SYNTH_NETLIST) ;
 
+# the installed platform's don't-use list, with scan flops and clock gates freed and DFFHQx4
+# added since it has no scan twin; synthesis and every layout stage read this one file
 $(SYNTH_DIR)/dont_use.txt: scripts/platform.mk $(FLOW_HOME)/platforms/asap7/config.mk
 	@mkdir -p $(@D)
 	echo '$(filter-out SDF% ICG%,$(call platform,,DONT_USE_CELLS)) DFFHQx4_ASAP7_75t_*' > $@

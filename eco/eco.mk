@@ -34,8 +34,8 @@ eco: $(ECO_RESULTS)/6_final.gds
 eco-kit: $(ECO_KIT)/dont_use.txt
 
 # run-time copy of the kit's cell lists and extraction set-up, with the update applied
-$(ECO_KIT)/dont_use.txt: eco/kit_update.py $(FLOW_HOME)/platforms/asap7/setRC.tcl $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-	$(PYTHON) eco/kit_update.py --platform $(FLOW_HOME)/platforms/asap7 --dont-use "$(FLOW_DONT_USE)" --out $(ECO_KIT)
+$(ECO_KIT)/dont_use.txt: eco/kit_update.py $(FLOW_DONT_USE_FILE) $(FLOW_HOME)/platforms/asap7/setRC.tcl $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+	$(PYTHON) eco/kit_update.py --platform $(FLOW_HOME)/platforms/asap7 --dont-use "$$(cat $(FLOW_DONT_USE_FILE))" --out $(ECO_KIT)
 
 # the ECO starts from the signed-off routed database
 $(ECO_RESULTS)/eco_start.odb: $(FLOW_RESULTS)/6_final.gds

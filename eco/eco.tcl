@@ -63,8 +63,8 @@ foreach inst [$block getInsts] {
     }
   }
   # The three-high AOI and OAI cells are banned in every threshold and would need a small
-  # decomposition. The don't-use list has barred them since the first synthesis, so none is
-  # expected, and one that appears stops the ECO rather than pass unchanged.
+  # decomposition. They are xp cells, which the installed platform's don't-use list already
+  # bars, so none is expected, and one that appears stops the ECO rather than pass unchanged.
   if { $twin == "NULL" } {
     error "[$inst getName] is $master, which has no permitted cell of the same footprint"
   }

@@ -22,10 +22,10 @@ GRT_INPUTS := $(ROUTE_CONFIG) $(REPORT_INPUTS) $(CURDIR)/flow/grt_finish.tcl $(C
 DRT_INPUTS := $(ROUTE_CONFIG) $(CURDIR)/flow/route_finish.tcl $(CURDIR)/flow/fill_finish.tcl
 FINAL_INPUTS := $(ROUTE_CONFIG) $(REPORT_INPUTS) $(CURDIR)/flow/supply_rc.tcl $(CURDIR)/flow/final_reports.tcl
 
-# the platform sets its own list, so it must come from the command line. Scan flops and
-# clock gates are taken off it, DFFHQx4 goes on since it has no scan twin, and so does
-# BUFx2 in SLVT, which the kit update bans
-FLOW_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* BUFx2_ASAP7_75t_SL
+# The don't-use list is the one that synthesis reads: the installed platform's list with scan
+# flops and clock gates taken off it and DFFHQx4 put on, since it has no scan twin. The
+# platform sets its own list, so it must come from the command line.
+FLOW_DONT_USE_FILE ?= $(CURDIR)/build/synth/dont_use.txt
 
 # settings that belong to the router alone come from the tools' include
 FLOW_TOOL_SETTINGS ?=
@@ -41,7 +41,7 @@ flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_SDC=$(abspath $(FLOW_SDC)) \
 	OPENROAD_EXE=$(PNR_EXE) \
 	NUM_CORES=$(FLOW_THREADS) \
-	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	DONT_USE_CELLS="$$(cat $(FLOW_DONT_USE_FILE))" \
 	$(FLOW_TOOL_SETTINGS) \
 	-o $(FLOW_RESULTS)/1_2_yosys.v \
 	-o $(FLOW_RESULTS)/1_2_yosys.sdc
@@ -63,7 +63,7 @@ floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
 place: $(FLOW_RESULTS)/3_place.odb
 
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_INPUTS)
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_INPUTS) $(FLOW_DONT_USE_FILE)
 	@test -n "$(PNR_EXE)" || { echo "PNR_EXE is not set (see tools/)"; exit 1; }
 	rm -rf $(FLOW_RESULTS) $(FLOW_REPORTS) $(FLOW_LOGS)
 	mkdir -p $(FLOW_RESULTS)
