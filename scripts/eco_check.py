@@ -76,8 +76,17 @@ def main():
         failed += not ok
         print(f"{'PASS' if ok else 'FAIL'}  {label:<44} {detail}")
 
-    banned = sorted(name for name, (master, _) in eco.items()
-                    if any(fnmatch.fnmatchcase(master, pattern) for pattern in patterns))
+    def is_banned(master):
+        return any(fnmatch.fnmatchcase(master, pattern) for pattern in patterns)
+
+    found = {}
+    for master, _ in frozen.values():
+        if is_banned(master):
+            found[master] = found.get(master, 0) + 1
+    print(f"INFO  banned instances in the signed-off database {sum(found.values())}"
+          + "".join(f", {count} {master}" for master, count in sorted(found.items())))
+
+    banned = sorted(name for name, (master, _) in eco.items() if is_banned(master))
     report(not banned, "no banned instance",
            f"{len(banned)} of {len(eco)} instances" + (f", such as {banned[0]} ({eco[banned[0]][0]})" if banned else ""))
 
