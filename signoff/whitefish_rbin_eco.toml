@@ -30,5 +30,5 @@ rcx = "$kit/rcx_patterns.rules"
 
 [frozen]
 start = "build/flow/results/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "logic"]
-reason = "the ECO may only swap, resize and buffer cells and reroute their nets; ports, pins, their order and the outline stay as signed off"
+keep = ["ports", "pins", "pin_order", "outline", "logic", "placement", "clock_tree"]
+reason = "the ECO may only swap, resize and buffer cells and reroute their nets; ports, pins, their order, the outline, the clock tree and the places of the signed-off cells stay as signed off"
