@@ -8,10 +8,12 @@ was fixed. Findings R15 to R19 come from a second reading of the plan and the
 requirements after RTL freeze. R15 needed a design change. R16 to R19 were
 already met by the specification, and each got a test. R20 comes from a
 reading of the queued coefficient buffers of R15 against the specification and
-their RTL, and needed a design change, after which the RTL was frozen again. The last column names
-the test or run that covers the finding and its state at the commit named in
-the README. Every bench run named passes in run F5, whose sign-off bench,
-coverage and mutant checks ran the twelve runs at commit a5ab308.
+their RTL, and needed a design change, after which the RTL was frozen again.
+R21 comes from a reading of release 1.0 against the requirements, and changed
+the frozen flow's cell list. The last column names the test or run that covers
+the finding and its state at the commit named in the README. Every bench run
+named passes in run F6, whose sign-off bench, coverage and mutant checks ran
+the twelve runs at commit e06f9fb.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -91,7 +93,7 @@ coverage and mutant checks ran the twelve runs at commit a5ab308.
      - medium
      - The platform's don't-use list bars the scan flops and clock gates, and its hold buffers are BUFx2 of the first Vt, banned in SLVT by the kit update.
      - The project's list frees SDF* and ICG*. SLVT is never the first Vt.
-     - Synthesis keeps 345 clock gates and the flow swaps all flops to scan flops (runs P1, F2, F3 and F5). The kit-update ECO finds no banned instance in the signed-off database (runs F4 and F5).
+     - Synthesis keeps 345 clock gates and the flow swaps all flops to scan flops (runs P1, F2, F3 and F5). In runs F4 and F5 the kit-update ECO found no banned instance in the signed-off database, because the frozen list already held a ban (R21). In run F6 the frozen flow takes the installed list, and the signed-off database holds 3 SLVT ``BUFx2``, all timing-repair buffers and none a hold buffer, which the ECO swaps to LVT.
    * - R15
      - high
      - Every TU a quarter nonzero. Two 32x32 TUs with their levels in the 36 lowest-frequency CGs (about 600 cycles each) are followed by 8x8 TUs every 16 cycles (9, 3, 3 and 1 nonzero levels in their CGs, at least 49 cycles each). With one TU per coefficient buffer only six buffers are free while two engines are busy, and ``q_ready`` drops.
@@ -122,3 +124,8 @@ coverage and mutant checks ran the twelve runs at commit a5ab308.
      - An engine codes X (32x32) from its read buffer. H (8x8, closing a CTU) is written into the filling buffer, then W (16x16) starts there and the quantizer pauses inside W. X is released and H is the front TU, but the swap waits for W's last beat and the engine may not read the filling buffer, so H's words, every later TU's words and the ``rc_`` word of H's CTU wait on W's input for as long as the pause lasts.
      - The engine reads a written TU from either buffer. A read and a write of one macro in a cycle are arbitrated, the write first and the read repeated, so a read is refused only in a cycle in which a beat of a later TU is written into the same macro. Placement is stated as the RTL does it: the first aligned base at or above the fill pointer, with no gap reused before a swap.
      - Bench run ``queues``, case ``queue_pause``: the case on each engine alone, with a pause of 1,500 cycles after W's fourth beat. It fails when H's first word or its ``rc_`` word comes after the source resumes or after W's last beat. Before the fix H's first word came 37 cycles and its ``rc_`` word 91 cycles after W's last beat (16 errors). After it, H's first word comes 1,011 cycles before W's last beat. Unit test ``tb_distributor`` checks the grant and the refusals against the beats written. Both pass.
+   * - R21
+     - high
+     - The frozen flow's don't-use list holds SLVT BUFx2, with the kit update as its reason, and the other banned cells (the three-high AOI and OAI cells, SLVT INVxp33 and INVxp67) are ``xp`` cells, which the installed platform's list bars anyway. The frozen database can then hold no banned cell, the ECO changes no instance, its DEF equals the signed-off one, and the ECO level's ``frozen`` check cannot run, so that level is not signed off. The update's bans were applied before the update arrived.
+     - The frozen flow and synthesis read one list, the installed platform's, with only the scan flops and clock gates freed and ``DFFHQx4`` added for lack of a scan twin. The bans come in by the ECO's run-time list alone, which starts from that list.
+     - Run F6 (release 1.1): the frozen database holds 3 SLVT BUFx2 before the ECO, the ECO swaps all 3 to LVT in place and routes 5 nets again, 3 of 75,667 standard-cell instances change (0.004%), and the ECO level's ``frozen`` check runs and passes. Both levels print SIGNOFF PASS, in run F6 and in the release runs.

@@ -11,11 +11,12 @@ interface*), and the design itself in the specification.
 Views
 =====
 
-Two levels are handed off. The frozen level is the signed-off database. The
-kit-update level is the same database after the late kit release's ECO, which
-changed no instance, so both levels have the same netlist, placement and
-routing, and the kit-update level is the one to take. Every view below comes
-from release run F5 at commit a5ab308.
+Two levels are handed off. The frozen level is the signed-off database, built
+with the kit as installed. The kit-update level is that database after the
+late kit release's ECO, which swapped three SLVT ``BUFx2`` cells to LVT in
+place and routed their six nets again. Both levels are signed off, and the
+kit-update level is the one to take. Every view below comes from release
+run F6 at commit e06f9fb.
 
 .. table:: Hand-off views, in ``build/views/frozen`` (``make views``) and ``build/views/eco`` (``make eco-views``)
 
@@ -102,7 +103,7 @@ layer, VDD and VSS alternating. M8 runs horizontally and M9 vertically, over
 the whole L. The chip's grid joins the block on these straps.
 
 Static IR drop is held to 2.5% per rail. The block's own drop, from the straps'
-feed points to the cells, is 1.10% on VDD and 1.05% on VSS (run F5, with 3 mW for each 256x64 SRAM and 5 mW for each 64x256 SRAM on top of their
+feed points to the cells, is 1.10% on VDD and 1.05% on VSS (run F6, both levels, with 3 mW for each 256x64 SRAM and 5 mW for each 64x256 SRAM on top of their
 own power). The feed points model the chip's bumps as 16 um pads on a 50 um
 lattice for each rail, the ground bumps 25 um east of the supply bumps, with
 the lattice's origin half a pitch from the block's lower left corner, and each
@@ -111,7 +112,8 @@ are listed in ``signoff/whitefish_rbin.power.toml``. The drop of the chip's own
 grid and bumps adds to the block's, so the chip has 1.40% on VDD and 1.45% on
 VSS of the 2.5% per rail left for them if the bumps land as modelled. Where
 they land otherwise, the block's drop must be measured again with the chip's
-feed points. Total power on the sustained workload is 82.5 mW at TT (run F5).
+feed points. Total power on the sustained workload is 82.5 mW at TT (run F6,
+kit-update level).
 
 Clocks and resets
 =================
@@ -127,20 +129,23 @@ Clocks and resets
 
 Each clock has a tree of its own inside the block, built from its pin. The
 chip must balance its clock to the block's pin with the insertion delays
-below, measured from the pin to the registers on the routed database
-(run F5).
+below, measured from the pin to the registers on the frozen level's routed
+database with the kit's extraction rules (run F6). With the kit update's
+raised wire capacitance, sign-off reads the mean ``core_clk`` arrival at SS
+5.9 ps later on the kit-update level (257.3 against 251.4 ps) and the skew
+0.7 ps larger.
 
 .. table:: Insertion delay and skew inside the block
 
    ==========  ======  ===============  ===============  ==========
    Clock       Corner  Mean insertion   Range at flops   Skew
    ==========  ======  ===============  ===============  ==========
-   core_clk    SS      254.3 ps         240.6 to 268.6   28.0 ps
-   core_clk    TT      185.6 ps         177.2 to 197.0   19.8 ps
-   core_clk    FF      147.5 ps         138.8 to 157.5   18.7 ps
-   hclk        SS      241.3 ps         240.6 to 242.0   1.5 ps
-   hclk        TT      179.4 ps         178.7 to 180.3   1.7 ps
-   hclk        FF      144.6 ps         143.8 to 145.7   1.8 ps
+   core_clk    SS      249.7 ps         229.4 to 262.4   33.0 ps
+   core_clk    TT      182.5 ps         168.3 to 195.3   27.0 ps
+   core_clk    FF      145.5 ps         133.5 to 157.9   24.4 ps
+   hclk        SS      242.0 ps         241.1 to 242.6   1.5 ps
+   hclk        TT      179.9 ps         179.1 to 180.6   1.4 ps
+   hclk        FF      145.0 ps         144.1 to 145.8   1.7 ps
    ==========  ======  ===============  ===============  ==========
 
 Both resets are synchronous and active low, each in its own domain:
@@ -190,8 +195,8 @@ Test
 ====
 
 Every flop is a scan flop, in eight chains between ``scan_in[7:0]`` and
-``scan_out[7:0]``, stitched by location. Their lengths are 2,909 flops for seven chains and 2,908 for one (run
-F5). Chain 0 holds the ``hclk`` flops at its end, behind a lockup latch.
+``scan_out[7:0]``, stitched by location. Their lengths are 2,909 flops for seven chains and
+2,908 for one (run F6). Chain 0 holds the ``hclk`` flops at its end, behind a lockup latch.
 ``scan_en`` = 1 selects shift, and also holds every clock gate open through
 its test enable. In the shift mode both clock ports carry the same 100 MHz
 tester clock, so the two domains are timed together, and the scan ports have
@@ -201,15 +206,16 @@ Kit-update ECO level
 ====================
 
 The late kit release bans the three-high AOI and OAI cells and three SLVT
-cells, and raises wire capacitance by 12% on M1 to M3 and 7% on M4 to M7. The
-signed-off database holds no banned cell and meets every target with the raised
-capacitance (setup +131.5 ps at SS, hold +8.4 ps at FF, IR drop 1.10% and 1.05%, run F5), so the ECO changed no instance and its
-GDS equals the frozen level's. The ECO level's sign-off passes every check but
-the one that compares the ECO with its start, which the sign-off command
-refuses to run when the two are the same file content. The project's own ECO
-check (no banned instance, no changed instance, outline, pins and pin order
-equal) stands in for it. Integration should take the ECO level's database and
-GDS (``build/eco/results``, views in ``build/views/eco``).
+cells, and raises wire capacitance by 12% on M1 to M3 and 7% on M4 to M7.
+The frozen database, built with the kit as installed, held three of the
+banned cells, SLVT ``BUFx2`` buffers placed by timing repair. The ECO swapped
+them in place to LVT ``BUFx2``, which has the same footprint and pins, and
+routed their six nets again. No other cell was added, removed, resized or
+moved, and ports, pins, outline and clock tree are as signed off. With the
+raised capacitance the block meets every target (setup +100.3 ps at SS, hold
++5.5 ps at FF, IR drop 1.10% and 1.05%, run F6), and its sign-off passes.
+Integration should take the kit-update level's database and GDS
+(``build/eco/results``, views in ``build/views/eco``).
 
 Known limits
 ============
@@ -218,7 +224,7 @@ Known limits
   them, their power and the IR drop are estimates, and the GDS holds their
   abstracts only.
 * The latency of an isolated 4x4 TU is exactly at the interface's bound of 26
-  ``core_clk`` cycles on three of the four engines (run F5).
+  ``core_clk`` cycles on three of the four engines (run F6).
 * The block's drop of 1.10% (VDD) rests on the bump model above. Other bump
   places give another figure.
 * The router leaves 518 markers where the ``ac_`` pins end on the notch's
@@ -230,5 +236,3 @@ Known limits
   bounds and the shift mode.
 * A core reset pulse that the fabric half misses while its toggle happens to
   look new is not visible at the ports (plan review finding R17).
-* The ECO level's comparison with its start is not run by the sign-off
-  command, as described above.

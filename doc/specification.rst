@@ -614,17 +614,22 @@ RTL, constraints and flow stay as they are, and ``make signoff`` rebuilds the
 frozen database before the ECO runs on it. The ECO needs no RTL or test
 change, so it has no patch.
 
+The frozen flow is built with the kit as installed. Synthesis and every layout
+stage read one don't-use list, the installed platform's, with the scan flops
+and clock gates freed and ``DFFHQx4`` added because it has no scan twin. The
+update's bans are not in it, so the frozen database may hold banned cells.
+
 ``eco/kit_update.py`` writes a run-time copy of the platform's wire RC
 (``setRC.tcl``) and extraction rules (``rcx_patterns.rules``) with the
-coupling and fringe capacitance of every table of M1 to M7 scaled, and the
-flow's don't-use list with the banned cells added. ``eco/eco.tcl`` then runs on
+coupling and fringe capacitance of every table of M1 to M7 scaled, and of
+that don't-use list with the banned cells added. ``eco/eco.tcl`` then runs on
 the routed database with that copy:
 
 #. Every banned instance is swapped in place for the same cell at LVT, or
    else RVT, which has the same footprint. The three-high AOI and OAI cells
-   have no permitted twin and would need a decomposition. The don't-use list
-   has barred every ``xp`` cell and SLVT BUFx2 since the first synthesis, so
-   the frozen netlist holds none of them, and the script stops if it finds one.
+   have no permitted twin and would need a decomposition. They are all ``xp``
+   cells, which the installed platform's list already bars, so the frozen
+   netlist holds none of them, and the script stops if it finds one.
 #. The routed wires are extracted with the new rules at both corners.
 #. If the update breaks setup, hold, slew or capacitance, or a cell was
    swapped, the fill is taken out, the repair runs against the extracted wires
@@ -636,16 +641,15 @@ the routed database with that copy:
 
 The ECO's own sign-off configuration, ``whitefish_rbin_eco``, takes the same
 locked limits, extracts every corner with the new rules, and freezes the
-ports, pin shapes and order, the outline and the logic against the
-signed-off DEF. ``scripts/eco_check.py`` counts banned instances and the share
-of changed standard-cell instances (added, removed, resized or moved), which
-must stay at or under 5%.
+ports, pin shapes and order, the outline, the logic, the clock tree and the
+places of the signed-off cells against the signed-off DEF.
+``scripts/eco_check.py`` counts the banned instances of the signed-off
+database and of the ECO's, and the share of changed standard-cell instances
+(added, removed, resized or moved), which must stay at or under 5%.
 
 Setup was closed with margin and SLVT kept near 1% of cells for this update.
-On the signed-off database of run F5 the raised capacitance adds 9.2% to the
-extracted wire capacitance and costs 2 ps of setup at the slow corner in the
-flow's timing (109.3 to 107.1 ps), and nothing needs repair, so the ECO
-changes no instance. Its repair path was run on two copies: one with 25 planted SLVT
-BUFx2 cells, which it swapped to LVT and routed again, and one with a setup
-margin of 110 ps asked for, where it resized two cells on the worst path,
-routed four nets again and gained 1.1 ps.
+In run F6 the signed-off database holds three SLVT ``BUFx2`` cells, all
+inserted by timing repair. The ECO swaps them to LVT in place, and the
+repair then finds no setup, hold, slew or capacitance violation at the raised
+capacitance, so nothing else changes: 3 of 75,667 standard-cell instances
+(0.004%) are changed and the six nets of the three cells are routed again.

@@ -24,6 +24,9 @@ is in this folder, named in the last column.
    F5   a5ab308  GDS and sign-off  +139.2  0    +8.2  0         0 (518)  13,696  signoff_f5.rst
    F5e  a5ab308  ECO and sign-off  +131.5  0    +8.4  --        0 (518)  13,696  signoff_f5.rst
    R1   a5ab308  release runs      +139.2  0    +8.2  0         0 (518)  13,696  release_1_0.rst
+   F6   e06f9fb  GDS and sign-off  +110.7  0    +5.0  0         0 (518)  13,717  signoff_f6.rst
+   F6e  e06f9fb  ECO and sign-off  +100.3  0    +5.5  --        0 (518)  13,717  signoff_f6.rst
+   R2   e06f9fb  release runs      +110.7  0    +5.0  0         0 (518)  13,717  release_1_1.rst
    ===  =======  ================  ======  ===  ====  ========  =======  ======  ==============
 
 The synthesis slack in parentheses is synthesis's own layout estimate. The
@@ -36,4 +39,7 @@ SIGNOFF PASS. F4's row is the ECO level, on the frozen level's routing with
 the raised wire capacitance, and F5e is the same for run F5. F5 is the first
 run on the outline of the restated freeze, and the first whose global routing
 ends with no overflow. R1 is the release of F5's commit: the views and both
-levels' release runs, whose frozen-level figures it lists.
+levels' release runs, whose frozen-level figures it lists. F6 is the first run
+whose frozen flow takes the installed kit's cell list (plan review finding
+R21), and F6e the first ECO level that changed cells and was signed off. R2
+is release 1.1, the release of F6's commit, listed as R1 is.

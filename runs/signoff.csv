@@ -14,19 +14,19 @@ whitefish_rbin,bench_queue_pause_cycles,1500
 whitefish_rbin,bench_queue_pause_h_rc_after_w_cycles,-958
 whitefish_rbin,bench_queue_pause_h_word_after_w_cycles,-1011
 whitefish_rbin,bench_short_core_reset_first_beat_cycles,15
-whitefish_rbin,cell_area_um2,13695.8
+whitefish_rbin,cell_area_um2,13717.2
 whitefish_rbin,core_area_um2,50662.6
 whitefish_rbin,die_area_um2,51160.1
 whitefish_rbin,excepted_endpoints,136
 whitefish_rbin,exceptions,6
-whitefish_rbin,hold_slack_ns,0.008174
+whitefish_rbin,hold_slack_ns,0.004991
 whitefish_rbin,max_delays_ns,3.75
 whitefish_rbin,period_ns,1.25
-whitefish_rbin,power_mw,82.5303
-whitefish_rbin,setup_slack_ns,0.139224
+whitefish_rbin,power_mw,82.4346
+whitefish_rbin,setup_slack_ns,0.110717
 whitefish_rbin,synth_cells,63325
 whitefish_rbin,timed_endpoints,97576
-whitefish_rbin,wire_length_um,538089
+whitefish_rbin,wire_length_um,533267
 whitefish_rbin_eco,bench_cycles,13615
 whitefish_rbin_eco,bench_gcoeff_per_s,3.2002
 whitefish_rbin_eco,bench_idle_swap_l_wait_cycles,3
@@ -42,16 +42,16 @@ whitefish_rbin_eco,bench_queue_pause_cycles,1500
 whitefish_rbin_eco,bench_queue_pause_h_rc_after_w_cycles,-958
 whitefish_rbin_eco,bench_queue_pause_h_word_after_w_cycles,-1011
 whitefish_rbin_eco,bench_short_core_reset_first_beat_cycles,15
-whitefish_rbin_eco,cell_area_um2,13695.8
+whitefish_rbin_eco,cell_area_um2,13717.2
 whitefish_rbin_eco,core_area_um2,50662.6
 whitefish_rbin_eco,die_area_um2,51160.1
 whitefish_rbin_eco,excepted_endpoints,136
 whitefish_rbin_eco,exceptions,6
-whitefish_rbin_eco,hold_slack_ns,0.008421
+whitefish_rbin_eco,hold_slack_ns,0.005454
 whitefish_rbin_eco,max_delays_ns,3.75
 whitefish_rbin_eco,period_ns,1.25
-whitefish_rbin_eco,power_mw,82.6154
-whitefish_rbin_eco,setup_slack_ns,0.131522
+whitefish_rbin_eco,power_mw,82.5203
+whitefish_rbin_eco,setup_slack_ns,0.100311
 whitefish_rbin_eco,synth_cells,63325
 whitefish_rbin_eco,timed_endpoints,97576
-whitefish_rbin_eco,wire_length_um,538089
+whitefish_rbin_eco,wire_length_um,533269
