@@ -228,10 +228,12 @@ Known limits
 * The block's drop of 1.10% (VDD) rests on the bump model above. Other bump
   places give another figure.
 * The router leaves 518 markers where the ``ac_`` pins end on the notch's
-  edge, which it takes as an obstruction. None is between two pieces of metal,
-  and sign-off's DRC deck, which judges a sample of 107 of 532 windows in each
-  run, found nothing in the 8 of the 17 pin windows that its draws covered
-  (run F5).
+  edge, which it takes as an obstruction. None is between two pieces of
+  metal. Sign-off's DRC deck, which judges a sample of 107 of 532 windows in
+  each run, found nothing in the 15 of the 17 pin windows that its draws
+  covered on the release 1.1 layout. ``ac_data[255]`` and ``ac_data[104]`` to
+  ``ac_data[118]`` lie in the two windows that no draw covered, and were not
+  judged.
 * The timing models have ideal input drivers and leave out the crossings'
   bounds and the shift mode.
 * A core reset pulse that the fabric half misses while its toggle happens to

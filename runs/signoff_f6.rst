@@ -93,6 +93,69 @@ order, outline, logic, placement, clock tree), with 3 cells resized, none
 added, removed or moved, and 5 nets rerouted; the sixth net came out with
 the wiring it had.
 
+DRC windows over the notch pins
+===============================
+
+Sign-off's DRC deck judges 107 of the die's 532 windows, a grid of 28 by 19
+windows of 9.9 by 9.7 um, drawn by a seed. Each window's GDS holds every
+shape that reaches into it, so it overlaps its neighbours by about 0.5 um.
+The 259 ``ac_`` pins lie in 17 windows: row 9 from column 16 to 24 along the
+notch floor, and column 16 from row 9 to 17 along the notch wall, with the
+corner window (16, 9) in both. On the ECO level's layout of release 1.1 the
+deck ran with seed 0 in F6 and in the release runs, and then with ``signoff
+run signoff/whitefish_rbin_eco.toml --only drc --seed N`` for the seeds
+below, each with its own ``--out`` and 1 or 3 threads. The seeds were picked
+by starting runs with seeds 3 to 100, reading the windows that each drew, and
+stopping them before the deck ran. Seeds 1 and 2 drew the same windows as on
+F5's layout. A window counts as judged over the pins when its GDS holds the
+pin shape of every ``ac_`` pin in it.
+
+.. table:: Windows over the notch pins judged on the release 1.1 layout
+
+   ====  ==========================  =====================  =============  ==========
+   Seed  Windows judged whole        Markers there          Judged         Within
+         (column, row)               (stock rule classes)   markers        0.3 um of
+                                                                           the notch
+   ====  ==========================  =====================  =============  ==========
+   0     (16, 11), (20, 9)           552, 281               0              0, 4
+   1     (16, 13), (17, 9),          420, 298, 237, 133     0              7, 10, 2,
+         (21, 9), (22, 9)                                                  10
+   2     (16, 9), (18, 9)            683, 276               0              3, 6
+   6     (16, 10)                    578                    0              2
+   7     (16, 12)                    571                    0              5
+   14    (16, 16), (19, 9)           379, 255               0              2, 3
+   46    (24, 9)                     175                    0              1
+   48    (16, 14)                    433                    0              10
+   51    (16, 15)                    353                    0              4
+   ====  ==========================  =====================  =============  ==========
+
+Every run passed the check, with no judged marker. No marker of any rule
+lies inside the notch in any run. The markers in these windows are of the
+same stock classes as everywhere else: the via rules of the power grid
+(V2.M3 to V7.M8), LIG.S.4-5, M1.S.2, M4.S.5 and, in the corner window, a few
+of GATE.S.1, M5.S.5 and V0.S.1. Those within 0.3 um of the notch's edges are
+V5.M6.AUX.2 at supply vias next to the edge, and M4.S.5 on M4 wires just
+below the floor edge. So the router's 518 notch markers stand for no metal
+that breaks a rule in the windows judged.
+
+15 of the 17 windows were judged whole, and 243 of the 259 pins. Two windows
+were never drawn whole in the 101 draws of seeds 0 to 100:
+
+* (16, 17), at the top of the wall, holds 2 pins, ``ac_data[254]`` and
+  ``ac_data[255]``, and otherwise only engine 0's bin buffer, which has no
+  layout in the kit, and its halo. ``ac_data[254]`` lies in the overlap of
+  window (16, 16) and was judged with seed 14. ``ac_data[255]`` was not
+  judged.
+* (23, 9), on the floor beside engine 3's coefficient buffer, holds 17 pins,
+  ``ac_data[103]`` to ``ac_data[119]``. The two at its ends lie in the
+  overlaps of windows (22, 9) and (24, 9) and were judged with seeds 1, 7 and
+  46. ``ac_data[104]`` to ``ac_data[118]`` were not judged.
+
+How the command draws its windows is its own, and was not read, so these two
+windows may only be rare in its draw. The 16 pins that no window covered are
+the same kind of M4 and M5 pin shape, on the same routing grid and with the
+same router markers, as the 243 that were judged.
+
 Result
 ======
 
@@ -144,5 +207,5 @@ The SRAM macros have a typical timing view and no layout, so paths through
 them, their power and the IR drop are estimates. LVS traced metal to pins
 with no device extraction, because the kit has no LVS deck. The DRC deck
 judged 107 of the die's 532 windows in each run; the windows over the notch
-pins are covered below. The surviving mutant of F5 (bit 3 of engine 1's
+pins are covered above. The surviving mutant of F5 (bit 3 of engine 1's
 queued-TU count stuck at 0) survives again, for the reason given there.
