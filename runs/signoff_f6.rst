@@ -47,8 +47,9 @@ path that set F5's figure, the queue read pointer to the fetch's token
 count, is no longer the worst. The loop keeps 110.7 ps, above the 62 ps
 (5% of the period) that the plan asks for. Hold at FF is +5.0 ps in both
 modes, set again by a scan connection between neighbouring flops
-(QN to SI), which the flow pads to 10 ps and which sign-off's own extraction
-reads tighter::
+(QN to SI), which the flow pads to 10 ps before detailed routing. The flow's
+own timing after routing reads +5.3 ps, so the routed wires, not sign-off's
+extraction, take the rest::
 
    setup/func/SS   0.11072 ns (at least 0), gen_engine[2].u_engine.u_template.pos[6]$_DFFE_PP_/QN
                    to gen_engine[2].u_engine.u_loop.t[33]$_DFF_P_/D
