@@ -24,7 +24,7 @@ check refused to compare a layout with itself.
 Synthesis and every layout stage now read one list, the installed
 platform's, with the scan flops and clock gates freed and ``DFFHQx4`` added
 (commit 2398fb3). Synthesis already read that list, so its netlist is S3's,
-unchanged. The ECO's run-time list starts from it and adds the bans. The
+with 63,325 cells as before. The ECO's run-time list starts from it and adds the bans. The
 ECO level's ``frozen`` check also holds the clock tree and the places of the
 signed-off cells (commit e06f9fb).
 
@@ -40,12 +40,14 @@ banned instances of the signed-off DEF with the ECO's own list::
 
    INFO  banned instances in the signed-off database 3, 3 BUFx2_ASAP7_75t_SL
 
-Setup at SS is +110.7 ps, against +139.2 ps in F5. The worst path is now
-engine 2's coefficient loop, from the template's position register through
-an SLVT inverter with a fanout of 19 into the loop's level register; the
-path that set F5's figure, the queue read pointer to the fetch's token
-count, is no longer the worst. The loop keeps 110.7 ps, above the 62 ps
-(5% of the period) that the plan asks for. Hold at FF is +5.0 ps in both
+Setup at SS is +110.7 ps, against +139.2 ps in F5. The worst path now ends
+in engine 2's loop stage: it runs from the template's position register,
+through an SLVT inverter with a fanout of 19, into the stage's ``t``
+register. The path that set F5's figure, from the queue read pointer to the
+fetch's token count, is no longer the worst. The loop registers themselves
+(budget, state and pass-1 mode, which the flow's loop report follows) keep
+319.3 ps in the flow's final timing. Both are above the 62 ps (5% of the
+period) that the plan asks the loop to keep for the update. Hold at FF is +5.0 ps in both
 modes, set again by a scan connection between neighbouring flops
 (QN to SI), which the flow pads to 10 ps before detailed routing. The flow's
 own timing after routing reads +5.3 ps, so the routed wires, not sign-off's
@@ -143,8 +145,8 @@ that breaks a rule in the windows judged.
 were never drawn whole in the 101 draws of seeds 0 to 100:
 
 * (16, 17), at the top of the wall, holds 2 pins, ``ac_data[254]`` and
-  ``ac_data[255]``, and otherwise only engine 0's bin buffer, which has no
-  layout in the kit, and its halo. ``ac_data[254]`` lies in the overlap of
+  ``ac_data[255]``, and no standard cell: the rest of it is engine 0's bin
+  buffer, which has no layout in the kit, and its halo. ``ac_data[254]`` lies in the overlap of
   window (16, 16) and was judged with seed 14. ``ac_data[255]`` was not
   judged.
 * (23, 9), on the floor beside engine 3's coefficient buffer, holds 17 pins,
