@@ -1,6 +1,6 @@
-==================================================================
+===================================================================
 Sixth whole sign-off (F6): the kit update by ECO alone, both passed
-==================================================================
+===================================================================
 
 Run F6 took commit e06f9fb from a clean clone. ``make gds eco THREADS=8``
 built every stage to GDS and the kit-update ECO, and ``make signoff RECORD=1
