@@ -25,7 +25,9 @@ threads.
    =================================  ========
 
 The mutant check and the early run, which covers two modes at three corners,
-are nearly all of the time. Earlier runs took 20 min 36 s at d38f0e9 beside
+are nearly all of the time. A second run at commit 7fa564f, which changes
+only documents and a tools log after e06f9fb, passed in 14 min 49 s with the
+machine otherwise idle. Earlier runs took 20 min 36 s at d38f0e9 beside
 run F5, 17 min 50 s at 437f4a7 with the machine otherwise idle, 21 min 49 s
 at af113d9 and 15 min 46 s at 695e1c7. The four-state reset simulation took
 less than a second.
