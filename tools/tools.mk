@@ -1,10 +1,10 @@
 PNR_EXE := $(shell command -v laypnr)
 
 # synthesis
-$(SYNTH_NETLIST) $(SYNTH_HIER_NETLIST) &: tools/synth.tcl constraints/func.sdc $(RTL) $(SYNTH_DIR)/dont_use.txt
+$(SYNTH_NETLIST) $(SYNTH_HIER_NETLIST) &: tools/synth.tcl $(SYNTH_SDC) $(RTL) $(SYNTH_DONT_USE)
 	rm -rf $(SYNTH_DIR)/stages
 	SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" \
-	  SYNTH_DONT_USE=$(SYNTH_DIR)/dont_use.txt SYNTH_SOURCES="$(RTL)" SYNTH_SDC=constraints/func.sdc \
+	  SYNTH_DONT_USE=$(SYNTH_DONT_USE) SYNTH_SOURCES="$(RTL)" SYNTH_SDC=$(SYNTH_SDC) \
 	  gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E "FLOW-04[0-2]|PROOF-001" $(SYNTH_DIR)/synth.log
 
