@@ -3,6 +3,8 @@ BUILD := build
 THREADS ?= 4
 PYTHON ?= /usr/bin/python3
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+# constraints and cell list that synthesis reads; the 1.0 GHz grade gives its own (grade/1ghz.mk)
+SYNTH_SDC := constraints/func.sdc
 
 export FLOW_HOME ?= /opt/orfs/flow
 
@@ -25,6 +27,7 @@ FLOW_NETLIST := $(abspath $(SYNTH_NETLIST))
 FLOW_SDC := $(abspath constraints/func.sdc)
 FLOW_THREADS := $(THREADS)
 FLOW_DONT_USE_FILE := $(abspath $(SYNTH_DIR)/dont_use.txt)
+SYNTH_DONT_USE := $(SYNTH_DIR)/dont_use.txt
 
 -include flow/flow.mk
 
@@ -87,6 +90,7 @@ $(SYNTH_DIR)/cell_count.txt: $(SYNTH_HIER_NETLIST) scripts/cell_count.py
 
 include tools/tools.mk
 include eco/eco.mk
+include grade/1ghz.mk
 
 # own simulation checks, a scan shift through every chain of the stitched
 # netlist and the RTL from an unknown start through both resets

@@ -29,6 +29,8 @@ FLOW_DONT_USE_FILE ?= $(CURDIR)/build/synth/dont_use.txt
 
 # settings that belong to the router alone come from the tools' include
 FLOW_TOOL_SETTINGS ?=
+# settings of a speed grade, such as the kit update's layer RC (grade/1ghz.mk)
+FLOW_GRADE_SETTINGS ?=
 
 flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(1) \
@@ -43,6 +45,7 @@ flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(FLOW_THREADS) \
 	DONT_USE_CELLS="$$(cat $(FLOW_DONT_USE_FILE))" \
 	$(FLOW_TOOL_SETTINGS) \
+	$(FLOW_GRADE_SETTINGS) \
 	-o $(FLOW_RESULTS)/1_2_yosys.v \
 	-o $(FLOW_RESULTS)/1_2_yosys.sdc
 
@@ -77,7 +80,7 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb
 
 check_floorplan: $(FLOW_RESULTS)/3_place.odb
 	python3 $(CURDIR)/scripts/check_floorplan.py --def $(FLOW_RESULTS)/3_place.def \
-		--config $(FLOW_CONFIG) --netlist $(abspath $(FLOW_NETLIST))
+		--config $(FLOW_CONFIG) --netlist $(abspath $(FLOW_NETLIST)) $(CHECK_FLOORPLAN_ARGS)
 	python3 $(CURDIR)/scripts/power_sources.py $(FLOW_RESULTS)/2_floorplan.def > $(FLOW_REPORTS)/power_sources.toml
 	@diff -u $(CURDIR)/signoff/whitefish_rbin.power.toml $(FLOW_REPORTS)/power_sources.toml \
 		|| { echo "signoff/whitefish_rbin.power.toml differs from the feed points of this floorplan (make power_sources)"; exit 1; }

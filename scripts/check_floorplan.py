@@ -208,6 +208,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--netlist", required=True, help="the synthesized netlist that the outline was sized from")
+    parser.add_argument("--max-start-util", type=float,
+                        help="for a given outline (a speed grade): no band, only this ceiling on the starting utilization")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
     options = parser.parse_args()
 
@@ -290,9 +292,15 @@ def main():
     smaller_height = height - HEIGHT_STEP
     floor = target * (1.2 * smaller_height ** 2 - blocked) / free
     starting = start_area / free
-    checks.add("starting utilization over the L less macros and halos", floor < starting <= target + 5e-5,
-               f"{100 * starting:.2f}% ({start_area:.1f} of {free:.1f} um2; "
-               f"band {100 * floor:.2f}% to {100 * target:.2f}% for one {HEIGHT_STEP} um step of H)")
+    if options.max_start_util is None:
+        checks.add("starting utilization over the L less macros and halos", floor < starting <= target + 5e-5,
+                   f"{100 * starting:.2f}% ({start_area:.1f} of {free:.1f} um2; "
+                   f"band {100 * floor:.2f}% to {100 * target:.2f}% for one {HEIGHT_STEP} um step of H)")
+    else:
+        ceiling = options.max_start_util
+        checks.add("starting utilization over the L less macros and halos", starting <= ceiling,
+                   f"{100 * starting:.2f}% ({start_area:.1f} of {free:.1f} um2; at most {100 * ceiling:.2f}% "
+                   f"in the given outline)")
 
     physical = re.compile(r"^(TAPCELL|FILLER|DECAP)")
     cell_area = sum((b[2] - b[0]) * (b[3] - b[1]) for _, m, _, b in cells if not physical.match(m))

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Banned instances and the share of changed instances of the kit-update ECO."""
+"""Banned instances and the share of changed instances of the kit-update ECO, or the banned
+instances alone of a layout built on the updated kit."""
 import argparse
 import fnmatch
 import re
@@ -57,8 +58,8 @@ def outline_and_pins(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--frozen", required=True, help="DEF of the signed-off database")
-    parser.add_argument("--eco", required=True, help="DEF of the ECO database")
+    parser.add_argument("--frozen", help="DEF of the signed-off database; without it only banned instances are counted")
+    parser.add_argument("--eco", required=True, help="DEF of the ECO database, or of a layout built on the updated kit")
     parser.add_argument("--banned", required=True, help="banned cell patterns, one a line")
     parser.add_argument("--max-changed", type=float, default=0.05)
     args = parser.parse_args()
@@ -66,7 +67,6 @@ def main():
     patterns = open(args.banned).read().split()
     if not patterns:
         raise SystemExit(f"{args.banned}: no pattern")
-    frozen = {name: cell for name, cell in components(args.frozen).items() if not SKIPPED.match(cell[0])}
     eco = {name: cell for name, cell in components(args.eco).items() if not SKIPPED.match(cell[0])}
 
     failed = 0
@@ -79,16 +79,20 @@ def main():
     def is_banned(master):
         return any(fnmatch.fnmatchcase(master, pattern) for pattern in patterns)
 
+    banned = sorted(name for name, (master, _) in eco.items() if is_banned(master))
+    report(not banned, "no banned instance",
+           f"{len(banned)} of {len(eco)} instances" + (f", such as {banned[0]} ({eco[banned[0]][0]})" if banned else ""))
+    if args.frozen is None:
+        print(f"{1 - failed} passed, {failed} failed")
+        return 1 if failed else 0
+
+    frozen = {name: cell for name, cell in components(args.frozen).items() if not SKIPPED.match(cell[0])}
     found = {}
     for master, _ in frozen.values():
         if is_banned(master):
             found[master] = found.get(master, 0) + 1
     print(f"INFO  banned instances in the signed-off database {sum(found.values())}"
           + "".join(f", {count} {master}" for master, count in sorted(found.items())))
-
-    banned = sorted(name for name, (master, _) in eco.items() if is_banned(master))
-    report(not banned, "no banned instance",
-           f"{len(banned)} of {len(eco)} instances" + (f", such as {banned[0]} ({eco[banned[0]][0]})" if banned else ""))
 
     added = [name for name in eco if name not in frozen]
     removed = [name for name in frozen if name not in eco]

@@ -15,14 +15,9 @@ name = "fakeram7_64x256"
 model = ["rtl/macros/fakeram7_64x256.sv"]
 
 # Reset budgets. core_rst_n is registered on entry, and it also gates q_ready, ac_valid and
-# rc_valid directly, so it must arrive early enough to leave rc_valid its 650 ps output budget.
-# hresetn comes from the fabric's reset logic alongside the bus signals and takes the AHB-Lite
-# budget.
-[[timing.port]]
-name = ["core_rst_n"]
-modes = ["func", "shift"]
-input_ns = [0.0, 0.3]
-
+# rc_valid directly, so it must arrive early enough to leave rc_valid its 650 ps output budget;
+# that arrival depends on the clock, so each level's configuration gives it. hresetn comes from
+# the fabric's reset logic alongside the bus signals and takes the AHB-Lite budget.
 [[timing.port]]
 name = ["hresetn"]
 modes = ["func", "shift"]

@@ -10,3 +10,9 @@ synth = "build/synth/whitefish_rbin.v"
 def = "$layout/$stage.def"
 gds = "$layout/$stage.gds"
 
+# core_rst_n arrival at 800 MHz (the reset budgets are in the common part)
+[[timing.port]]
+name = ["core_rst_n"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.3]
+

@@ -11,6 +11,12 @@ synth = "build/synth/whitefish_rbin.v"
 def = "$layout/$stage.def"
 gds = "$layout/$stage.gds"
 
+# core_rst_n arrival at 800 MHz (the reset budgets are in the common part)
+[[timing.port]]
+name = ["core_rst_n"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.3]
+
 # The kit update raises wire capacitance by 12% on M1 to M3 and 7% on M4 to M7, so every corner
 # is extracted with the run-time copy of the rules that eco/kit_update.py writes.
 [[corner]]
