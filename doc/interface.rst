@@ -190,3 +190,30 @@ An AHB-Lite transfer is not taken while it is asserted. The core keeps
 working with the configuration it has. When the reset ends the control port
 sends CONFIG's reset value to the core, and the next snapshot is the next CTU
 to close.
+
+Speed grade 1.0 GHz
+===================
+
+The level ``whitefish_rbin_1ghz`` runs ``core_clk`` at 1.0 GHz (1.0 ns).
+Its ports, protocol, registers and cycle behaviour are those described above,
+and ``hclk`` stays at 400 MHz. Every port budget except the arrival of
+``core_rst_n`` keeps its value in picoseconds, with the same driver
+(``BUFx4_ASAP7_75t_R``) and 5 fF load.
+
+.. table:: Port budgets of the 1.0 GHz grade (functional mode)
+
+   ======================================  ============  ============  =========
+   Ports                                   Input         Output        Clock
+   ======================================  ============  ============  =========
+   ``q_*`` (``q_ready`` out)               500 ps        500 ps        core_clk
+   ``ac_*`` (``ac_ready`` in)              440 ps        440 ps        core_clk
+   ``rc_*``                                --            650 ps        core_clk
+   ``core_rst_n``                          170 ps        --            core_clk
+   ``ahb_*``, ``hresetn``                  1,250 ps      1,250 ps      hclk
+   ``scan_en``, ``scan_in``, ``scan_out``  500 ps        500 ps        core_clk
+   ======================================  ============  ============  =========
+
+``core_rst_n`` must reach the pin no later than 170 ps after the ``core_clk``
+edge, which is the output delay budget of the reset source. It gates
+``q_ready``, ``ac_valid`` and ``rc_valid`` directly, so it must arrive early
+enough to leave ``rc_valid`` its 650 ps in the shorter period.

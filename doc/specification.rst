@@ -653,3 +653,123 @@ inserted by timing repair. The ECO swaps them to LVT in place, and the
 repair then finds no setup, hold, slew or capacitance violation at the raised
 capacitance, so nothing else changes: 3 of 75,667 standard-cell instances
 (0.004%) are changed and the six nets of the three cells are routed again.
+
+Speed grade 1.0 GHz
+===================
+
+The level ``whitefish_rbin_1ghz`` runs ``core_clk`` at 1.0 GHz. It is built
+from the same RTL as the 800 MHz levels, frozen at commit aac1a76 and
+unchanged, and has the same cycle behaviour. No RTL change has been needed for
+the grade so far. The L outline of 277.02 x 184.68 um, the pins and their
+order, the supply pins, the twelve macros and the eight scan chains are those
+of release 1.1, so the grade is a drop-in for it. The grade has no ECO level.
+
+Clocks and ports
+----------------
+
+.. table:: Timing of the 1.0 GHz grade
+
+   ========================  ============================================================
+   Item                      Value
+   ========================  ============================================================
+   ``core_clk``              1.0 ns, uncertainty 35 ps for setup and 8 ps for hold
+   ``hclk``                  2.5 ns
+   shift mode                10 ns on both clocks
+   ``q_`` budget             500 ps in and out
+   ``ac_`` budget            440 ps in and out
+   ``rc_`` budget            650 ps out
+   AHB-Lite budget           1.25 ns of ``hclk`` in and out
+   ``core_rst_n`` arrival    170 ps in the functional mode, 300 ps in the shift mode
+   driver and load           ``BUFx4`` (RVT) and 5 fF
+   ========================  ============================================================
+
+The port budgets keep their absolute values from 800 MHz, because the chip's
+wires and the neighbours' launch do not shrink with the period.
+
+``core_rst_n`` is registered on entry, but it also gates ``q_ready``,
+``ac_valid`` and ``rc_valid`` directly. Of the 1000 ps cycle, 35 ps go to
+uncertainty and 650 ps to the ``rc_`` budget, which leaves 315 ps for the
+reset's arrival and the gating. The gating took 110 to 138 ps at 800 MHz and
+up to about 145 ps at the raised wire capacitance, so the functional arrival
+is 170 ps, against 300 ps at 800 MHz. In the grade's first placement (run G1)
+the path from ``core_rst_n`` to ``rc_valid`` had +3.8 ps with ideal clocks at
+that arrival.
+
+Kit
+---
+
+The grade is built on the kit with the late release applied from synthesis on.
+The update's bans, listed under Kit-update ECO, are in the don't-use list of
+synthesis and of every layout stage. The raised wire capacitance is in the
+flow's layer RC and in sign-off's extraction at every corner (SS, TT and FF).
+The run-time copy of the kit is written into ``build/1ghz/kit`` by the ECO's
+generator, ``eco/kit_update.py``. The grade's final DEF must hold no banned
+instance by the count of ``scripts/eco_check.py``.
+
+Static IR drop is held to 2.5% per rail with 3.75 mW for each 256x64 macro and
+6.25 mW for each 64x256 macro, the 800 MHz figures scaled with the clock.
+
+Throughput
+----------
+
+At 1.0 GHz the ``q_`` port's full rate is 4.0 G levels/s. The grade has no
+rate to spare, because two lost cycles in the sustained workload would put it
+under 4.0 G levels/s with no way to catch up. The bench's goals at 1.0 ns are
+therefore:
+
+.. table:: Bench goals of the grade
+
+   ========================================  ====================
+   Figure                                    Goal
+   ========================================  ====================
+   levels per second, sustained workload     at least 4.0 G
+   ``q_ready`` drops, sustained workload     0
+   ``q_ready`` drops, ``large_small``        0
+   stall cycles, ``long_short``              0
+   ========================================  ====================
+
+The RTL is the same, so every cycle figure that counts ``core_clk`` cycles
+alone equals the one at 800 MHz, the isolated-TU latency of 26 cycles
+included. Two figures also count the configuration's trip from ``hclk``, which
+keeps its period, and so take more ``core_clk`` cycles at 1.0 GHz: the first
+beat after a short core reset comes 17 cycles after it (15 at 800 MHz), and
+the sustained workload's run, counted from reset, ends after 13,618 cycles
+(13,615). Its rate is counted from the first accepted beat, so the start does
+not enter it.
+
+Size and utilization
+--------------------
+
+``NUM_ENGINES`` stays 4. The grade is synthesized at 1.0 ns, which gave 63,037
+cells, 23,271 of them registers, in run G1, against a ceiling of 102,000
+cells.
+
+The outline is given, so utilization is reported with no band. The starting
+utilization must be at most 60%. Above that the netlist is restructured, not
+the outline. In run G1 it was 52.01% (12,493 of 24,020 um2 over the L less
+macros and halos). The floorplan check was seen to fail on a bad input, the
+netlist with every standard cell counted twice, at 104.02%.
+
+At most 25% of the cells may be SLVT. It is still never the first Vt, but repair
+may use it where a path needs it.
+
+Build and sign-off
+------------------
+
+The grade builds in ``build/1ghz``, with its views in ``build/views/1ghz``.
+The 800 MHz targets and their recorded figures are unchanged.
+
+.. table:: Targets of the grade
+
+   ==========================  =================================================================
+   Target                      Result
+   ==========================  =================================================================
+   ``make signoff-1ghz``       whole sign-off of the grade, after building the 800 MHz ECO level
+   ``make views-1ghz``         hand-off views
+   ``make gds-1ghz``           layout to GDS
+   ``make NAME-1ghz``          the stage ``NAME`` with the grade's settings
+   ==========================  =================================================================
+
+The grade's sign-off configuration keeps the released ECO level's ports, pins,
+pin order and outline by a ``frozen`` check against that level's DEF, which is
+why ``make signoff-1ghz`` builds the ECO level first.
