@@ -53,6 +53,10 @@ test:
 	$(call step,scan-sim)
 	$(call step,early)
 	$(call step,check_floorplan)
+	$(call step,test-1ghz)
+	$(call step,place-1ghz)
+	$(call step,check_floorplan-1ghz)
+	$(call step,grade-floorplan-fault-1ghz)
 	@cat $(BUILD)/test_times.txt
 
 # runs one target and notes its wall time

@@ -60,7 +60,7 @@ stage_start = @mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS) && date +%s > $(FLOW_LOGS)/
 picture = QT_QPA_PLATFORM=offscreen FLOW_WORK=$(FLOW_WORK) FLOW_HOME=$(FLOW_HOME) PICTURE_STAGE=$(1) PICTURE_NAME=$(2) \
 	openroad -no_init -exit $(CURDIR)/flow/picture.tcl
 
-.PHONY: floorplan place check_floorplan power_sources cts grt route final gds clock_report views
+.PHONY: floorplan place check_floorplan power_sources cts grt route final gds clock_report views path_classes
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
@@ -182,3 +182,8 @@ FLOW_HOME=$(FLOW_HOME) CLOCK_DEF=$(FLOW_RESULTS)/$(CLOCK_STAGE).def CLOCK_SDC=$(
 	sed -n '/^clock report/,$$p' $(FLOW_LOGS)/clock_$(1).log | grep -v '^\[' >> $(FLOW_REPORTS)/clock_$(CLOCK_STAGE).rpt
 
 endef
+
+# worst setup path of each class of the timing plan at the slow corner, on the routed design
+path_classes: $(FLOW_RESULTS)/6_final.def $(CURDIR)/flow/path_classes.tcl
+	$(ROUTE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/path_classes.tcl RUN_LOG_NAME_STEM=path_classes \
+		PATH_CLASSES_STAGE=6_final

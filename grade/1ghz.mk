@@ -15,7 +15,7 @@ GRADE_SETTINGS := GRADE=1ghz BUILD=$(GRADE_BUILD) \
 	FLOW_GRADE_SETTINGS="LAYER_PARASITICS_FILE=$(GRADE_KIT)/setRC.tcl RCX_RULES=$(GRADE_KIT)/rcx_patterns.rules RBIN_LOOP_SETUP_MARGIN=0"
 
 GRADE_TARGETS := synth place cts grt route final gds equiv early bench validate check_floorplan \
-	scan-sim reset-sim clock_report views grade-kit grade-banned grade-floorplan-fault
+	scan-sim reset-sim clock_report path_classes views grade-kit grade-banned grade-floorplan-fault
 
 .PHONY: $(addsuffix -1ghz,$(GRADE_TARGETS)) signoff-1ghz test-1ghz
 
