@@ -32,14 +32,6 @@ sdc = ["constraints/func_1ghz.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-[[macro]]
-name = "fakeram_256x64"
-model = ["rtl/macros/fakeram_256x64.sv"]
-
-[[macro]]
-name = "fakeram7_64x256"
-model = ["rtl/macros/fakeram7_64x256.sv"]
-
 # The grade is built on the updated kit, so every corner is extracted with the run-time copy of
 # the rules, with wire capacitance raised by 12% on M1 to M3 and 7% on M4 to M7, that
 # eco/kit_update.py writes.

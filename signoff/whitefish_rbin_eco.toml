@@ -11,6 +11,14 @@ synth = "build/synth/whitefish_rbin.v"
 def = "$layout/$stage.def"
 gds = "$layout/$stage.gds"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
 # core_rst_n arrival at 800 MHz (the reset budgets are in the common part)
 [[timing.port]]
 name = ["core_rst_n"]
