@@ -137,6 +137,7 @@ CLOCK_STAGE ?= $(if $(wildcard $(FLOW_RESULTS)/6_final.def),6_final,4_cts)
 # blocks the whole bounding box, notch included, so it stays in the results under a name of its
 # own, and the hand-off LEF is cut to the L of the routed DEF and checked against that DEF.
 VIEWS_DIR ?= $(CURDIR)/build/views
+VIEWS_LEVEL ?= frozen
 
 define hand_off
 	$(1) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow
@@ -160,7 +161,7 @@ define hand_off
 endef
 
 views: $(FLOW_RESULTS)/6_final.gds $(CURDIR)/flow/views.tcl
-	$(call hand_off,$(ROUTE_MAKE),$(FLOW_RESULTS),$(VIEWS_DIR)/frozen)
+	$(call hand_off,$(ROUTE_MAKE),$(FLOW_RESULTS),$(VIEWS_DIR)/$(VIEWS_LEVEL))
 
 flow_libs = $(shell MAKEFLAGS= $(MAKE) -s --no-print-directory -f $(CURDIR)/scripts/platform.mk \
 	FLOW_HOME=$(FLOW_HOME) ASAP7_USE_VT="LVT RVT SLVT" print-$(1)_NLDM_LIB_FILES) \
