@@ -48,5 +48,5 @@ scan-sim:
 # four-state reset of the RTL
 reset-sim:
 	poppy sim $(RESET_RTL) $(wildcard rtl/macros/*.sv) tests/xreset/xreset_tb.sv --top xreset_tb --seed $(SEED) \
-	  --threads $(THREADS) --timescale 1ns/1ps +case=$(RESET_CASE) > $(OWN_DIR)/xreset/reset_sim.log 2>&1; \
+	  --threads $(THREADS) --timescale 1ns/1ps +case=$(RESET_CASE) $(RESET_PLUSARGS) > $(OWN_DIR)/xreset/reset_sim.log 2>&1; \
 	  status=$$?; cat $(OWN_DIR)/xreset/reset_sim.log; exit $$status
