@@ -740,7 +740,7 @@ not enter it.
 Size and utilization
 --------------------
 
-``NUM_ENGINES`` stays 4. The grade is synthesized at 1.0 ns, which gave 63,037
+``NUM_ENGINES`` stays 4. The grade is synthesized at 1.0 ns, which gave 63,025
 cells, 23,271 of them registers, in run G1, against a ceiling of 102,000
 cells.
 

@@ -35,6 +35,7 @@ rbin_class $summary $paths "template position to loop" -from [get_cells *u_templ
 rbin_class $summary $paths "engine loop" -from $loop_registers -to $loop_registers
 rbin_class $summary $paths "queue and fetch" -from [get_cells *u_cbuf.*] -to [get_cells *u_engine.u_fetch.*]
 rbin_class $summary $paths "merger to ac_" -from [get_cells u_merger.*] -to [get_ports ac_*]
+rbin_class $summary $paths "ac_ready into the merger" -from [get_ports ac_ready]
 rbin_class $summary $paths "q_ inputs" -from [get_ports q_*]
 rbin_class $summary $paths "core_rst_n gating" -from [get_ports core_rst_n] -to [get_ports {q_ready ac_valid rc_valid}]
 close $summary

@@ -11,7 +11,7 @@ GRADE_SETTINGS := GRADE=1ghz BUILD=$(GRADE_BUILD) \
 	SYNTH_SDC=constraints/func_1ghz.sdc SYNTH_DONT_USE=$(GRADE_KIT)/dont_use.txt \
 	FLOW_SDC=$(CURDIR)/constraints/func_1ghz.sdc FLOW_DONT_USE_FILE=$(GRADE_KIT)/dont_use.txt \
 	FLOW_WORK=$(CURDIR)/$(GRADE_BUILD)/flow VIEWS_LEVEL=1ghz \
-	CHECK_FLOORPLAN_ARGS="--max-start-util 0.60" \
+	CHECK_FLOORPLAN_ARGS="--max-start-util 0.60" RESET_PLUSARGS=+period_ns=1.0 \
 	FLOW_GRADE_SETTINGS="LAYER_PARASITICS_FILE=$(GRADE_KIT)/setRC.tcl RCX_RULES=$(GRADE_KIT)/rcx_patterns.rules RBIN_LOOP_SETUP_MARGIN=0"
 
 GRADE_TARGETS := synth place cts grt route final gds equiv early bench validate check_floorplan \

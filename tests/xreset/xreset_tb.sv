@@ -2,7 +2,8 @@
 
 module xreset_tb;
 
-  localparam real CORE_HALF_NS = 0.625;
+  // +period_ns sets core_clk for a speed grade
+  real core_half_ns = 0.625;
 
   // hclk a little off twice the core period, so that the two clocks drift against each other
   localparam real FABRIC_HALF_NS = 1.263;
@@ -85,7 +86,13 @@ module xreset_tb;
   logic [7:0]   scan_in = '0;
   wire  [7:0]   scan_out;
 
-  always #(CORE_HALF_NS * 1ns) core_clk = ~core_clk;
+  real core_period_ns;
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", core_period_ns))
+      core_half_ns = 0.5 * core_period_ns;
+    forever #(core_half_ns * 1ns) core_clk = ~core_clk;
+  end
 
   initial begin
     #(FABRIC_PHASE_NS * 1ns);
