@@ -65,7 +65,8 @@ grade-floorplan-fault: $(FLOW_RESULTS)/3_place.odb
 grade-signoff: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(if $(RECORD),--record) --out $(BUILD)/signoff \
 	  || { echo "sign-off of the 1.0 GHz grade did not pass"; status=1; }; \
-	$(MAKE) --no-print-directory check_floorplan reset-sim scan-sim clock_report CLOCK_STAGE=6_final grade-banned \
+	$(MAKE) --no-print-directory check_floorplan grade-floorplan-fault reset-sim scan-sim clock_report CLOCK_STAGE=6_final \
+	  grade-banned path_classes \
 	  || status=1; \
 	exit $${status:-0}
 
