@@ -27,6 +27,8 @@ is in this folder, named in the last column.
    F6   e06f9fb  GDS and sign-off  +110.7  0    +5.0  0         0 (518)  13,717  signoff_f6.rst
    F6e  e06f9fb  ECO and sign-off  +100.3  0    +5.5  --        0 (518)  13,717  signoff_f6.rst
    R2   e06f9fb  release runs      +110.7  0    +5.0  0         0 (518)  13,717  release_1_1.rst
+   S4   4a71dff  synthesis, 1 GHz  (-60)   --   --    --        --       10,797  signoff_g1.rst
+   G1   4a71dff  GDS and sign-off  +52.6   0    +6.9  0         0 (518)  13,768  signoff_g1.rst
    ===  =======  ================  ======  ===  ====  ========  =======  ======  ==============
 
 The synthesis slack in parentheses is synthesis's own layout estimate. The
@@ -43,3 +45,6 @@ levels' release runs, whose frozen-level figures it lists. F6 is the first run
 whose frozen flow takes the installed kit's cell list (plan review finding
 R21), and F6e the first ECO level that changed cells and was signed off. R2
 is release 1.1, the release of F6's commit, listed as R1 is.
+S4 and G1 are the 1.0 GHz grade, whose slack is against 1,000 ps and whose
+wires carry the kit update's raised capacitance from synthesis on. G1's
+sign-off ran in two parts on one layout (``signoff_g1.rst``).
