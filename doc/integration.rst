@@ -16,7 +16,8 @@ with the kit as installed. The kit-update level is that database after the
 late kit release's ECO, which swapped three SLVT ``BUFx2`` cells to LVT in
 place and routed their six nets again. Both levels are signed off, and the
 kit-update level is the one to take. Every view below comes from release
-run F6 at commit e06f9fb.
+run F6 at commit e06f9fb. A faster grade of the same block, with ``core_clk``
+at 1.0 GHz, is described under Speed grade 1.0 GHz.
 
 .. table:: Hand-off views, in ``build/views/frozen`` (``make views``) and ``build/views/eco`` (``make eco-views``)
 
@@ -216,6 +217,58 @@ raised capacitance the block meets every target (setup +100.3 ps at SS, hold
 +5.5 ps at FF, IR drop 1.10% and 1.05%, run F6), and its sign-off passes.
 Integration should take the kit-update level's database and GDS
 (``build/eco/results``, views in ``build/views/eco``).
+
+Speed grade 1.0 GHz
+===================
+
+The level ``whitefish_rbin_1ghz`` is the same block with ``core_clk`` at
+1.0 GHz, built on the kit with the late release applied from synthesis on. It
+has the outline, pins, pin order, supply pins, macros and scan chains of the
+kit-update level, which its sign-off checks against that level's DEF, so it
+drops into the same place of the chip. Its ports and cycle behaviour are
+those above. Its views are in ``build/views/1ghz`` (``make views-1ghz``), the
+same files as above, written from the grade's constraints and its wires as
+extracted with the update's rules.
+
+.. table:: Clocks of the 1.0 GHz grade
+
+   ==========  =========  ===========================  ======================================
+   Clock       Period     Uncertainty (setup, hold)    Relation
+   ==========  =========  ===========================  ======================================
+   core_clk    1,000 ps   35 ps, 8 ps                  asynchronous to hclk
+   hclk        2,500 ps   75 ps, 8 ps                  asynchronous to core_clk
+   ==========  =========  ===========================  ======================================
+
+.. table:: Insertion delay and skew inside the 1.0 GHz grade (run G1)
+
+   ==========  ======  ===============  ===============  ==========
+   Clock       Corner  Mean insertion   Range at flops   Skew
+   ==========  ======  ===============  ===============  ==========
+   core_clk    SS      252.4 ps         234.2 to 265.9   31.7 ps
+   core_clk    TT      184.5 ps         169.9 to 195.6   25.7 ps
+   core_clk    FF      146.7 ps         134.0 to 158.0   24.0 ps
+   hclk        SS      264.4 ps         263.7 to 264.9   1.3 ps
+   hclk        TT      196.8 ps         196.1 to 197.5   1.4 ps
+   hclk        FF      158.7 ps         158.0 to 159.6   1.6 ps
+   ==========  ======  ===============  ===============  ==========
+
+The port budgets keep their values in picoseconds, since the chip's wires and
+the neighbours' launch do not shrink with the period: ``q_`` 500 ps, ``ac_``
+440 ps, ``rc_`` 650 ps and AHB-Lite 1,250 ps, as in the table above. The one
+change is ``core_rst_n``, which must arrive within 170 ps of the mean clock
+arrival at the block's registers, against 300 ps at 800 MHz. It gates
+``rc_valid`` directly, and 1,000 ps less 35 ps of uncertainty and the
+650 ps of ``rc_`` leave 315 ps for the reset's arrival and the gating. In the
+grade's sign-off (run G1) the reset to ``rc_valid`` keeps +67.5 ps at SS,
+to ``q_ready`` +103.4 ps and to ``ac_valid`` +161.9 ps. In the shift mode the
+reset keeps its 300 ps.
+
+Static IR drop is 1.37% on VDD and 1.30% on VSS with the same feed points,
+with 3.75 mW for each 256x64 SRAM and 6.25 mW for each 64x256 SRAM, the
+800 MHz figures scaled with the clock. The chip then has 1.13% on VDD and
+1.20% on VSS of the 2.5% per rail left for its own grid and bumps. Total
+power on the sustained workload is 102.7 mW at TT (run G1). Scan test is as
+above, at the same 100 MHz tester clock.
 
 Known limits
 ============
