@@ -37,6 +37,9 @@ ifeq ($(GRADE),1ghz)
 
 grade-kit: $(GRADE_KIT)/dont_use.txt
 
+# the configuration names the kit's extraction rules at every corner, so even a bench run needs it
+bench early validate: $(GRADE_KIT)/dont_use.txt
+
 # run-time copy of the kit with the update applied, from the installed list that the 800 MHz
 # levels read; the same generator as the ECO's
 $(GRADE_KIT)/dont_use.txt: eco/kit_update.py $(SYNTH_DIR)/dont_use.txt $(FLOW_HOME)/platforms/asap7/setRC.tcl \
