@@ -3,6 +3,41 @@ CI run time
 ===========
 
 ``make test`` was run from a clean clone, through ``.ci/run`` with an empty
+``HOME``, at commit daeeb07, while the release 1.2 run used 6 threads for the
+800 MHz sign-off and 5 for the grade's on the same machine. Every step passed,
+in 22 min 23 s in all, the package update included. Each step used at most 4
+threads.
+
+.. table:: Wall time of each step at daeeb07
+
+   ==================================  ========
+   Step                                Time (s)
+   ==================================  ========
+   model tests                         19
+   lock, design, bench and mutants     484
+   four-state reset simulation         0
+   synthesis                           17
+   layout through placement            76
+   equivalence of the placed netlist   37
+   scan shift simulation               6
+   early sign-off on the placed DEF    557
+   floorplan, scan and feed points     5
+   grade: lock, design, bench, 1.0 ns  45
+   grade: synthesis and placement      78
+   grade: floorplan check              8
+   grade: floorplan check, bad input   6
+   ==================================  ========
+
+The 1.0 GHz grade's steps add about 2 min 20 s. A run at commit a8da634
+failed at the grade's bench, because the grade's configuration names the
+kit update's extraction rules at every corner and the bench ran before
+anything had written them. Commit daeeb07 makes the grade's bench, early and
+validate runs build the kit first.
+
+Earlier runs
+============
+
+``make test`` was run from a clean clone, through ``.ci/run`` with an empty
 ``HOME``, at commit e06f9fb, while the whole sign-off run F6 used 10 threads
 and two DRC draws one thread each on the same machine. Every step passed, in
 23 min 8 s in all, the package update included. Each step used at most 4
