@@ -12,7 +12,7 @@ their RTL, and needed a design change, after which the RTL was frozen again.
 R21 comes from a reading of release 1.0 against the requirements, and changed
 the frozen flow's cell list. R22 to R26 come from a reading of the plan of the
 1.0 GHz grade and its limits against the requirements and the released block's
-run records. Their tests are not part of run F6. The last column names the test or run that covers
+run records. Their tests ran in run G1 and in the release 1.2 run, not in run F6. The last column names the test or run that covers
 the finding and its state at the commit named in the README. Every bench run
 named passes in run F6, whose sign-off bench, coverage and mutant checks ran
 the twelve runs at commit e06f9fb.
@@ -135,22 +135,22 @@ the twelve runs at commit e06f9fb.
      - high
      - The grade's first limits scaled the port budgets with the period (``q_`` 400 ps, ``ac_`` 352 ps, ``rc_`` 520 ps), which is kinder than the requirements' absolute delays. The ``core_rst_n`` gating of ``rc_valid`` took 110 to 138 ps at 800 MHz, so with the reset arriving at 300 ps and ``rc_`` at 650 ps it fails at 1.0 GHz by about 100 ps. It passed only on the kinder budget.
      - The grade keeps 500, 440 and 650 ps and 1.25 ns on AHB-Lite. Its ``core_rst_n`` arrival is derived from those budgets as 170 ps, with the gating unchanged, and the interface description states it.
-     - The grade's sign-off timing in both modes, with the paths from ``core_rst_n`` to ``rc_valid``, ``ac_valid`` and ``q_ready`` quoted in the grade's run record. In run G1 the path to ``rc_valid`` had +3.8 ps after placement with ideal clocks. @STATE@
+     - The grade's sign-off timing in both modes, with the paths from ``core_rst_n`` to ``rc_valid``, ``ac_valid`` and ``q_ready`` quoted in the grade's run record. In run G1 the path to ``rc_valid`` had +3.8 ps after placement with ideal clocks. Passed in run G1: at SS in the func mode ``rc_valid`` +67.5 ps, ``q_ready`` +103.4 ps and ``ac_valid`` +161.9 ps, and every corner of both modes met (``runs/signoff_g1.rst``). The release 1.2 run repeated it on the same layout with the same figures.
    * - R23
      - high
      - Register duplication in the template, the remedy for the worst path (about -140 ps at 1.0 ns), changes the RTL. Rebuilt from that RTL, the 800 MHz level can leave the utilization band that CI holds, and a rebuilt frozen layout whose repair places no SLVT ``BUFx2`` leaves the ECO nothing to change, as in R21.
      - The 800 MHz RTL stays frozen at aac1a76. A grade RTL change is a patch in the grade's folder that make applies to a copy, and duplication by synthesis or repair comes first. The grade has needed no patch so far.
-     - ``make signoff`` on the 800 MHz levels after the grade lands, with a record equal to release 1.1's figures. @STATE@
+     - ``make signoff`` on the 800 MHz levels after the grade lands, with a record equal to release 1.1's figures. Passed in the release 1.2 run: both 800 MHz levels, rebuilt from a clean clone, have final DEFs byte for byte those of release 1.1, ``make signoff RECORD=1`` recorded figures equal to release 1.1's rows, and their release runs passed with the ``record`` check at 30 of 30 (``runs/release_1_2.rst``).
    * - R24
      - high
      - The grade's limits lock no corner, so its sign-off would extract with the stock rules unless the configuration names the update's, and the released frozen configuration, the obvious template, does not. The raised capacitance cost 10.4 ps on the worst path of run F6. Nothing counted banned cells on the grade or compared its pins, pin order and L polygon with the released block, and the die-area goal accepts any shape with that bounding box.
      - Every corner of the grade's configuration extracts with the update's rules. ``scripts/eco_check.py`` counts banned instances in the grade's final DEF. A ``frozen`` check against the released ECO level's DEF keeps the ports, pins, pin order and outline.
-     - The grade's whole sign-off with its ``frozen`` check, a banned count of zero and each corner's extraction rules quoted in the grade's run record. @STATE@
+     - The grade's whole sign-off with its ``frozen`` check, a banned count of zero and each corner's extraction rules quoted in the grade's run record. Passed in run G1: the ``frozen`` check found 0 changes of ports, pins, pin order and outline, the banned count is 0 of 75,790 instances, and the ``corners`` check names the update's rules at SS, TT and FF. The release 1.2 run repeated all three, and its ``record`` check found the grade's 30 figures equal.
    * - R25
      - medium
      - The grade was first justified by an outside need of 4.0 G levels/s, which equals the ``q_`` port's full rate at 1.0 GHz. Two lost cycles in the workload put the figure under 4.0 with no way to catch up, and the drop figures had no bound.
      - The grade is stated as raising the sustained rate to 4.0 G levels/s, the port's full rate, with no outside need claimed. The locked limits hold the ``q_ready`` drops of the workload and of ``large_small`` and the stall cycles of ``long_short`` at zero.
-     - The grade's bench at 1.0 ns, with the goals on the rate, the two drop counts and the stall cycles. @STATE@
+     - The grade's bench at 1.0 ns, with the goals on the rate, the two drop counts and the stall cycles. Passed in run G1: 4.0003 G levels/s, no ``q_ready`` drop in the workload or in ``large_small``, and no stall in ``long_short``. The release 1.2 run gave the same figures.
    * - R26
      - medium
      - The fixed outline leaves about 24,000 um2 for cells, and the cell ceiling admits up to 1.5 times 102,000 cells. Growth at 1.0 ns synthesis would show only late, as a failed placement or routing.

@@ -29,6 +29,7 @@ is in this folder, named in the last column.
    R2   e06f9fb  release runs      +110.7  0    +5.0  0         0 (518)  13,717  release_1_1.rst
    S4   4a71dff  synthesis, 1 GHz  (-60)   --   --    --        --       10,797  signoff_g1.rst
    G1   4a71dff  GDS and sign-off  +52.6   0    +6.9  0         0 (518)  13,768  signoff_g1.rst
+   R3   f010bf4  release runs      +52.6   0    +6.9  0         0 (518)  13,768  release_1_2.rst
    ===  =======  ================  ======  ===  ====  ========  =======  ======  ==============
 
 The synthesis slack in parentheses is synthesis's own layout estimate. The
@@ -47,4 +48,6 @@ R21), and F6e the first ECO level that changed cells and was signed off. R2
 is release 1.1, the release of F6's commit, listed as R1 is.
 S4 and G1 are the 1.0 GHz grade, whose slack is against 1,000 ps and whose
 wires carry the kit update's raised capacitance from synthesis on. G1's
-sign-off ran in two parts on one layout (``signoff_g1.rst``).
+sign-off ran in two parts on one layout (``signoff_g1.rst``). R3 is release
+1.2, which rebuilt all three levels and signed each off in one run; its row
+lists the grade's figures, and the 800 MHz levels' equal R2's.
