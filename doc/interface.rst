@@ -215,7 +215,7 @@ and ``hclk`` stays at 400 MHz. Every port budget except the arrival of
 
 ``core_rst_n`` must reach the pin no later than 170 ps after the ``core_clk``
 edge, counted from the clock's mean arrival at the block's registers as every
-budget here is (integration notes, Timing at the ports). This is the budget
+budget here is (*Whitefish-RBIN integration notes*, Timing at the ports). This is the budget
 of the reset source's output. It gates
 ``q_ready``, ``ac_valid`` and ``rc_valid`` directly, so it must arrive early
 enough to leave ``rc_valid`` its 650 ps in the shorter period.
