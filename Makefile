@@ -95,6 +95,7 @@ $(SYNTH_DIR)/cell_count.txt: $(SYNTH_HIER_NETLIST) scripts/cell_count.py
 include tools/tools.mk
 include eco/eco.mk
 include grade/1ghz.mk
+include eco/idle/idle.mk
 
 # own simulation checks, a scan shift through every chain of the stitched
 # netlist and the RTL from an unknown start through both resets

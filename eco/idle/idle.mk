@@ -1,0 +1,121 @@
+# STATUS.IDLE, a functional ECO on the routed databases of the released kit-update level
+# (whitefish_rbin_idle) and of the 1.0 GHz grade (whitefish_rbin_1ghz_idle). rtl/ and tb/ stay
+# as released; both revised levels read copies with the patches in eco/idle applied.
+IDLE_SRC := build/idle_src
+IDLE_STAMP := $(IDLE_SRC)/patched.stamp
+IDLE_RELEASED := rtl/rbin_pkg.sv $(filter-out rtl/rbin_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+IDLE_ADDED := $(shell sed -n 's|^+++ b/\(rtl/[^ ]*\.sv\)$$|\1|p' eco/idle/rtl.patch)
+IDLE_RTL := $(IDLE_SRC)/rtl/rbin_pkg.sv $(filter-out %/rbin_pkg.sv,$(sort \
+	$(patsubst rtl/%,$(IDLE_SRC)/rtl/%,$(IDLE_RELEASED)) $(addprefix $(IDLE_SRC)/,$(IDLE_ADDED))))
+
+$(IDLE_STAMP): eco/idle/rtl.patch eco/idle/tb.patch $(IDLE_RELEASED) $(wildcard rtl/macros/*.sv) tb/$(TOP)_tb.sv
+	rm -rf $(IDLE_SRC)
+	mkdir -p $(IDLE_SRC)
+	cp -r rtl tb $(IDLE_SRC)/
+	patch -s -p1 -d $(IDLE_SRC) < eco/idle/rtl.patch
+	test ! -s eco/idle/tb.patch || patch -s -p1 -d $(IDLE_SRC) < eco/idle/tb.patch
+	touch $@
+
+$(filter-out $(IDLE_STAMP),$(IDLE_RTL)): $(IDLE_STAMP) ;
+
+.PHONY: idle-sources
+idle-sources: $(IDLE_STAMP)
+
+# each NAME-idle runs NAME for the revised 800 MHz level in build/idle, each NAME-1ghz-idle for the
+# revised grade in build/1ghz_idle; both synthesize the patched RTL on the updated kit with their
+# level's own constraints
+IDLE_COMMON := RTL="$(IDLE_RTL)" RESET_RTL="$(IDLE_RTL)" FLOW_DONT_USE_FILE=$(CURDIR)/build/synth/dont_use.txt
+IDLE_800_SETTINGS := IDLE_LEVEL=800 BUILD=build/idle SIGNOFF_CONFIG=signoff/$(TOP)_idle.toml $(IDLE_COMMON) \
+	SYNTH_DONT_USE=$(ECO_KIT)/dont_use.txt IDLE_KIT=$(ECO_KIT) IDLE_START=$(ECO_RESULTS) \
+	VIEWS_LEVEL=idle RESET_PLUSARGS=+idle
+IDLE_1GHZ_SETTINGS := IDLE_LEVEL=1ghz BUILD=build/1ghz_idle SIGNOFF_CONFIG=signoff/$(TOP)_1ghz_idle.toml $(IDLE_COMMON) \
+	SYNTH_SDC=constraints/func_1ghz.sdc FLOW_SDC=$(CURDIR)/constraints/func_1ghz.sdc \
+	SYNTH_DONT_USE=$(GRADE_KIT)/dont_use.txt IDLE_KIT=$(GRADE_KIT) IDLE_START=$(CURDIR)/$(GRADE_BUILD)/flow/results \
+	VIEWS_LEVEL=1ghz_idle RESET_PLUSARGS="+period_ns=1.0 +idle" CHECK_FLOORPLAN_ARGS="--max-start-util 0.60"
+
+IDLE_TARGETS := synth bench idle-eco idle-gds idle-signoff idle-check idle-fault scan-sim reset-sim \
+	clock_report idle-views idle-floorplan idle-paths
+
+.PHONY: $(addsuffix -idle,$(IDLE_TARGETS)) $(addsuffix -1ghz-idle,$(IDLE_TARGETS)) signoff-idle signoff-1ghz-idle
+
+# the start level is built in its own context first, so that nothing here can rebuild it
+$(addsuffix -idle,$(IDLE_TARGETS)):
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory $(IDLE_800_SETTINGS) $(@:-idle=)
+
+$(addsuffix -1ghz-idle,$(IDLE_TARGETS)):
+	$(MAKE) --no-print-directory gds-1ghz
+	$(MAKE) --no-print-directory $(IDLE_1GHZ_SETTINGS) $(@:-1ghz-idle=)
+
+signoff-idle: idle-signoff-idle
+signoff-1ghz-idle: idle-signoff-1ghz-idle
+
+ifneq ($(IDLE_LEVEL),)
+
+# the configurations and the simulations read the patched copies
+bench $(SYNTH_NETLIST) reset-sim: $(IDLE_STAMP)
+
+$(SYNTH_NETLIST): | $(SYNTH_DIR)/
+
+$(SYNTH_DIR)/:
+	mkdir -p $@
+
+IDLE_WORK := $(CURDIR)/$(BUILD)/eco
+IDLE_RESULTS := $(IDLE_WORK)/results
+IDLE_REPORTS := $(IDLE_WORK)/reports
+IDLE_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
+	asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram7_64x256.lef)
+
+idle_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/route.mk \
+	WORK_HOME=$(IDLE_WORK) \
+	RESULTS_DIR=$(IDLE_RESULTS) \
+	LOG_DIR=$(IDLE_WORK)/logs \
+	REPORTS_DIR=$(IDLE_REPORTS) \
+	OBJECTS_DIR=$(IDLE_WORK)/objects \
+	FLOW_NETLIST=$(abspath $(SYNTH_NETLIST)) \
+	FLOW_SDC=$(abspath $(FLOW_SDC)) \
+	OPENROAD_EXE=$(PNR_EXE) \
+	NUM_CORES=$(FLOW_THREADS) \
+	DONT_USE_CELLS="$$(cat $(IDLE_KIT)/dont_use.txt)" \
+	RBIN_ECO_KIT=$(IDLE_KIT) \
+	IDLE_PATCH=$(IDLE_RESULTS)/idle_patch.tcl \
+	LAYER_PARASITICS_FILE=$(IDLE_KIT)/setRC.tcl \
+	RCX_RULES=$(IDLE_KIT)/rcx_patterns.rules \
+	$(FLOW_TOOL_SETTINGS)
+
+.PHONY: idle-eco idle-gds idle-start
+
+idle-eco: $(IDLE_RESULTS)/6_final.def
+
+idle-gds: $(IDLE_RESULTS)/6_final.gds
+
+# The start database is copied only when its content differs, so that a rebuilt but equal
+# start level does not redo the ECO.
+idle-start:
+	@mkdir -p $(IDLE_RESULTS)
+	cmp -s $(IDLE_START)/6_final.odb $(IDLE_RESULTS)/eco_start.odb || cp $(IDLE_START)/6_final.odb $(IDLE_RESULTS)/eco_start.odb
+	cmp -s $(IDLE_START)/6_final.sdc $(IDLE_RESULTS)/5_route.sdc || cp $(IDLE_START)/6_final.sdc $(IDLE_RESULTS)/5_route.sdc
+	cmp -s $(IDLE_START)/6_final.v $(IDLE_RESULTS)/start.v || cp $(IDLE_START)/6_final.v $(IDLE_RESULTS)/start.v
+
+$(IDLE_RESULTS)/eco_start.odb $(IDLE_RESULTS)/start.v: | idle-start
+
+# the new registers' cones and the changed outputs' cones, from the patched RTL's netlist
+$(IDLE_RESULTS)/idle_patch.tcl: $(SYNTH_NETLIST) $(IDLE_RESULTS)/start.v eco/idle/cone.py eco/idle/points.txt
+	$(PYTHON) eco/idle/cone.py --netlist $(SYNTH_NETLIST) --start $(IDLE_RESULTS)/start.v \
+	  --points eco/idle/points.txt --lef $(IDLE_LEFS) -o $@
+
+$(IDLE_RESULTS)/6_1_fill.odb: $(IDLE_RESULTS)/eco_start.odb $(IDLE_RESULTS)/idle_patch.tcl eco/idle/idle_eco.tcl \
+		eco/idle/idle.mk flow/stage_report.tcl flow/scan_twin.tcl
+	$(idle_make) run RUN_SCRIPT=$(CURDIR)/eco/idle/idle_eco.tcl RUN_LOG_NAME_STEM=idle_eco
+	@test -f $@
+	@cat $(IDLE_REPORTS)/idle_eco.rpt $(IDLE_REPORTS)/idle_paths.rpt
+
+$(IDLE_RESULTS)/6_final.def: $(IDLE_RESULTS)/6_1_fill.odb $(FINAL_INPUTS)
+	rm -f $(IDLE_WORK)/logs/6_report.log
+	$(idle_make) do-6_final.sdc do-6_report
+
+$(IDLE_RESULTS)/6_final.gds: $(IDLE_RESULTS)/6_final.def
+	$(idle_make) do-gds
+
+endif

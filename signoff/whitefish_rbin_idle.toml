@@ -1,0 +1,60 @@
+include = ["signoff/whitefish_rbin.limits.toml", "signoff/whitefish_rbin.common.toml", "signoff/whitefish_rbin.power.toml"]
+design = "designs/whitefish_rbin_idle.json"
+
+[vars]
+layout = "build/idle/eco/results"
+stage = "6_final"
+kit = "build/eco/kit"
+
+# the patched RTL synthesized on the updated kit is the reference of the revised netlist
+[files]
+synth = "build/idle/synth/whitefish_rbin.v"
+def = "$layout/$stage.def"
+gds = "$layout/$stage.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# core_rst_n arrival at 800 MHz, as on the released level
+[[timing.port]]
+name = ["core_rst_n"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.3]
+
+# every corner with the kit update's extraction rules, as on the released kit-update level
+[[corner]]
+name = "SS"
+role = "slow"
+rcx = "$kit/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+role = "typical"
+rcx = "$kit/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+role = "fast"
+rcx = "$kit/rcx_patterns.rules"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_idle.core_idle"]
+modes = ["func"]
+reason = "STATUS.IDLE is one core_clk register that a two-flop synchronizer takes into hclk; a read in the lag may return either value, as the interface description states"
+
+# The revised level keeps the released level's ports, pins, pin order, outline, placement and clock
+# tree. Only the cells that the change adds and the start cells that it leaves without loads may
+# differ, and the new registers are the only new clock sinks.
+[frozen]
+start = "build/eco/results/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["_07389_", "_07390_", "_07405_",
+          "u_dist.tu_started$_SDFF_PP0_", "u_merger.last_word_shown$_SDFF_PP0_", "u_merger.ready_seen$_DFF_P_",
+          "u_idle.*", "u_idle_sync.*"]
+reason = "a functional ECO on the released routed database: new cells go into free sites with every start cell locked, and the new registers hang on existing clock leaves; the excepted cells are the gates of the old ahb_hrdata[0] and ahb_hrdata[3] cones that the new cones leave without loads, and the thirteen new registers, the clock tree's only new sinks"
