@@ -33,8 +33,8 @@ IDLE_1GHZ_SETTINGS := IDLE_LEVEL=1ghz BUILD=build/1ghz_idle SIGNOFF_CONFIG=signo
 	SYNTH_DONT_USE=$(GRADE_KIT)/dont_use.txt IDLE_KIT=$(GRADE_KIT) IDLE_START=$(CURDIR)/$(GRADE_BUILD)/flow/results \
 	VIEWS_LEVEL=1ghz_idle RESET_PLUSARGS="+period_ns=1.0 +idle" CHECK_FLOORPLAN_ARGS="--max-start-util 0.60"
 
-IDLE_TARGETS := synth bench idle-eco idle-gds idle-signoff idle-check idle-fault scan-sim reset-sim \
-	clock_report idle-views idle-floorplan idle-paths
+IDLE_TARGETS := synth bench early idle-eco idle-gds idle-signoff idle-check idle-fault scan-sim reset-sim \
+	idle-clocks idle-views idle-floorplan idle-picture
 
 .PHONY: $(addsuffix -idle,$(IDLE_TARGETS)) $(addsuffix -1ghz-idle,$(IDLE_TARGETS)) signoff-idle signoff-1ghz-idle
 
@@ -66,6 +66,9 @@ IDLE_REPORTS := $(IDLE_WORK)/reports
 IDLE_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
 	asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram7_64x256.lef)
 
+# The ECO repeats exactly only at a fixed thread count, so it does not follow THREADS.
+IDLE_THREADS := 4
+
 idle_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/route.mk \
 	WORK_HOME=$(IDLE_WORK) \
@@ -76,7 +79,7 @@ idle_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_NETLIST=$(abspath $(SYNTH_NETLIST)) \
 	FLOW_SDC=$(abspath $(FLOW_SDC)) \
 	OPENROAD_EXE=$(PNR_EXE) \
-	NUM_CORES=$(FLOW_THREADS) \
+	NUM_CORES=$(IDLE_THREADS) \
 	DONT_USE_CELLS="$$(cat $(IDLE_KIT)/dont_use.txt)" \
 	RBIN_ECO_KIT=$(IDLE_KIT) \
 	IDLE_PATCH=$(IDLE_RESULTS)/idle_patch.tcl \
@@ -117,5 +120,51 @@ $(IDLE_RESULTS)/6_final.def: $(IDLE_RESULTS)/6_1_fill.odb $(FINAL_INPUTS)
 
 $(IDLE_RESULTS)/6_final.gds: $(IDLE_RESULTS)/6_final.def
 	$(idle_make) do-gds
+
+.PHONY: idle-check idle-fault idle-floorplan idle-clocks idle-views idle-picture idle-signoff
+
+SCAN_NETLIST := $(IDLE_RESULTS)/6_final.v
+SCAN_REPORT := $(IDLE_REPORTS)/scan_chains.rpt
+$(IDLE_REPORTS)/scan_chains.rpt: $(IDLE_RESULTS)/6_1_fill.odb ;
+$(IDLE_RESULTS)/6_final.v: $(IDLE_RESULTS)/6_final.def ;
+
+# banned instances, at most 1% of standard-cell instances changed, outline, pins and pin order
+idle-check: $(IDLE_RESULTS)/6_final.def
+	$(PYTHON) scripts/eco_check.py --frozen $(IDLE_START)/6_final.def --eco $(IDLE_RESULTS)/6_final.def \
+	  --banned $(IDLE_KIT)/banned.txt --max-changed 0.01
+
+# the same check on a bad input: the revised DEF with one instance turned into a banned cell
+idle-fault: $(IDLE_RESULTS)/6_final.def
+	mkdir -p $(BUILD)/fault
+	sed -E '0,/^    - idle_eco_0 [A-Za-z0-9_]+ /s//    - idle_eco_0 AOI33xp33_ASAP7_75t_R /' $(IDLE_RESULTS)/6_final.def \
+	  > $(BUILD)/fault/banned.def
+	! $(PYTHON) scripts/eco_check.py --frozen $(IDLE_START)/6_final.def --eco $(BUILD)/fault/banned.def \
+	  --banned $(IDLE_KIT)/banned.txt --max-changed 0.01 > $(BUILD)/fault/idle_check.txt
+	grep "banned instance" $(BUILD)/fault/idle_check.txt
+	@grep -q "^FAIL.*no banned instance" $(BUILD)/fault/idle_check.txt \
+	  && echo "the ECO check failed on the DEF with a banned cell, as it must"
+
+# outline, macros, utilization, pins, chains and layers of the revised layout
+idle-floorplan: $(IDLE_RESULTS)/6_final.def
+	$(PYTHON) scripts/check_floorplan.py --def $(IDLE_RESULTS)/6_final.def --config $(FLOW_CONFIG) \
+	  --netlist $(SYNTH_NETLIST) $(CHECK_FLOORPLAN_ARGS)
+
+idle-clocks: $(IDLE_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory IDLE_LEVEL= FLOW_WORK=$(IDLE_WORK) CLOCK_STAGE=6_final clock_report
+
+idle-views: $(IDLE_RESULTS)/6_final.gds
+	$(call hand_off,$(idle_make),$(IDLE_RESULTS),$(VIEWS_DIR)/$(VIEWS_LEVEL))
+
+# the layout with the cells that the ECO added highlighted
+idle-picture: $(IDLE_RESULTS)/6_final.def
+	QT_QPA_PLATFORM=offscreen IDLE_RESULTS=$(IDLE_RESULTS) IDLE_REPORTS=$(IDLE_REPORTS) FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_init -exit $(CURDIR)/eco/idle/picture.tcl
+
+# whole sign-off of the revised level and the project's own checks
+idle-signoff: $(IDLE_RESULTS)/6_final.gds
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(if $(RECORD),--record) --out $(BUILD)/signoff \
+	  || { echo "sign-off of $(SIGNOFF_CONFIG) did not pass"; status=1; }; \
+	$(MAKE) --no-print-directory idle-check idle-fault idle-floorplan reset-sim scan-sim idle-clocks || status=1; \
+	exit $${status:-0}
 
 endif

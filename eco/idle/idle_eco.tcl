@@ -660,6 +660,9 @@ foreach inst [$block getInsts] {
   }
 }
 puts $report "added: [lsort $names]"
+set listing [open $reports/idle_added.txt w]
+puts $listing [join [lsort $names] "\n"]
+close $listing
 puts $report "removed: [lsort $removed]"
 puts $report "clock nets with new sinks: [lsort -unique [lmap net $clock_nets { $net getName }]]"
 close $report
