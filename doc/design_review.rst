@@ -15,7 +15,8 @@ the frozen flow's cell list. R22 to R26 come from a reading of the plan of the
 run records. Their tests ran in run G1 and in the release 1.2 run, not in run F6. The last column names the test or run that covers
 the finding and its state at the commit named in the README. Every bench run
 named passes in run F6, whose sign-off bench, coverage and mutant checks ran
-the twelve runs at commit e06f9fb.
+the twelve runs at commit e06f9fb. R27 to R30, from the plan of the
+STATUS.IDLE functional ECO, have a section of their own below.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -156,3 +157,43 @@ the twelve runs at commit e06f9fb.
      - The fixed outline leaves about 24,000 um2 for cells, and the cell ceiling admits up to 1.5 times 102,000 cells. Growth at 1.0 ns synthesis would show only late, as a failed placement or routing.
      - The grade's floorplan check holds the starting utilization at or below 60%. Above that the netlist is restructured, not the outline.
      - The grade's floorplan check. It fails on the netlist with every standard cell counted twice (104.02%) and passes at 52.01% in run G1.
+
+STATUS.IDLE functional ECO
+==========================
+
+R27 to R30 come from a reading of the plan of the STATUS.IDLE functional ECO,
+which gives the revised levels ``whitefish_rbin_idle`` and
+``whitefish_rbin_1ghz_idle``, against the requirements and the released RTL
+and layouts. Each was fixed in the plan, and the RTL patch follows the fixes.
+Their tests are bench runs of the patched testbench and the revised levels'
+sign-off, none of which has run yet, so every finding is open.
+
+.. list-table:: Findings of the STATUS.IDLE ECO plan
+   :header-rows: 1
+   :widths: 5 8 30 27 30
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run, and state
+   * - R27
+     - high
+     - The count beside the crossings tapped far registers directly, the output stage at the inner corner for the fall event and the distributor at the west edge for the rise event. With no repair, the long taps load the ``ac_`` registers, whose paths stand under the 440 ps port budget. Two extra idle terms, no TU taken in part and no ``rc_`` word driven, added nothing and tapped ``rc_valid`` as well.
+     - Each event is a new flop beside the register that records it, fed from existing registers only, and the events reach the count through buffers or one more flop counted in the lag. Repair is limited to new cells, and the path slack of the tapped registers is reported at SS and FF before and after the ECO. The two extra terms are dropped.
+     - Both ECO levels' whole sign-off, with the slack before and after in the run record. Open, not yet run.
+   * - R28
+     - medium
+     - The count also fell when a TU "leaves with no ``ac_`` word", which reads as the hand-over of a non-closing empty TU. TU A, empty TU B and TU C give 3, then 2 at B's hand-over, then 1 and 0 at A's and B's last words, so IDLE reads 1 while C is in its engine, and a core reset then drops C. With B alone behind A the count wraps below zero and IDLE stays 0.
+     - The only fall is the take of a word with ``ac_tu_last``. Every TU gives such a word, an empty TU a word that holds only its TRAIL.
+     - A bench run with a non-closing empty TU between two TUs while ``ac_ready`` is held low, IDLE checked against the scoreboard. Open, not yet run.
+   * - R29
+     - medium
+     - IDLE rose before the last CTU's snapshot had crossed. With two CTU closes at the end of a stream the second snapshot lands about 16 core cycles after the last word and IDLE rises after about 9, so a CTU_NUMBER read after IDLE returns the older CTU, and a core reset taken on IDLE loses the last snapshot.
+     - The core's idle register also needs the snapshot handshake acknowledged and no CTU closed since the last snapshot was sent.
+     - A bench end with back-to-back CTU closes that reads CTU_NUMBER in the first cycle that IDLE reads 1. Open, not yet run.
+   * - R30
+     - medium
+     - The new flops were to go on "the chain that ends nearest" and "the nearest clock-tree leaf", which ignores domains and gating. The nearest chain end can be the ``hclk`` segment behind the lockup latch at the south edge, and the nearest leaf a gated engine leaf, on which the count misses events.
+     - Core flops go on an ungated ``core_clk`` leaf and into a core segment of a scan chain ahead of any lockup latch. The synchronizer flops go on an ``hclk`` leaf in the ``hclk`` segment.
+     - Shift-mode hold in both ECO levels' sign-off, and the scan shift simulation on both ECO netlists. Open, not yet run.

@@ -14,10 +14,11 @@ Views
 Two levels are handed off. The frozen level is the signed-off database, built
 with the kit as installed. The kit-update level is that database after the
 late kit release's ECO, which swapped three SLVT ``BUFx2`` cells to LVT in
-place and routed their six nets again. Both levels are signed off, and the
-kit-update level is the one to take. Every view below comes from release
-run F6 at commit e06f9fb. A faster grade of the same block, with ``core_clk``
-at 1.0 GHz, is described under Speed grade 1.0 GHz.
+place and routed their six nets again. Both levels are signed off. Every
+view below comes from release run F6 at commit e06f9fb. A faster grade of the
+same block, with ``core_clk`` at 1.0 GHz, is described under Speed grade
+1.0 GHz. The revised levels add an idle bit to the kit-update level and to the
+grade, and replace them for integration (STATUS.IDLE revision below).
 
 .. table:: Hand-off views, in ``build/views/frozen`` (``make views``) and ``build/views/eco`` (``make eco-views``)
 
@@ -74,19 +75,18 @@ meets the block's ``ac_`` pins on the notch's two inner edges.
 
 .. table:: Pin edges and layers
 
-   ===========================================  ==================================  =======
-   Pins                                         Edge                                Layer
-   ===========================================  ==================================  =======
-   ``q_*``                                      west                                M4
-   ``ac_data[127:0]``                           notch floor, from the inner corner  M5
-                                                eastwards
-   ``ac_data[255:128]``                         notch wall, from the inner corner   M4
-                                                northwards
-   ``ac_valid``, ``ac_ready``, ``ac_tu_last``   notch floor, next to the corner     M5
-   ``ahb_*``, ``rc_*``, ``scan_*``, clocks and  south                               M5
-   resets
-   ``VDD``, ``VSS``                             straps over the whole L             M8, M9
-   ===========================================  ==================================  =======
+   ======================================================  ==================================  =======
+   Pins                                                    Edge                                Layer
+   ======================================================  ==================================  =======
+   ``q_*``                                                 west                                M4
+   ``ac_data[127:0]``                                      notch floor, from the inner corner  M5
+                                                           eastwards
+   ``ac_data[255:128]``                                    notch wall, from the inner corner   M4
+                                                           northwards
+   ``ac_valid``, ``ac_ready``, ``ac_tu_last``              notch floor, next to the corner     M5
+   ``ahb_*``, ``rc_*``, ``scan_*``, clocks and resets      south                               M5
+   ``VDD``, ``VSS``                                        straps over the whole L             M8, M9
+   ======================================================  ==================================  =======
 
 The ``ac_`` pins follow the coder's pin order, which ``flow/ac_pins.csv``
 gives as each port's edge and offset from the inner corner. The coder must
@@ -215,8 +215,9 @@ routed their six nets again. No other cell was added, removed, resized or
 moved, and ports, pins, outline and clock tree are as signed off. With the
 raised capacitance the block meets every target (setup +100.3 ps at SS, hold
 +5.5 ps at FF, IR drop 1.10% and 1.05%, run F6), and its sign-off passes.
-Integration should take the kit-update level's database and GDS
-(``build/eco/results``, views in ``build/views/eco``).
+Its database and GDS are in ``build/eco/results`` and its views in
+``build/views/eco``. For integration it is replaced by its revision with the
+idle bit, ``whitefish_rbin_idle`` (STATUS.IDLE revision below).
 
 Speed grade 1.0 GHz
 ===================
@@ -228,7 +229,9 @@ kit-update level, which its sign-off checks against that level's DEF, so it
 drops into the same place of the chip. Its ports and cycle behaviour are
 those above. Its views are in ``build/views/1ghz`` (``make views-1ghz``), the
 same files as above, written from the grade's constraints and its wires as
-extracted with the update's rules.
+extracted with the update's rules. For integration it is replaced by its
+revision with the idle bit, ``whitefish_rbin_1ghz_idle`` (STATUS.IDLE revision
+below).
 
 .. table:: Clocks of the 1.0 GHz grade
 
@@ -269,6 +272,71 @@ with 3.75 mW for each 256x64 SRAM and 6.25 mW for each 64x256 SRAM, the
 1.20% on VSS of the 2.5% per rail left for its own grid and bumps. Total
 power on the sustained workload is 102.7 mW at TT (run G1). Scan test is as
 above, at the same 100 MHz tester clock.
+
+STATUS.IDLE revision
+====================
+
+The revised levels add STATUS[3] IDLE, which tells firmware that the core
+holds no work, and read ID as 0x5242_0101 (*Whitefish-RBIN interface*, Idle
+status). Each is a released level after a functional ECO on its routed
+database. Integration should take ``whitefish_rbin_idle`` in place of the
+kit-update level, and ``whitefish_rbin_1ghz_idle`` in place of the 1.0 GHz
+grade.
+
+.. table:: Revised levels
+
+   ============================  ========  ================  ===================================  ===========================
+   Level                         Clock     Replaces          Database and GDS                     Views
+   ============================  ========  ================  ===================================  ===========================
+   ``whitefish_rbin_idle``       800 MHz   kit-update level  ``build/idle/eco/results``           ``build/views/idle``
+   ``whitefish_rbin_1ghz_idle``  1.0 GHz   1.0 GHz grade     ``build/1ghz_idle/eco/results``      ``build/views/1ghz_idle``
+   ============================  ========  ================  ===================================  ===========================
+
+Each views folder holds the same files as the released levels' (Views above),
+written from the level's own constraints and its wires as extracted with the
+update's rules.
+
+The ECO adds 13 flops and their gates in free sites and routes their nets. It
+leaves the outline, pins, pin order, supply pins, macros, clock periods, port
+budgets and constraints of the level it revises as they are, so a revised
+level drops into the same place of the chip. Inside the block ``ac_ready``
+drives one more flop pin. The new core flops join core segments of the scan
+chains and the two synchronizer flops join the ``hclk`` segment, so the chain
+lengths change slightly. The figures on this page (insertion delays, IR drop,
+power and chain lengths) were measured on the released levels, and the
+revised levels' run record gives their own.
+
+Use of the idle bit
+-------------------
+
+Firmware reads ID first. Only a level that reads 0x5242_0101 has the bit. A
+released level returns 0 in STATUS[3], so a poll on it would never end. To drain the core
+before a core reset or a write of ENGINE_MASK:
+
+#. Stop the quantizer after the last beat of a TU, so that no further beat is
+   offered on ``q_``. A TU taken in part keeps IDLE at 0.
+#. Keep the coder taking words on ``ac_``.
+#. Poll STATUS until IDLE reads 1. A read counts only when it comes at least
+   L_rise after the last beat was taken, because until then IDLE can still
+   show the state before that beat.
+#. Assert ``core_rst_n`` or write ENGINE_MASK.
+
+.. table:: Lag of the idle bit
+
+   ======  =========================  ========  ========
+   Lag     Cycles                     800 MHz   1.0 GHz
+   ======  =========================  ========  ========
+   L_rise  3 core_clk + 3 hclk        11.25 ns  10.5 ns
+   L_fall  8 core_clk + 11 hclk       37.5 ns   35.5 ns
+   ======  =========================  ========  ========
+
+IDLE reads 1 at most L_fall after the coder takes the last word, so the poll
+ends within L_fall of it. CTU_NUMBER and CTU_BINS then hold the last CTU
+closed, and can be read before the core reset clears the CTU counter. A core
+reset sets IDLE to 1 within one ``core_clk`` and three ``hclk`` cycles of its
+first edge, and IDLE stays 1 until the next first beat is taken. After a fabric
+reset the first access reads IDLE as 0 whatever the core holds, and reads
+from the third ``hclk`` cycle on show the core's state.
 
 Known limits
 ============

@@ -108,14 +108,18 @@ completes with no wait state and an OKAY response.
    ======  ===========  ====  ============  ====================================================
    Offset  Name         Type  Reset         Fields
    ======  ===========  ====  ============  ====================================================
-   0x000   ID           RO    0x5242_0100   block identifier and version
+   0x000   ID           RO    see fields    block identifier and version, 0x5242_0100 on the
+                                            released levels and 0x5242_0101 on the revised
+                                            levels
    0x004   CONFIG       RW    0x0000_00F1   [0] RC_EN, send ``rc_`` words; [7:4] ENGINE_MASK,
                                             engines that may take a TU (0 counts as 0x1)
    0x008   STATUS       RO    see fields    [0] CORE_RESET, the core is in reset;
                                             [1] CONFIG_BUSY, a CONFIG value is on its way to
                                             the core, 1 after a fabric reset until CONFIG's
                                             reset value has arrived; [2] CTU_SEEN, a CTU
-                                            count has arrived since the fabric reset
+                                            count has arrived since the fabric reset;
+                                            [3] IDLE, the core holds no work (revised levels
+                                            only, 0 on the released levels)
    0x00C   CTU_NUMBER   RO    0x0000_0000   [15:0] number of CTUs closed since the core reset,
                                             as of the last snapshot; a read also copies the
                                             snapshot's counts into CTU_BINS
@@ -130,26 +134,118 @@ of CTU_NUMBER of any size copies the counts into CTU_BINS. ENGINE_MASK bits of
 engines that the block does not have are ignored, and a mask that leaves no
 engine selects engine 0.
 
+The revised levels, ``whitefish_rbin_idle`` (800 MHz) and
+``whitefish_rbin_1ghz_idle`` (1.0 GHz), are the kit-update level and the
+1.0 GHz grade with STATUS.IDLE added. They read ID as 0x5242_0101, so firmware
+can tell them from the released levels (``whitefish_rbin``,
+``whitefish_rbin_eco`` and ``whitefish_rbin_1ghz``), which read 0x5242_0100
+and return 0 in STATUS[3]. Every other port, stream, register, latency and
+cycle behaviour of the revised levels is as released and as this page
+describes it.
+
+Idle status
+-----------
+
+STATUS.IDLE tells firmware that the core holds no work, so that it can assert
+a core reset or change ENGINE_MASK without losing a TU or a CTU's counts. IDLE
+is 1 when both of these hold:
+
+* every TU whose first beat has been taken on ``q_`` has had its last word
+  (``ac_tu_last`` = 1) taken on ``ac_``;
+* the counts of every closed CTU have reached the registers, which means that
+  the last snapshot sent has been acknowledged and no CTU has closed since it
+  was sent.
+
+The core forms the bit in a ``core_clk`` register, and a two-flop
+synchronizer carries it into ``hclk``, so a read follows the core with a lag.
+Below, C is the ``core_clk`` period and H the ``hclk`` period. A read at edge
+a is a STATUS read whose address phase ends at ``hclk`` edge a, and it returns
+the synchronizer's value after that edge. The bounds include one ``hclk`` edge
+lost to metastability.
+
+.. table:: Lag of STATUS.IDLE
+
+   ==========================  ===============================  =======================  ========  ========
+   Change                      Event at ``core_clk`` edge t     Reads that show it       800 MHz   1.0 GHz
+   ==========================  ===============================  =======================  ========  ========
+   1 to 0, L_rise              a TU's first beat is taken       0 at a >= t + 3C + 3H    11.25 ns  10.5 ns
+   0 to 1, no snapshot owed    the last word of the last TU in  1 at a >= t + 2C + 3H    10.0 ns   9.5 ns
+                               flight is taken
+   0 to 1, L_fall              the last word of the last TU in  1 at a >= t + 8C + 11H   37.5 ns   35.5 ns
+                               flight is taken
+   ==========================  ===============================  =======================  ========  ========
+
+IDLE reads 0 from L_rise after a first beat for as long as that TU is in
+flight, and 1 from the bound after the last word until the next first beat is
+taken. A STATUS read inside a lag may return either value. No snapshot is owed
+when the last TU closes no CTU and every earlier snapshot has been
+acknowledged. L_fall covers the case in which the last TU closes a CTU while
+an earlier snapshot is still crossing, so that two round trips of the snapshot
+handshake come before IDLE rises.
+
+The core sets its idle bit only after the last snapshot has been acknowledged,
+and the acknowledge follows the registers' load of that snapshot. A CTU_NUMBER
+read in the first cycle in which IDLE reads 1 therefore returns the number of
+the last CTU closed, and copies that CTU's counts into CTU_BINS. This holds
+when no reset has come since that CTU closed, since either reset can drop its
+snapshot.
+
+A core reset ends all work in the core. With ``core_rst_n`` low at
+``core_clk`` edge r, the reset's first edge, every read at a >= r + C + 3H
+returns IDLE = 1, while the reset is held and after it ends, until the next
+first beat is taken. IDLE thus reads 1 while the core is in reset, after that
+lag. The TUs in flight and the snapshot of a CTU that closed but was not yet
+sent are lost, as on the released levels, and STATUS.CORE_RESET behaves as
+released.
+
+A fabric reset clears the synchronizer to 0. No transfer is taken while
+``hresetn`` is low. With h the first ``hclk`` edge at which ``hresetn`` is
+high, the first access after the reset, whose address phase ends at h, reads
+IDLE = 0. A read at h + H returns 0 or the core's value, and every read from
+h + 2H returns the core's value, with the lags above for later changes. The
+snapshot crossing drops its snapshot on a fabric reset, as released, so the
+core owes no snapshot after it.
+
 Requests that meet
 ==================
 
-.. table:: Collisions and their outcome
+.. list-table:: Collisions and their outcome
+   :header-rows: 1
+   :widths: 45 55
 
-   ==================================================  ===========================================================
-   Case                                                Outcome
-   ==================================================  ===========================================================
-   packer write and merger read on one bin buffer      the write goes first; the read follows in the next cycle
-   distributor write and engine read on one            the write goes first; the engine repeats the row read in
-   coefficient macro                                   the next cycle
-   snapshot update and a CTU_NUMBER read together      the read returns the old number and copies the old counts
-   CONFIG write during a core reset                    the register takes the value; the core receives it after
-                                                       its reset ends, before it takes its first beat
-   CONFIG write while TUs are in flight                see Configuration in the core below
-   ``q_`` beat at the first edge of a core reset       not taken (``q_ready`` is gated by ``core_rst_n``)
-   ``ac_`` word at the first edge of a core reset      not taken (``ac_valid`` is gated by ``core_rst_n``)
-   AHB-Lite access at the first edge after the fabric  taken
-   reset ends
-   ==================================================  ===========================================================
+   * - Case
+     - Outcome
+   * - packer write and merger read on one bin buffer
+     - the write goes first, and the read follows in the next cycle
+   * - distributor write and engine read on one coefficient macro
+     - the write goes first, and the engine repeats the row read in the next cycle
+   * - snapshot update and a CTU_NUMBER read together
+     - the read returns the old number and copies the old counts
+   * - CONFIG write during a core reset
+     - the register takes the value, and the core receives it after its reset
+       ends, before it takes its first beat
+   * - CONFIG write while TUs are in flight
+     - see Configuration in the core below
+   * - ``q_`` beat at the first edge of a core reset
+     - not taken (``q_ready`` is gated by ``core_rst_n``)
+   * - ``ac_`` word at the first edge of a core reset
+     - not taken (``ac_valid`` is gated by ``core_rst_n``)
+   * - AHB-Lite access at the first edge after the fabric reset ends
+     - taken
+   * - STATUS read within L_rise after a first beat is taken while IDLE reads 1
+       (revised levels)
+     - returns 1 or 0
+   * - STATUS read within L_fall after the last word of the last TU in flight is
+       taken (revised levels)
+     - returns 0 or 1
+   * - first beat of one TU and last word of another taken at the same edge
+       (revised levels)
+     - IDLE stays 0, because the new TU is in flight
+   * - core reset asserted while IDLE reads 0 (revised levels)
+     - every TU in flight is dropped, as on the released levels, and IDLE reads 1
+       from r + C + 3H on (Idle status above)
+   * - fabric reset while IDLE reads 1 (revised levels)
+     - the first access after the reset reads IDLE = 0
 
 Configuration in the core
 =========================

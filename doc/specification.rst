@@ -773,3 +773,135 @@ The 800 MHz targets and their recorded figures are unchanged.
 The grade's sign-off configuration keeps the released ECO level's ports, pins,
 pin order and outline by a ``frozen`` check against that level's DEF, which is
 why ``make signoff-1ghz`` builds the ECO level first.
+
+STATUS.IDLE revision
+====================
+
+The levels ``whitefish_rbin_idle`` (800 MHz) and ``whitefish_rbin_1ghz_idle``
+(1.0 GHz) add STATUS[3] IDLE and change ID from 0x5242_0100 to 0x5242_0101.
+Firmware reads the bit before it asserts a core reset or changes
+ENGINE_MASK, because a core reset drops every TU in flight. The interface description
+gives its definition, lags and reset values (*Whitefish-RBIN interface*, Idle
+status). The released levels keep ID 0x5242_0100 and have no IDLE bit.
+
+Each level is taken by a functional ECO on a routed database,
+``whitefish_rbin_idle`` on that of the released kit-update level and
+``whitefish_rbin_1ghz_idle`` on that of the released grade. ``rtl/`` and ``tb/`` stay
+as released. The change is a patch of the RTL and one of the testbench in
+``eco/idle``, which ``make idle-sources`` applies to copies in
+``build/idle_src``, and the revised levels' design descriptions and sign-off
+configurations read those copies. Every stream, register and latency other
+than STATUS[3] and ID is as released, so the bench figures are unchanged and
+the isolated-TU latency stays at 26 cycles.
+
+Structure
+---------
+
+The revision adds 13 flops and the gates around them.
+
+.. table:: Parts of the idle status
+
+   ============  ============================  ==============================  ========  =====================
+   Part          Registers                     Fed from                        Clock     Reset
+   ============  ============================  ==============================  ========  =====================
+   rise event    ``u_dist.tu_started``         ``in_valid``, ``in_taken``,     core_clk  ``dist_rst_n``
+                                               ``in_first``
+   fall event    ``u_merger.last_word_shown``  ``ac_valid_q``, ``ac_tu_last``  core_clk  ``merger_rst_n``
+   ready copy    ``u_merger.ready_seen``       ``ac_ready``                    core_clk  none
+   count         ``u_idle.in_flight[6:0]``     ``tu_started``,                 core_clk  ``cross_rst_n``, to 0
+                                               ``tu_finished``
+   core idle     ``u_idle.core_idle``          ``in_flight``,                  core_clk  ``cross_rst_n``, to 1
+                                               ``snap_pending``,
+                                               ``snap_idle``,
+                                               ``snap_in_reset``
+   synchronizer  ``u_idle_sync.meta``,         ``core_idle``                   hclk      ``hresetn``, to 0
+                 ``u_idle_sync.q``
+   ============  ============================  ==============================  ========  =====================
+
+The count, ``rbin_idle_count`` (instance ``u_idle``), sits at the top beside
+the crossings. It holds the number of TUs in flight. It rises by one for each
+TU at its first beat, falls by one at the take of a word with ``ac_tu_last``,
+and stays unchanged when both come in one cycle. That take is the only fall.
+Every TU gives at least one word, an empty TU a word that holds only its
+TRAIL, so the hand-over of an empty TU in the distributor is not a fall (plan
+review finding R28).
+
+Nothing is taken combinationally from ``q_valid``, ``q_ready`` or
+``ac_ready``. Each event is a new flop beside the registers that record it,
+fed from existing registers only (R27). ``tu_started`` lies beside the
+distributor's input registers and is set by ``in_valid``, ``in_taken`` and
+``in_first``, the registered ``q_valid``, ``q_ready`` and ``q_first``. Beside
+the merger's output stage, ``last_word_shown`` registers ``ac_valid_q`` with
+``ac_tu_last``, and ``ready_seen`` is a plain register of ``ac_ready``. The
+latter adds one flop pin to the ``ac_ready`` input and no gate to the output
+stage's load enable. Their AND, ``tu_finished``, and ``tu_started`` reach the
+count through gates and buffers in the next cycle, and that cycle is counted
+in the lag.
+
+At the pin, ``ac_valid`` is ``ac_valid_q`` gated by ``core_rst_n`` and the
+registered reset, so at the first edge of a core reset the flops can record a
+take that did not happen. The same reset clears the count at the next edge,
+so the false event does no harm.
+
+The core idle register is set when the count is zero, ``snap_pending`` is 0,
+and the snapshot handshake ``u_snap_cdc`` is idle or holding for a reset
+(R29). ``snap_pending`` is the CTU counter's existing register (a CTU has
+closed and its snapshot has not yet been sent), now brought out as a port.
+``snap_idle`` and ``snap_in_reset`` are the handshake's existing status. The
+first says that the last toggle has been acknowledged and the handshake is not
+holding for a reset. The second says that it is holding for a reset, in which
+case it drops its snapshot and owes nothing. An ``rc_`` word leaves in the
+cycle after its CTU's last word is taken, before the register can be set, and
+a TU taken in part is counted from its first beat, so neither needs a term of
+its own.
+
+``u_idle_sync`` is an ``rbin_cdc_sync`` of two flops on ``hclk``, reset to 0
+by ``hresetn``. ``rbin_regs`` reads its output as STATUS[3] through the read
+mux, so STATUS is still read from flops. Apart from the ID value nothing else
+in ``rbin_regs`` changes.
+
+Each part takes the reset of the unit beside which it sits. The count and the
+core idle register are reset by ``cross_rst_n``, the core reset registered
+once as every unit's, the idle register to 1. ``ready_seen`` needs no reset,
+because ``tu_finished`` also needs ``last_word_shown``, which is reset.
+
+The count has seven bits (``COUNT_W``). A TU holds an entry of the TU order
+FIFO from shortly after its first beat until the merger starts on it, and the
+stages before and after the FIFO hold only a few TUs more, so with 64 entries
+the count stays well under 127.
+
+Lag
+---
+
+With C the ``core_clk`` period and H the ``hclk`` period, a first beat taken
+at ``core_clk`` edge t0 is in the input registers after t0, sets
+``tu_started`` at t0 + C, raises the count at t0 + 2C and clears the core idle
+register at t0 + 3C. The synchronizer shows a new value within 3H:
+up to H to the next ``hclk`` edge, one edge that metastability can cost, and
+the second flop. L_rise is therefore 3C + 3H.
+
+A last word taken at edge t1 is in ``last_word_shown`` and ``ready_seen``
+after t1 and lowers the count at t1 + C. With no snapshot owed the idle
+register is set at t1 + 2C, and the bound is 2C + 3H. A snapshot's round trip,
+from one send to the next, is at most 4H to the registers (two-flop
+synchronizer, the metastability edge and the load edge), 3C for the
+acknowledge back through its own two-flop synchronizer with its metastability
+edge, and C to send. At most
+one snapshot is in flight and one pending, because the snapshots of CTUs that
+close while one is in flight are merged and the last closed CTU is sent. The
+idle register is set at the edge where the next send would come, at most two
+round trips after t1, which is t1 + 8C + 8H. With the synchronizer, L_fall is
+8C + 11H.
+
+ECO method
+----------
+
+The new and changed cones are copied into the routed database. New cells are
+placed in free sites near their sources with every cell of the start database
+locked, and repair is limited to new cells. The path slack of the tapped
+registers is reported at SS and FF before and after the ECO (R27). The core
+flops go on an ungated ``core_clk`` leaf and into a core segment of a scan
+chain ahead of any lockup latch, and the synchronizer flops on an ``hclk``
+leaf in the ``hclk`` segment (R30). The chains stay within 5% of each other in
+length. The changed nets are routed incrementally, and the fill is put back
+last. The run records give the cell counts, slacks and chain lengths.
