@@ -41,26 +41,47 @@ BENCH_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: test model-test bench synth equiv early validate sim
 
+# Four chains side by side, each on its own build folders and at THREADS threads: the 800 MHz
+# function checks, the 800 MHz layout through placement, the 1.0 GHz grade, and the revised
+# levels. The don't-use list and the kits that several of them read are written first, and each
+# step runs alone in its chain.
 test:
 	@mkdir -p $(BUILD)
 	@rm -f $(BUILD)/test_times.txt
+	$(MAKE) --no-print-directory $(SYNTH_DIR)/dont_use.txt eco-kit grade-kit-1ghz idle-sources
+	$(MAKE) --no-print-directory -j 4 --output-sync=line test-function test-layout test-grade test-revised
+	@cat $(BUILD)/test_times.txt
+
+.PHONY: test-function test-layout test-grade test-revised
+
+test-function:
 	$(call step,model-test)
 	$(call step,bench)
 	$(call step,reset-sim)
+
+test-layout:
 	$(call step,synth)
 	$(call step,place)
 	$(call step,equiv)
 	$(call step,scan-sim)
 	$(call step,early)
 	$(call step,check_floorplan)
+
+test-grade:
 	$(call step,test-1ghz)
 	$(call step,place-1ghz)
 	$(call step,check_floorplan-1ghz)
 	$(call step,grade-floorplan-fault-1ghz)
-	@cat $(BUILD)/test_times.txt
+	$(call step,early-1ghz)
+
+test-revised:
+	$(call step,test-idle)
+	$(call step,test-1ghz-idle)
+	$(call step,idle-early-idle)
+	$(call step,idle-early-1ghz-idle)
 
 # runs one target and notes its wall time
-step = @start=$$(date +%s); $(MAKE) --no-print-directory $(1) || exit 1; \
+step = @start=$$(date +%s); $(MAKE) --no-print-directory -j1 $(1) || exit 1; \
 	echo "$(1): $$(( $$(date +%s) - start )) s" >> $(BUILD)/test_times.txt
 
 model-test:

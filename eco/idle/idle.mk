@@ -33,19 +33,37 @@ IDLE_1GHZ_SETTINGS := IDLE_LEVEL=1ghz BUILD=build/1ghz_idle SIGNOFF_CONFIG=signo
 	SYNTH_DONT_USE=$(GRADE_KIT)/dont_use.txt IDLE_KIT=$(GRADE_KIT) IDLE_START=$(CURDIR)/$(GRADE_BUILD)/flow/results \
 	VIEWS_LEVEL=1ghz_idle RESET_PLUSARGS="+period_ns=1.0 +idle" CHECK_FLOORPLAN_ARGS="--max-start-util 0.60"
 
-IDLE_TARGETS := synth bench early idle-eco idle-gds idle-signoff idle-check idle-fault scan-sim reset-sim \
-	idle-clocks idle-views idle-floorplan idle-picture
+# the light targets need only the updated kit, the others the start level's routed database
+IDLE_LIGHT := synth bench idle-early reset-sim
+IDLE_HEAVY := idle-eco idle-gds idle-signoff idle-check idle-fault idle-equiv scan-sim idle-clocks idle-views \
+	idle-floorplan idle-picture
 
-.PHONY: $(addsuffix -idle,$(IDLE_TARGETS)) $(addsuffix -1ghz-idle,$(IDLE_TARGETS)) signoff-idle signoff-1ghz-idle
+.PHONY: $(foreach t,$(IDLE_LIGHT) $(IDLE_HEAVY),$(t)-idle $(t)-1ghz-idle) signoff-idle signoff-1ghz-idle \
+	test-idle test-1ghz-idle
 
 # the start level is built in its own context first, so that nothing here can rebuild it
-$(addsuffix -idle,$(IDLE_TARGETS)):
+$(addsuffix -idle,$(IDLE_LIGHT)):
+	$(MAKE) --no-print-directory eco-kit
+	$(MAKE) --no-print-directory $(IDLE_800_SETTINGS) $(@:-idle=)
+
+$(addsuffix -idle,$(IDLE_HEAVY)):
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory $(IDLE_800_SETTINGS) $(@:-idle=)
 
-$(addsuffix -1ghz-idle,$(IDLE_TARGETS)):
+$(addsuffix -1ghz-idle,$(IDLE_LIGHT)):
+	$(MAKE) --no-print-directory grade-kit-1ghz
+	$(MAKE) --no-print-directory $(IDLE_1GHZ_SETTINGS) $(@:-1ghz-idle=)
+
+$(addsuffix -1ghz-idle,$(IDLE_HEAVY)):
 	$(MAKE) --no-print-directory gds-1ghz
 	$(MAKE) --no-print-directory $(IDLE_1GHZ_SETTINGS) $(@:-1ghz-idle=)
+
+# the revised levels' lock, design and bench checks, for CI
+test-idle:
+	$(MAKE) --no-print-directory BENCH_CHECKS=lock,design,bench bench-idle
+
+test-1ghz-idle:
+	$(MAKE) --no-print-directory BENCH_CHECKS=lock,design,bench bench-1ghz-idle
 
 signoff-idle: idle-signoff-idle
 signoff-1ghz-idle: idle-signoff-1ghz-idle
@@ -121,7 +139,11 @@ $(IDLE_RESULTS)/6_final.def: $(IDLE_RESULTS)/6_1_fill.odb $(FINAL_INPUTS)
 $(IDLE_RESULTS)/6_final.gds: $(IDLE_RESULTS)/6_final.def
 	$(idle_make) do-gds
 
-.PHONY: idle-check idle-fault idle-floorplan idle-clocks idle-views idle-picture idle-signoff
+.PHONY: idle-early idle-check idle-fault idle-equiv idle-floorplan idle-clocks idle-views idle-picture idle-signoff
+
+# CI does not lay the revised levels out, so their early sign-off reads the synthesized netlist
+idle-early: $(SYNTH_NETLIST)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(SYNTH_NETLIST) --out $(BUILD)/signoff-early
 
 SCAN_NETLIST := $(IDLE_RESULTS)/6_final.v
 SCAN_REPORT := $(IDLE_REPORTS)/scan_chains.rpt
@@ -144,6 +166,10 @@ idle-fault: $(IDLE_RESULTS)/6_final.def
 	@grep -q "^FAIL.*no banned instance" $(BUILD)/fault/idle_check.txt \
 	  && echo "the ECO check failed on the DEF with a banned cell, as it must"
 
+# the revised netlist against the patched RTL, by the project's own equivalence run
+idle-equiv: $(IDLE_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory NETLIST=$(IDLE_RESULTS)/6_final.v equiv
+
 # outline, macros, utilization, pins, chains and layers of the revised layout
 idle-floorplan: $(IDLE_RESULTS)/6_final.def
 	$(PYTHON) scripts/check_floorplan.py --def $(IDLE_RESULTS)/6_final.def --config $(FLOW_CONFIG) \
@@ -164,7 +190,8 @@ idle-picture: $(IDLE_RESULTS)/6_final.def
 idle-signoff: $(IDLE_RESULTS)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(if $(RECORD),--record) --out $(BUILD)/signoff \
 	  || { echo "sign-off of $(SIGNOFF_CONFIG) did not pass"; status=1; }; \
-	$(MAKE) --no-print-directory idle-check idle-fault idle-floorplan reset-sim scan-sim idle-clocks || status=1; \
+	$(MAKE) --no-print-directory idle-check idle-fault idle-equiv idle-floorplan reset-sim scan-sim idle-clocks \
+	  || status=1; \
 	exit $${status:-0}
 
 endif
