@@ -486,6 +486,28 @@ def case_idle_swap():
     return tus
 
 
+def case_idle_empty():
+    # A and an empty TU B that closes no CTU, then A, B and C, where C closes
+    # the CTU; C has words enough to be held after B's word is taken
+    rng = random.Random(1014)
+    tus = [natural_tu(rng, 4, 4, 0, 1), empty_tu(rng, ctu_end=0)]
+    tus.append(natural_tu(rng, 4, 4, 1, 1))
+    tus.append(empty_tu(rng, ctu_end=0))
+    tus.append(natural_tu(rng, 5, 5, 0, 1, ctu_end=1, cutoff=0.8))
+    return tus
+
+
+def case_idle_close():
+    # the stream ends in three CTU closes on words that can leave back to back
+    rng = random.Random(1015)
+    tus = [natural_tu(rng, 3, 3, 0, 1), natural_tu(rng, 4, 4, 0, 1, ctu_end=1), natural_tu(rng, 3, 3, 1, 1)]
+    tus.append(lone_dc_tu(3))
+    tus[-1].ctu_end = 1
+    tus.append(empty_tu(rng, ctu_end=1))
+    tus.append(empty_tu(rng, ctu_end=1))
+    return tus
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "stalls": case_stalls,
@@ -499,6 +521,8 @@ CASE_BUILDERS = {
     "large_small": case_large_small,
     "queue_pause": case_queue_pause,
     "idle_swap": case_idle_swap,
+    "idle_empty": case_idle_empty,
+    "idle_close": case_idle_close,
 }
 
 

@@ -8,12 +8,19 @@ IDLE_ADDED := $(shell sed -n 's|^+++ b/\(rtl/[^ ]*\.sv\)$$|\1|p' eco/idle/rtl.pa
 IDLE_RTL := $(IDLE_SRC)/rtl/rbin_pkg.sv $(filter-out %/rbin_pkg.sv,$(sort \
 	$(patsubst rtl/%,$(IDLE_SRC)/rtl/%,$(IDLE_RELEASED)) $(addprefix $(IDLE_SRC)/,$(IDLE_ADDED))))
 
+# A copy is replaced only where its content changes, so that an unchanged source does not
+# redo the synthesis and the ECO behind it.
 $(IDLE_STAMP): eco/idle/rtl.patch eco/idle/tb.patch $(IDLE_RELEASED) $(wildcard rtl/macros/*.sv) tb/$(TOP)_tb.sv
-	rm -rf $(IDLE_SRC)
-	mkdir -p $(IDLE_SRC)
-	cp -r rtl tb $(IDLE_SRC)/
-	patch -s -p1 -d $(IDLE_SRC) < eco/idle/rtl.patch
-	test ! -s eco/idle/tb.patch || patch -s -p1 -d $(IDLE_SRC) < eco/idle/tb.patch
+	rm -rf $(IDLE_SRC).new
+	mkdir -p $(IDLE_SRC).new $(IDLE_SRC)
+	cp -r rtl tb $(IDLE_SRC).new/
+	patch -s -p1 -d $(IDLE_SRC).new < eco/idle/rtl.patch
+	test ! -s eco/idle/tb.patch || patch -s -p1 -d $(IDLE_SRC).new < eco/idle/tb.patch
+	cd $(IDLE_SRC).new && for file in $$(find rtl tb -type f); do \
+	  mkdir -p ../$$(basename $(IDLE_SRC))/$$(dirname $$file); \
+	  cmp -s $$file ../$$(basename $(IDLE_SRC))/$$file || cp $$file ../$$(basename $(IDLE_SRC))/$$file; \
+	done
+	rm -rf $(IDLE_SRC).new
 	touch $@
 
 $(filter-out $(IDLE_STAMP),$(IDLE_RTL)): $(IDLE_STAMP) ;

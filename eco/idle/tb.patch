@@ -1,0 +1,666 @@
+diff -ruN a/tb/whitefish_rbin_tb.sv b/tb/whitefish_rbin_tb.sv
+--- a/tb/whitefish_rbin_tb.sv
++++ b/tb/whitefish_rbin_tb.sv
+@@ -46,6 +46,18 @@
+   localparam int SWAP_G = 4;
+   localparam int SWAP_M = 5;
+ 
++  // idle_empty: A and B alone, then A, B and C, where B is an empty TU that
++  // closes no CTU and C closes the CTU
++  localparam int EMPTY_A_ALONE = 0;
++  localparam int EMPTY_B_ALONE = 1;
++  localparam int EMPTY_A = 2;
++  localparam int EMPTY_B = 3;
++  localparam int EMPTY_C = 4;
++
++  // idle_resets: each reset alone, held long enough for IDLE to settle
++  localparam int IDLE_CORE_RESET_CYCLES = 24;
++  localparam int IDLE_FABRIC_RESET_CYCLES = 6;
++
+   // The configuration is sent again only once the control port has seen the
+   // core reset end through a two-flop synchronizer on hclk, and it then
+   // passes two core flops, so no beat can be taken earlier than this.
+@@ -58,12 +70,13 @@
+   localparam logic [11:0] ADDR_CTU_NUMBER = 12'h00c;
+   localparam logic [11:0] ADDR_CTU_BINS = 12'h010;
+ 
+-  localparam logic [31:0] ID_VALUE = 32'h5242_0100;
++  localparam logic [31:0] ID_VALUE = 32'h5242_0101;
+   localparam logic [31:0] CONFIG_RESET = 32'h0000_00f1;
+ 
+   localparam int CORE_RESET_BIT = 0;
+   localparam int CONFIG_BUSY_BIT = 1;
+   localparam int CTU_SEEN_BIT = 2;
++  localparam int IDLE_BIT = 3;
+ 
+   localparam logic [2:0] SIZE_BYTE = 3'b000;
+   localparam logic [2:0] SIZE_HALF = 3'b001;
+@@ -585,6 +598,57 @@
+     end
+   end
+ 
++  // STATUS.IDLE scoreboard: the times at which each TU's first beat and last
++  // word were taken, in stream order, and the CTU closes since the core reset.
++  // A core reset ends every TU in flight at its first edge.
++  localparam int IDLE_HISTORY = 1024;
++
++  realtime tu_start_ns [IDLE_HISTORY];
++  realtime tu_end_ns [IDLE_HISTORY];
++  realtime ctu_close_ns [IDLE_HISTORY];
++  int tus_started = 0;
++  int tus_ended = 0;
++  int ctus_since_reset = 0;
++  realtime core_reset_ns = -1.0;
++  int first_tu_after_reset = 0;
++  logic idle_reset_seen = 1'b0;
++
++  // the number of the last CTU that CTU_NUMBER must have reached, after a
++  // STATUS read with IDLE 1 at ctu_floor_ns
++  int ctu_floor = 0;
++  realtime ctu_floor_ns = 0.0;
++
++  always @(posedge core_clk) begin : idle_scoreboard
++    if (!core_rst_n) begin
++      if (!idle_reset_seen) begin
++        core_reset_ns = $realtime;
++        for (int tu = tus_ended; tu < tus_started; tu++)
++          tu_end_ns[tu % IDLE_HISTORY] = $realtime;
++        tus_ended = tus_started;
++        first_tu_after_reset = tus_started;
++        ctus_since_reset = 0;
++        ctu_floor = 0;
++      end
++      idle_reset_seen <= 1'b1;
++    end else begin
++      idle_reset_seen <= 1'b0;
++      if (ac_valid === 1'b1 && ac_ready === 1'b1 && ac_tu_last === 1'b1) begin
++        if (tus_ended < tus_started) begin
++          tu_end_ns[tus_ended % IDLE_HISTORY] = $realtime;
++          tus_ended++;
++        end
++        if (expect_tu < tu_total && tu_rc_index[expect_tu] >= 0) begin
++          ctus_since_reset++;
++          ctu_close_ns[ctus_since_reset % IDLE_HISTORY] = $realtime;
++        end
++      end
++      if (q_valid && q_ready === 1'b1 && q_first) begin
++        tu_start_ns[tus_started % IDLE_HISTORY] = $realtime;
++        tus_started++;
++      end
++    end
++  end
++
+   // idle_swap events
+   logic swap_probe_on = 1'b0;
+   int e_word_cycle = -1;
+@@ -600,12 +664,126 @@
+   always @(posedge hclk)
+     hclk_rise_ns = $realtime;
+ 
++  // Lag of STATUS.IDLE after the first beat of a TU is taken (rise) and
++  // after the last word of the last TU in flight (fall), at the bench's own
++  // periods. The fall is shorter when no snapshot is owed, that is when no
++  // CTU has closed within the longer lag. A read inside the lag may return
++  // either value.
++  function automatic realtime idle_rise_ns();
++    return 3.0 * core_period_ns + 6.0 * FABRIC_HALF_NS;
++  endfunction
++
++  function automatic realtime idle_settle_ns();
++    return 2.0 * core_period_ns + 6.0 * FABRIC_HALF_NS;
++  endfunction
++
++  function automatic realtime idle_fall_ns();
++    return 8.0 * core_period_ns + 22.0 * FABRIC_HALF_NS;
++  endfunction
++
++  // newest CTU closed since the core reset at or before the given time, or 0
++  function automatic int ctu_closed_by(input realtime at);
++    int ctu;
++    ctu = ctus_since_reset;
++    while (ctu > 0 && ctu > ctus_since_reset - IDLE_HISTORY && ctu_close_ns[ctu % IDLE_HISTORY] > at)
++      ctu--;
++    return ctu;
++  endfunction
++
++  // newest TU whose first beat was taken at or before the given time, or -1
++  function automatic int tu_started_by(input realtime at);
++    int tu;
++    tu = tus_started - 1;
++    while (tu >= 0 && tu > tus_started - IDLE_HISTORY && tu_start_ns[tu % IDLE_HISTORY] > at)
++      tu--;
++    return tu;
++  endfunction
++
++  function automatic logic tu_in_flight(input int tu, input realtime at);
++    return tu >= 0 && (tu >= tus_ended || tu_end_ns[tu % IDLE_HISTORY] >= at);
++  endfunction
++
++  // STATUS.IDLE read at the end of an address phase at time at; edges counts
++  // the rising hclk edges since the fabric reset ended, -1 during it
++  function automatic void check_idle(input logic idle, input realtime at, input int edges);
++    int tu;
++    int ctu;
++
++    if ($isunknown(idle)) begin
++      report_error($sformatf("STATUS.IDLE unknown in the read at %0.3f ns", at));
++      return;
++    end
++
++    // the fabric reset value, in the first access after the reset
++    if (edges <= 0) begin
++      if (idle !== 1'b0)
++        report_error($sformatf("STATUS.IDLE 1 in the read at %0.3f ns, %s", at,
++                               edges < 0 ? "during the fabric reset" : "the first access after the fabric reset"));
++      return;
++    end
++
++    if (idle === 1'b1) begin
++      tu = tu_started_by(at - idle_rise_ns());
++      if (tu_in_flight(tu, at))
++        report_error($sformatf("STATUS.IDLE 1 in the read at %0.3f ns, with the TU whose first beat was taken at %0.3f ns %s",
++                               at, tu_start_ns[tu % IDLE_HISTORY],
++                               tu >= tus_ended ? "still in flight" : $sformatf("in flight until %0.3f ns", tu_end_ns[tu % IDLE_HISTORY])));
++
++      // CTU_NUMBER must have reached the last CTU closed before the lag,
++      // unless a fabric reset may have dropped its snapshot
++      ctu = ctu_closed_by(at - idle_rise_ns());
++      if (ctu > ctu_floor && ctu_close_ns[ctu % IDLE_HISTORY] > fabric_release_ns + idle_fall_ns()) begin
++        ctu_floor = ctu;
++        ctu_floor_ns = at;
++      end
++      return;
++    end
++
++    // the second access after a fabric reset may still read the reset value
++    if (edges == 1)
++      return;
++
++    if (core_reset_ns >= 0.0 && at >= core_reset_ns + core_period_ns + 6.0 * FABRIC_HALF_NS
++        && (first_tu_after_reset >= tus_started || tu_start_ns[first_tu_after_reset % IDLE_HISTORY] > at)) begin
++      report_error($sformatf("STATUS.IDLE 0 in the read at %0.3f ns, after the core reset at %0.3f ns with no first beat taken since",
++                             at, core_reset_ns));
++      return;
++    end
++    tu = tu_started_by(at);
++    ctu = ctu_closed_by(at);
++    if (!tu_in_flight(tu, at - idle_settle_ns()) && (ctu == 0 || ctu_close_ns[ctu % IDLE_HISTORY] < at - idle_fall_ns()))
++      report_error($sformatf("STATUS.IDLE 0 in the read at %0.3f ns, with no TU in flight since %0.3f ns (the last ended at %0.3f ns) and no CTU closed since %0.3f ns",
++                             at, at - idle_settle_ns(), tu >= 0 ? tu_end_ns[tu % IDLE_HISTORY] : 0.0, at - idle_fall_ns()));
++  endfunction
++
++  function automatic void check_ctu_floor(input logic [31:0] number);
++    if (number[15:0] < ctu_floor)
++      report_error($sformatf("CTU_NUMBER %0d after STATUS.IDLE read 1 at %0.3f ns, by when CTU %0d had closed",
++                             number[15:0], ctu_floor_ns, ctu_floor));
++  endfunction
++
+   // fabric checks, and the read data at the end of every data phase
+   logic fabric_checks_on = 1'b0;
+   logic data_phase = 1'b0;
+   logic [31:0] captured_rdata [16];
+   int captured_count = 0;
+ 
++  // address phase of the transfer in its data phase
++  logic [11:0] data_phase_addr = '0;
++  logic data_phase_write = 1'b0;
++  realtime data_phase_address_ns = 0.0;
++  int data_phase_fabric_edges = -1;
++  int fabric_edges = 0;
++  realtime fabric_release_ns = -1.0;
++
++  // latest STATUS and CTU_NUMBER reads, for the tests that poll
++  int status_seen_count = 0;
++  int idle_seen_count = 0;
++  logic [31:0] status_seen_data = '0;
++  realtime status_seen_ns = -1.0;
++  int number_seen_count = 0;
++  logic [31:0] number_seen_data = '0;
++
+   always @(posedge hclk) begin : fabric_monitor
+     if (!hresetn)
+       fabric_checks_on <= 1'b1;
+@@ -614,8 +792,35 @@
+     if (data_phase) begin
+       captured_rdata[captured_count % 16] <= ahb_hrdata;
+       captured_count <= captured_count + 1;
++      if (!data_phase_write && data_phase_addr[11:2] == ADDR_STATUS[11:2]) begin
++        check_idle(ahb_hrdata[IDLE_BIT], data_phase_address_ns, data_phase_fabric_edges);
++        status_seen_data = ahb_hrdata;
++        status_seen_ns = data_phase_address_ns;
++        status_seen_count++;
++        if (ahb_hrdata[IDLE_BIT] === 1'b1)
++          idle_seen_count++;
++      end
++      if (!data_phase_write && data_phase_addr[11:2] == ADDR_CTU_NUMBER[11:2]) begin
++        check_ctu_floor(ahb_hrdata);
++        number_seen_data = ahb_hrdata;
++        number_seen_count++;
++      end
+     end
+     data_phase <= ahb_hsel && ahb_htrans[1] && ahb_hready;
++    data_phase_addr <= ahb_haddr;
++    data_phase_write <= ahb_hwrite;
++    data_phase_address_ns <= $realtime;
++    data_phase_fabric_edges <= hresetn ? fabric_edges : -1;
++
++    // a fabric reset clears the snapshot registers
++    if (!hresetn) begin
++      fabric_edges <= 0;
++      ctu_floor = 0;
++    end else begin
++      if (fabric_edges == 0)
++        fabric_release_ns = $realtime;
++      fabric_edges <= fabric_edges + 1;
++    end
+   end
+ 
+   // AHB-Lite master: queued transfers go out back to back, each address
+@@ -690,7 +895,7 @@
+ 
+   task automatic read_status(output logic [31:0] status);
+     ahb_read(ADDR_STATUS, status);
+-    if (status[31:3] !== '0)
++    if (status[31:4] !== '0)
+       report_error($sformatf("STATUS reserved bits set: %08h", status));
+   endtask
+ 
+@@ -962,6 +1167,7 @@
+     run_ended = 1'b1;
+     $display("run %s: %0d words and %0d rc_ words checked, %0d rc_ words not required, %0d snapshot reads, %0d core cycles",
+              test_name, words_checked, rc_checked, rc_skipped, snapshot_reads, core_cycle);
++    $display("run %s: STATUS.IDLE checked in %0d reads, %0d of them 1", test_name, status_seen_count, idle_seen_count);
+     $display("FIGURE cycles %0d", core_cycle);
+     if (error_count == 0)
+       $display("BENCH PASS");
+@@ -1101,9 +1307,13 @@
+   endtask
+ 
+   task automatic test_workload();
+-    real span_ns;
+     start_run("workload");
+     finish_traffic();
++    workload_figures();
++  endtask
++
++  task automatic workload_figures();
++    real span_ns;
+     span_ns = real'(last_take_cycle - first_take_cycle) * core_period_ns;
+     if (span_ns <= 0.0) begin
+       report_error("workload: no time between the first and the last beat");
+@@ -1919,6 +2129,358 @@
+       report_error($sformatf("STATUS.CTU_SEEN clear at the end (STATUS %08h)", status));
+   endtask
+ 
++  // STATUS.IDLE runs
++  //
++  // Both resets again, with the bench's run state cleared, so that a run can
++  // take a new case as if from power-up.
++  task automatic reset_both();
++    @(negedge hclk);
++    hresetn = 1'b0;
++    @(negedge core_clk);
++    core_rst_n = 1'b0;
++    source_enable = 1'b0;
++    source_stop = MAX_BEATS;
++    sink_mode = SINK_OPEN;
++    restart_tu = 0;
++    rc_strict_tu = 0;
++    rc_mode = RC_ON;
++    config_rc_en = 1'b1;
++    snapshot_last = 0;
++    first_take_cycle = -1;
++    last_take_cycle = -1;
++    levels_taken = 0;
++    nonzero_taken = 0;
++    q_stall_cycles = 0;
++  endtask
++
++  // one hclk cycle of a read of addr, back to back with the one before;
++  // the caller stands on a falling hclk edge
++  task automatic poll_step(input logic [11:0] addr);
++    ahb_hsel = 1'b1;
++    ahb_htrans = TRANS_NONSEQ;
++    ahb_haddr = addr;
++    ahb_hwrite = 1'b0;
++    ahb_hsize = SIZE_WORD;
++    @(negedge hclk);
++  endtask
++
++  task automatic poll_end();
++    ahb_hsel = 1'b0;
++    ahb_htrans = TRANS_IDLE;
++    @(negedge hclk);
++  endtask
++
++  // STATUS read back to back while polling is set
++  logic polling = 1'b0;
++
++  task automatic poll_status();
++    @(negedge hclk);
++    while (polling)
++      poll_step(ADDR_STATUS);
++    poll_end();
++  endtask
++
++  // Polls STATUS until IDLE reads 1 in a read whose address phase ended
++  // after since, which must come within the fall lag. Returns the lag.
++  task automatic wait_idle(input realtime since, input string where, output realtime lag);
++    lag = -1.0;
++    while (lag < 0.0 && status_seen_ns <= since + idle_fall_ns()) begin
++      poll_step(ADDR_STATUS);
++      if (status_seen_ns > since && status_seen_data[IDLE_BIT] === 1'b1)
++        lag = status_seen_ns - since;
++    end
++    if (lag < 0.0)
++      report_error($sformatf("%s: STATUS.IDLE not read 1 within %0.3f ns of the last word taken at %0.3f ns",
++                             where, idle_fall_ns(), since));
++  endtask
++
++  function automatic realtime last_word_ns();
++    return tus_ended > 0 ? tu_end_ns[(tus_ended - 1) % IDLE_HISTORY] : 0.0;
++  endfunction
++
++  // STATUS read back to back for the given hclk cycles, none of which may
++  // return IDLE 1
++  task automatic expect_busy(input int cycles, input string where);
++    int ones;
++    ones = idle_seen_count;
++    repeat (cycles)
++      poll_step(ADDR_STATUS);
++    if (idle_seen_count != ones)
++      report_error($sformatf("%s: STATUS.IDLE read 1 in %0d of %0d reads with %0d TUs in flight", where,
++                             idle_seen_count - ones, cycles, tus_started - tus_ended));
++  endtask
++
++  // the source offers the TUs before stop with ac_ready low, and the
++  // engines are given time to code them before any word may leave
++  task automatic fill_core(input int stop, input string where);
++    int waited;
++    sink_mode = SINK_HELD;
++    source_stop = stop < tu_total ? tu_first_beat[stop] : beat_total;
++    waited = 0;
++    while ((source_offered < source_stop || q_valid) && waited < PROGRESS_LIMIT) begin
++      @(negedge core_clk);
++      waited++;
++    end
++    if (source_offered < source_stop || q_valid)
++      abort_run($sformatf("%s: beats up to TU %0d not taken with ac_ready held low", where, stop));
++    wait_core(4 * QUIET_CYCLES);
++  endtask
++
++  // ac_ready rises until the word before the given one is taken, so that
++  // the given word is presented and held
++  task automatic hold_word(input int word);
++    sink_mode = SINK_OPEN;
++    while (expect_word < word - 1)
++      @(negedge core_clk);
++    sink_mode = SINK_HELD;
++    wait_core(2);
++    if (expect_word != word || ac_valid !== 1'b1)
++      report_error($sformatf("stream word %0d not held (next word %0d, ac_valid %b)", word, expect_word, ac_valid));
++  endtask
++
++  // R28: an empty TU that closes no CTU leaves only with its TRAIL word.
++  // A and the empty B alone, then A, B and C, where ac_ready falls again once
++  // B's word is taken, so that C alone is in flight. Each last word is also
++  // held while presented, which must not count as taken.
++  task automatic test_idle_empty();
++    realtime lag;
++
++    reset_both();
++    load_case("idle_empty");
++    if (tu_total != 5 || !beat_memory[tu_first_beat[EMPTY_B_ALONE]][64] || !beat_memory[tu_first_beat[EMPTY_B]][64]
++        || tu_rc_index[EMPTY_B_ALONE] >= 0 || tu_rc_index[EMPTY_B] >= 0 || tu_rc_index[EMPTY_C] < 0 || tu_word_count[EMPTY_C] < 8)
++      abort_run("case idle_empty does not hold A and B, then A, B and C, as the bench expects");
++    $display("idle_empty: A %s, B %s", tu_text(EMPTY_A_ALONE), tu_text(EMPTY_B_ALONE));
++    $display("idle_empty: A %s, B %s, C %s", tu_text(EMPTY_A), tu_text(EMPTY_B), tu_text(EMPTY_C));
++    source_stop = 0;
++    release_resets();
++
++    // B alone behind A
++    fill_core(EMPTY_A, "idle_empty, A and B");
++    @(negedge hclk);
++    expect_busy(64, "idle_empty, A and B held");
++    hold_word(tu_first_word[EMPTY_B_ALONE]);
++    @(negedge hclk);
++    expect_busy(64, "idle_empty, B's word presented and held");
++    sink_mode = SINK_OPEN;
++    while (expect_tu < EMPTY_A)
++      poll_step(ADDR_STATUS);
++    wait_idle(last_word_ns(), "idle_empty, after B alone", lag);
++    if (lag >= 0.0)
++      $display("idle_empty: IDLE read 1 %0.3f ns after B's word, alone behind A", lag);
++    repeat (32)
++      poll_step(ADDR_STATUS);
++    poll_end();
++
++    // A, B and C, then C alone
++    fill_core(tu_total, "idle_empty, A, B and C");
++    @(negedge hclk);
++    expect_busy(64, "idle_empty, A, B and C held");
++    sink_mode = SINK_OPEN;
++    while (expect_tu < EMPTY_C)
++      poll_step(ADDR_STATUS);
++    sink_mode = SINK_HELD;
++    poll_step(ADDR_STATUS);
++    poll_step(ADDR_STATUS);
++    if (expect_word >= word_total)
++      report_error("idle_empty: C left at once after B's word");
++    expect_busy(64, "idle_empty, C held after B's word");
++    poll_end();
++    hold_word(word_total - 1);
++    @(negedge hclk);
++    expect_busy(64, "idle_empty, C's last word presented and held");
++    sink_mode = SINK_OPEN;
++    while (expect_word < word_total)
++      poll_step(ADDR_STATUS);
++    wait_idle(last_word_ns(), "idle_empty, after C", lag);
++    if (lag >= 0.0)
++      $display("idle_empty: IDLE read 1 %0.3f ns after C's last word", lag);
++    poll_end();
++    finish_traffic();
++  endtask
++
++  // R29: the stream ends in CTU closes on back-to-back words. STATUS and
++  // CTU_NUMBER alternate on the bus, and the CTU_NUMBER read that follows the
++  // first STATUS read with IDLE 1 must name the last CTU closed. The reads go
++  // on for a while after it. The second pass starts with CTU_NUMBER, so that
++  // the STATUS reads take the other cycles.
++  task automatic test_idle_close();
++    realtime since;
++    realtime lag;
++    int number_base;
++    logic found;
++    logic done;
++    int step;
++    int after;
++
++    for (int pass = 0; pass < 2; pass++) begin
++      reset_both();
++      load_case("idle_close");
++      if (tu_total < 4 || tu_rc_index[tu_total - 1] < 0 || tu_rc_index[tu_total - 2] < 0 || tu_rc_index[tu_total - 3] < 0)
++        abort_run("case idle_close does not end in three CTU closes");
++      source_stop = 0;
++      release_resets();
++      fill_core(tu_total, "idle_close");
++
++      @(negedge hclk);
++      sink_mode = SINK_OPEN;
++      since = -1.0;
++      found = 1'b0;
++      done = 1'b0;
++      number_base = 0;
++      lag = 0.0;
++      step = pass;
++      after = 0;
++      while (after < 16) begin
++        if (done)
++          after++;
++        poll_step(step % 2 == 0 ? ADDR_STATUS : ADDR_CTU_NUMBER);
++        step++;
++        if (since < 0.0 && expect_word >= word_total)
++          since = last_word_ns();
++        if (!found && since >= 0.0 && status_seen_ns > since && status_seen_data[IDLE_BIT] === 1'b1) begin
++          found = 1'b1;
++          lag = status_seen_ns - since;
++          number_base = number_seen_count;
++        end
++        if (found && !done && number_seen_count > number_base) begin
++          done = 1'b1;
++          if (number_seen_data[15:0] != ctus_closed)
++            report_error($sformatf("idle_close: CTU_NUMBER %0d in the read after the first STATUS.IDLE of 1, with %0d CTUs closed",
++                                   number_seen_data[15:0], ctus_closed));
++          $display("idle_close, pass %0d: IDLE read 1 %0.3f ns after the last word; CTU_NUMBER %0d of %0d CTUs closed",
++                   pass, lag, number_seen_data[15:0], ctus_closed);
++        end
++        if (since >= 0.0 && !found && !done && status_seen_ns > since + idle_fall_ns()) begin
++          report_error($sformatf("idle_close: STATUS.IDLE not read 1 within %0.3f ns of the last word", idle_fall_ns()));
++          done = 1'b1;
++        end
++      end
++      poll_end();
++      finish_traffic();
++      if (ctu_close_ns[ctus_since_reset % IDLE_HISTORY] - ctu_close_ns[(ctus_since_reset - 2) % IDLE_HISTORY]
++          > 2.5 * core_period_ns)
++        report_error("idle_close: the last three CTUs did not close on back-to-back words");
++    end
++  endtask
++
++  // Each reset alone in mid-traffic, the core reset and then the fabric
++  // reset, with STATUS read back to back around and during them and in the
++  // first access after each ends.
++  task automatic test_idle_resets();
++    int restart;
++    int ones;
++    realtime release_ns;
++    realtime lag;
++
++    reset_both();
++    start_run("reset");
++
++    // core reset
++    wait_tus_started(tu_total / 4);
++    restart = first_ctu_start(tu_total / 2);
++    if (restart >= tu_total - 8)
++      abort_run("idle_resets: no CTU boundary left to restart at");
++    polling = 1'b1;
++    fork
++      poll_status();
++      begin
++        wait_core(16);
++        $display("idle_resets: core reset after %0d words with %0d TUs in flight, restart at TU %0d", expect_word,
++                 tus_started - tus_ended, restart);
++        @(negedge core_clk);
++        core_rst_n = 1'b0;
++        restart_tu = restart;
++        rc_strict_tu = restart;
++        snapshot_last = 0;
++        ones = idle_seen_count;
++        wait_core(IDLE_CORE_RESET_CYCLES);
++        core_rst_n = 1'b1;
++        release_ns = $realtime;
++        if (idle_seen_count == ones)
++          report_error("idle_resets: STATUS.IDLE never read 1 during the core reset");
++        while (status_seen_ns <= release_ns)
++          @(negedge hclk);
++        if (status_seen_data[IDLE_BIT] !== 1'b1)
++          report_error($sformatf("idle_resets: STATUS %08h in the first access after the core reset", status_seen_data));
++        wait_core(32);
++        polling = 1'b0;
++      end
++    join
++    wait_ready();
++
++    // fabric reset
++    wait_tus_started(restart + 8);
++    polling = 1'b1;
++    fork
++      poll_status();
++      begin
++        repeat (8) @(negedge hclk);
++        $display("idle_resets: fabric reset after %0d words with %0d TUs in flight", expect_word, tus_started - tus_ended);
++        hresetn = 1'b0;
++        repeat (IDLE_FABRIC_RESET_CYCLES) @(negedge hclk);
++        polling = 1'b0;
++      end
++    join
++    hresetn = 1'b1;
++    queue_transfer(1'b0, ADDR_STATUS, '0, SIZE_WORD);
++    queue_transfer(1'b0, ADDR_CTU_NUMBER, '0, SIZE_WORD);
++    queue_transfer(1'b0, ADDR_CTU_BINS, '0, SIZE_WORD);
++    queue_transfer(1'b0, ADDR_ID, '0, SIZE_WORD);
++    queue_transfer(1'b0, ADDR_CONFIG, '0, SIZE_WORD);
++    queue_transfer(1'b0, ADDR_STATUS, '0, SIZE_WORD);
++    queue_transfer(1'b0, ADDR_STATUS, '0, SIZE_WORD);
++    run_transfers();
++    if (transfer_rdata[0][IDLE_BIT] !== 1'b0)
++      report_error($sformatf("idle_resets: STATUS %08h in the first access after the fabric reset", transfer_rdata[0]));
++    if (transfer_rdata[1] !== '0 || transfer_rdata[2] !== '0)
++      report_error($sformatf("idle_resets: CTU_NUMBER %08h CTU_BINS %08h right after the fabric reset", transfer_rdata[1],
++                             transfer_rdata[2]));
++    if (transfer_rdata[3] !== ID_VALUE)
++      report_error($sformatf("idle_resets: ID %08h after the fabric reset", transfer_rdata[3]));
++    if (transfer_rdata[4] !== CONFIG_RESET)
++      report_error($sformatf("idle_resets: CONFIG %08h after the fabric reset, expected its reset value", transfer_rdata[4]));
++    if (expect_word >= word_total)
++      report_error("idle_resets: traffic ended before the fabric reset did");
++
++    // to the end of the stream
++    @(negedge hclk);
++    while (expect_word < word_total)
++      poll_step(ADDR_STATUS);
++    wait_idle(last_word_ns(), "idle_resets, at the end", lag);
++    poll_end();
++    finish_traffic();
++    expect_final_snapshot();
++  endtask
++
++  // The workload with STATUS read back to back throughout, and its figures
++  task automatic test_idle_poll();
++    realtime lag;
++    int reads;
++    int ones;
++
++    reset_both();
++    start_run("workload");
++    reads = status_seen_count;
++    ones = idle_seen_count;
++    @(negedge hclk);
++    while (expect_word < word_total)
++      poll_step(ADDR_STATUS);
++    wait_idle(last_word_ns(), "idle_poll", lag);
++    poll_end();
++    $display("idle_poll: %0d STATUS reads, %0d with IDLE 1; IDLE read 1 %0.3f ns after the last word (bound %0.3f ns)",
++             status_seen_count - reads, idle_seen_count - ones, lag, idle_fall_ns());
++    finish_traffic();
++    workload_figures();
++  endtask
++
++  task automatic test_idle();
++    test_idle_empty();
++    test_idle_close();
++    test_idle_resets();
++    test_idle_poll();
++  endtask
++
+   initial begin : test_sequence
+     if (!$value$plusargs("test=%s", test_name))
+       abort_run("no +test given");
+@@ -1944,7 +2506,15 @@
+       "core_reset": test_core_reset();
+       "fabric_reset": test_fabric_reset();
+       "empty_ctu": test_empty_ctu();
+-      "regs": test_regs();
++      "regs": begin
++        test_regs();
++        test_idle();
++      end
++      "idle": test_idle();
++      "idle_empty": test_idle_empty();
++      "idle_close": test_idle_close();
++      "idle_resets": test_idle_resets();
++      "idle_poll": test_idle_poll();
+       default: abort_run($sformatf("unknown test %s", test_name));
+     endcase
+     end_run();

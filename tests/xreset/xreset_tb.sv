@@ -27,6 +27,10 @@ module xreset_tb;
   localparam logic [11:0] ADDR_CTU_BINS = 12'h010;
   localparam logic [31:0] ID_VALUE = 32'h5242_0100;
 
+  // +idle: the revised design, with STATUS.IDLE and its own ID
+  localparam logic [31:0] IDLE_ID_VALUE = 32'h5242_0101;
+  localparam int IDLE_BIT = 3;
+
   typedef enum int {
     KNOWN_IN_START_RESET,
     CORE_CONTROLS,
@@ -40,6 +44,9 @@ module xreset_tb;
     CLEAN_STREAM,
     CORE_RESET_STREAM,
     FABRIC_RESET_STREAM,
+    STATUS_AFTER_RESET,
+    IDLE_AFTER_FABRIC_RESET,
+    IDLE_IN_CORE_RESET,
     CHECK_COUNT
   } check_t;
 
@@ -141,11 +148,24 @@ module xreset_tb;
 
   // check bookkeeping
   string check_name [CHECK_COUNT];
+  bit    applies [CHECK_COUNT];
   int    samples [CHECK_COUNT];
   int    faults [CHECK_COUNT];
   int    printed = 0;
 
+  bit          idle_design = 1'b0;
+  logic [31:0] id_value = ID_VALUE;
+
   initial begin
+    idle_design = $test$plusargs("idle");
+    if (idle_design) begin
+      id_value = IDLE_ID_VALUE;
+    end
+    for (int check = 0; check < CHECK_COUNT; check++) begin
+      applies[check] = 1'b1;
+    end
+    applies[IDLE_AFTER_FABRIC_RESET] = idle_design;
+    applies[IDLE_IN_CORE_RESET] = idle_design;
     check_name[KNOWN_IN_START_RESET] = "controls known before the start reset ends";
     check_name[CORE_CONTROLS]       = "q_ready, ac_valid, ac_tu_last, rc_valid known";
     check_name[FABRIC_CONTROLS]     = "ahb_hreadyout, ahb_hresp known";
@@ -153,11 +173,14 @@ module xreset_tb;
     check_name[AC_DATA_KNOWN]       = "ac_data known while ac_valid";
     check_name[RC_DATA_KNOWN]       = "rc_data known while rc_valid";
     check_name[READ_DATA_KNOWN]     = "ahb_hrdata known in every read";
-    check_name[ID_READ]             = "ID reads 0x52420100";
+    check_name[ID_READ]             = $sformatf("ID reads 0x%08h", id_value);
     check_name[READY_AFTER_RESET]   = "q_ready rises after each core reset";
     check_name[CLEAN_STREAM]        = "case stream after the start reset";
     check_name[CORE_RESET_STREAM]   = "case stream around a core reset";
     check_name[FABRIC_RESET_STREAM] = "case stream across a fabric reset";
+    check_name[STATUS_AFTER_RESET]  = "STATUS known after each reset";
+    check_name[IDLE_AFTER_FABRIC_RESET] = "IDLE 0 in the first access after the fabric reset";
+    check_name[IDLE_IN_CORE_RESET]  = "IDLE 1 once the core reset has been held";
   end
 
   function automatic void record(check_t check, bit good, string text);
@@ -351,7 +374,7 @@ module xreset_tb;
     data = ahb_hrdata;
     record(READ_DATA_KNOWN, !$isunknown(data), $sformatf("read of %03h gives %h", address, data));
     if (address == ADDR_ID) begin
-      record(ID_READ, data === ID_VALUE, $sformatf("ID reads %h", data));
+      record(ID_READ, data === id_value, $sformatf("ID reads %h", data));
     end
   endtask
 
@@ -364,21 +387,58 @@ module xreset_tb;
     ahb_read(ADDR_CTU_BINS, data);
   endtask
 
+  task automatic read_status(string when, output logic [31:0] data);
+    ahb_read(ADDR_STATUS, data);
+    record(STATUS_AFTER_RESET, !$isunknown(data), $sformatf("STATUS reads %h %s", data, when));
+  endtask
+
+  // IDLE reads 1 once one core and three hclk cycles have passed since the
+  // first edge of the core reset
   task automatic core_reset_pulse();
     logic [31:0] data;
+    realtime     reset_ns;
     feed_stop = 1'b1;
     @(posedge core_clk);
     core_rst_n <= 1'b0;
+    reset_ns = $realtime + 2.0 * core_half_ns;
     ahb_read(ADDR_STATUS, data);
+    while ($realtime < reset_ns + 2.0 * core_half_ns + 4.0 * FABRIC_HALF_NS) begin
+      @(posedge hclk);
+    end
+    read_status("during the core reset", data);
+    if (idle_design) begin
+      record(IDLE_IN_CORE_RESET, data[IDLE_BIT] === 1'b1, $sformatf("STATUS reads %h during the core reset", data));
+    end
     repeat (CORE_PULSE_CYCLES) @(posedge core_clk);
     core_rst_n <= 1'b1;
+    read_status("after the core reset", data);
   endtask
 
+  // the first access after the fabric reset: its address phase ends at the
+  // first hclk edge with hresetn high
   task automatic fabric_reset_pulse();
+    logic [31:0] data;
     @(posedge hclk);
     hresetn <= 1'b0;
     repeat (FABRIC_PULSE_CYCLES) @(posedge hclk);
     hresetn <= 1'b1;
+    ahb_hsel <= 1'b1;
+    ahb_haddr <= ADDR_STATUS;
+    ahb_htrans <= 2'b10;
+    ahb_hwrite <= 1'b0;
+    ahb_hsize <= 3'b010;
+    @(posedge hclk);
+    ahb_hsel <= 1'b0;
+    ahb_haddr <= '0;
+    ahb_htrans <= 2'b00;
+    @(posedge hclk);
+    data = ahb_hrdata;
+    record(READ_DATA_KNOWN, !$isunknown(data), $sformatf("read of %03h gives %h", ADDR_STATUS, data));
+    record(STATUS_AFTER_RESET, !$isunknown(data), $sformatf("STATUS reads %h after the fabric reset", data));
+    if (idle_design) begin
+      record(IDLE_AFTER_FABRIC_RESET, data[IDLE_BIT] === 1'b0,
+             $sformatf("STATUS reads %h in the first access after the fabric reset", data));
+    end
   endtask
 
   task automatic report();
@@ -386,6 +446,9 @@ module xreset_tb;
     int failed = 0;
     for (int check = 0; check < CHECK_COUNT; check++) begin
       bit good;
+      if (!applies[check]) begin
+        continue;
+      end
       good = samples[check] > 0 && faults[check] == 0;
       $display("%s: %0d samples, %0d faults, %s", check_name[check], samples[check], faults[check],
                good ? "passed" : "FAILED");
@@ -419,6 +482,7 @@ module xreset_tb;
              fabric_unknown_edge);
     record(KNOWN_IN_START_RESET, core_unknown_edge < core_edges && fabric_unknown_edge < fabric_edges,
            $sformatf("unknown until core edge %0d and hclk edge %0d", core_unknown_edge, fabric_unknown_edge));
+    read_status("after the start reset", data);
     read_all();
     wait_ready();
 
