@@ -281,7 +281,8 @@ holds no work, and read ID as 0x5242_0101 (*Whitefish-RBIN interface*, Idle
 status). Each is a released level after a functional ECO on its routed
 database. Integration should take ``whitefish_rbin_idle`` in place of the
 kit-update level, and ``whitefish_rbin_1ghz_idle`` in place of the 1.0 GHz
-grade.
+grade, from the release that first holds them (release 1.3). The views are
+written by ``make idle-views-idle`` and ``make idle-views-1ghz-idle``.
 
 .. table:: Revised levels
 
@@ -303,8 +304,10 @@ level drops into the same place of the chip. Inside the block ``ac_ready``
 drives one more flop pin. The new core flops join core segments of the scan
 chains and the two synchronizer flops join the ``hclk`` segment, so the chain
 lengths change slightly. The figures on this page (insertion delays, IR drop,
-power and chain lengths) were measured on the released levels, and the
-revised levels' run record gives their own.
+power and chain lengths) were measured on the released levels. On the
+revised levels the chains hold 2,908 to 2,919 flops, the IR drop and the
+clock insertion are those of the released levels to within 0.01% and 1 ps,
+and the power rises by 0.02 mW (runs V1 and V2).
 
 Use of the idle bit
 -------------------
