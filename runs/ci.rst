@@ -3,6 +3,52 @@ CI run time
 ===========
 
 ``make test`` was run from a clean clone, through ``.ci/run`` with an empty
+``HOME``, at commit d2238e9, while the whole sign-off runs of both revised
+levels (6 and 5 threads), their views and two DRC draws ran on the same
+machine. Every step passed, in 21 min 59 s in all, the package update
+included. ``make test`` now runs four chains side by side, each step alone
+in its chain at 4 threads, so the machine was loaded well past its 15 cores
+for most of the run, and one of those sign-off runs was stopped by the
+machine's memory limit while it ran.
+
+.. table:: Wall time of each step at d2238e9, by chain
+
+   ===================================  ========  =========================
+   Step                                 Time (s)  Chain
+   ===================================  ========  =========================
+   model tests                          23        800 MHz function checks
+   lock, design, bench and mutants      1,079     800 MHz function checks
+   four-state reset simulation          1         800 MHz function checks
+   synthesis                            30        800 MHz layout
+   layout through placement             171       800 MHz layout
+   equivalence of the placed netlist    84        800 MHz layout
+   scan shift simulation                54        800 MHz layout
+   early sign-off on the placed DEF     966       800 MHz layout
+   floorplan, scan and feed points      7         800 MHz layout
+   grade: lock, design, bench, 1.0 ns   106       1.0 GHz grade
+   grade: synthesis and placement       205       1.0 GHz grade
+   grade: floorplan check               17        1.0 GHz grade
+   grade: floorplan check, bad input    10        1.0 GHz grade
+   grade: early sign-off, placed DEF    972       1.0 GHz grade
+   revised 800 MHz: lock, design,       128       revised levels
+   bench at 1.25 ns
+   revised 1.0 GHz: lock, design,       164       revised levels
+   bench at 1.0 ns
+   revised 800 MHz: early sign-off      520       revised levels
+   on the synthesized netlist
+   revised 1.0 GHz: early sign-off      334       revised levels
+   on the synthesized netlist
+   ===================================  ========  =========================
+
+The longest chain, the 800 MHz layout, took 1,312 s, and the grade's 1,310 s.
+The early sign-off of the grade's placed DEF and the revised levels' steps
+are new in this run. CI does not lay the revised levels out, so their early
+sign-off reads their synthesized netlists, where no taps are judged.
+
+Run at daeeb07
+==============
+
+``make test`` was run from a clean clone, through ``.ci/run`` with an empty
 ``HOME``, at commit daeeb07, while the release 1.2 run used 6 threads for the
 800 MHz sign-off and 5 for the grade's on the same machine. Every step passed,
 in 22 min 23 s in all, the package update included. Each step used at most 4
