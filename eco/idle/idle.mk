@@ -162,10 +162,10 @@ idle-check: $(IDLE_RESULTS)/6_final.def
 	$(PYTHON) scripts/eco_check.py --frozen $(IDLE_START)/6_final.def --eco $(IDLE_RESULTS)/6_final.def \
 	  --banned $(IDLE_KIT)/banned.txt --max-changed 0.01
 
-# the same check on a bad input: the revised DEF with one instance turned into a banned cell
+# the same check on a bad input: the revised DEF with its first added gate turned into a banned cell
 idle-fault: $(IDLE_RESULTS)/6_final.def
 	mkdir -p $(BUILD)/fault
-	sed -E '0,/^    - idle_eco_0 [A-Za-z0-9_]+ /s//    - idle_eco_0 AOI33xp33_ASAP7_75t_R /' $(IDLE_RESULTS)/6_final.def \
+	sed -E '0,/^    - (idle_eco_[0-9]+) [A-Za-z0-9_]+ /s//    - \1 AOI33xp33_ASAP7_75t_R /' $(IDLE_RESULTS)/6_final.def \
 	  > $(BUILD)/fault/banned.def
 	! $(PYTHON) scripts/eco_check.py --frozen $(IDLE_START)/6_final.def --eco $(BUILD)/fault/banned.def \
 	  --banned $(IDLE_KIT)/banned.txt --max-changed 0.01 > $(BUILD)/fault/idle_check.txt
