@@ -166,7 +166,7 @@ which gives the revised levels ``whitefish_rbin_idle`` and
 ``whitefish_rbin_1ghz_idle``, against the requirements and the released RTL
 and layouts. Each was fixed in the plan, and the RTL patch follows the fixes.
 Their tests are bench runs of the patched testbench and the revised levels'
-sign-off, none of which has run yet, so every finding is open.
+sign-off, which ran in runs V1 and V2 at commit d2238e9.
 
 .. list-table:: Findings of the STATUS.IDLE ECO plan
    :header-rows: 1
@@ -181,19 +181,19 @@ sign-off, none of which has run yet, so every finding is open.
      - high
      - The count beside the crossings tapped far registers directly, the output stage at the inner corner for the fall event and the distributor at the west edge for the rise event. With no repair, the long taps load the ``ac_`` registers, whose paths stand under the 440 ps port budget. Two extra idle terms, no TU taken in part and no ``rc_`` word driven, added nothing and tapped ``rc_valid`` as well.
      - Each event is a new flop beside the register that records it, fed from existing registers only, and the events reach the count through buffers or one more flop counted in the lag. Repair is limited to new cells, and the path slack of the tapped registers is reported at SS and FF before and after the ECO. The two extra terms are dropped.
-     - Both ECO levels' whole sign-off, with the slack before and after in the run record. Open, not yet run.
+     - Both ECO levels' whole sign-off, with the slack before and after in the run record. Closed: SIGNOFF PASS in V1 and V2; every tapped path met before and after, the worst loss 4.1 ps on ``ac_ready`` at 1.0 GHz (+48.5 ps).
    * - R28
      - medium
      - The count also fell when a TU "leaves with no ``ac_`` word", which reads as the hand-over of a non-closing empty TU. TU A, empty TU B and TU C give 3, then 2 at B's hand-over, then 1 and 0 at A's and B's last words, so IDLE reads 1 while C is in its engine, and a core reset then drops C. With B alone behind A the count wraps below zero and IDLE stays 0.
      - The only fall is the take of a word with ``ac_tu_last``. Every TU gives such a word, an empty TU a word that holds only its TRAIL.
-     - A bench run with a non-closing empty TU between two TUs while ``ac_ready`` is held low, IDLE checked against the scoreboard. Open, not yet run.
+     - A bench run with a non-closing empty TU between two TUs while ``ac_ready`` is held low, IDLE checked against the scoreboard. Closed: ``idle_empty`` passes at both periods and fails on the RTL with the empty TU's hand-over counted as a fall.
    * - R29
      - medium
      - IDLE rose before the last CTU's snapshot had crossed. With two CTU closes at the end of a stream the second snapshot lands about 16 core cycles after the last word and IDLE rises after about 9, so a CTU_NUMBER read after IDLE returns the older CTU, and a core reset taken on IDLE loses the last snapshot.
      - The core's idle register also needs the snapshot handshake acknowledged and no CTU closed since the last snapshot was sent.
-     - A bench end with back-to-back CTU closes that reads CTU_NUMBER in the first cycle that IDLE reads 1. Open, not yet run.
+     - A bench end with back-to-back CTU closes that reads CTU_NUMBER in the first cycle that IDLE reads 1. Closed: ``idle_close`` passes at both periods and fails on the RTL without the snapshot terms.
    * - R30
      - medium
      - The new flops were to go on "the chain that ends nearest" and "the nearest clock-tree leaf", which ignores domains and gating. The nearest chain end can be the ``hclk`` segment behind the lockup latch at the south edge, and the nearest leaf a gated engine leaf, on which the count misses events.
      - Core flops go on an ungated ``core_clk`` leaf and into a core segment of a scan chain ahead of any lockup latch. The synchronizer flops go on an ``hclk`` leaf in the ``hclk`` segment.
-     - Shift-mode hold in both ECO levels' sign-off, and the scan shift simulation on both ECO netlists. Open, not yet run.
+     - Shift-mode hold in both ECO levels' sign-off, and the scan shift simulation on both ECO netlists. Closed: shift-mode hold +5.5 and +6.9 ps at FF, and every bit returned through all eight chains of both netlists.

@@ -30,6 +30,8 @@ is in this folder, named in the last column.
    S4   4a71dff  synthesis, 1 GHz  (-60)   --   --    --        --       10,797  signoff_g1.rst
    G1   4a71dff  GDS and sign-off  +52.6   0    +6.9  0         0 (518)  13,768  signoff_g1.rst
    R3   f010bf4  release runs      +52.6   0    +6.9  0         0 (518)  13,768  release_1_2.rst
+   V1   d2238e9  ECO and sign-off  +100.3  0    +5.5  --        0 (518)  13,731  signoff_v1.rst
+   V2   d2238e9  ECO and sign-off  +48.5   0    +6.9  --        0 (518)  13,782  signoff_v1.rst
    ===  =======  ================  ======  ===  ====  ========  =======  ======  ==============
 
 The synthesis slack in parentheses is synthesis's own layout estimate. The
@@ -50,4 +52,6 @@ S4 and G1 are the 1.0 GHz grade, whose slack is against 1,000 ps and whose
 wires carry the kit update's raised capacitance from synthesis on. G1's
 sign-off ran in two parts on one layout (``signoff_g1.rst``). R3 is release
 1.2, which rebuilt all three levels and signed each off in one run; its row
-lists the grade's figures, and the 800 MHz levels' equal R2's.
+lists the grade's figures, and the 800 MHz levels' equal R2's. V1 and V2
+are the STATUS.IDLE functional ECO on the routed databases of the released
+kit-update level and grade, each row that revised level's whole sign-off.
