@@ -166,6 +166,35 @@ four-state reset simulation with STATUS read after each reset (``+idle``),
 the scan shift through every chain of the revised netlist, and the clock
 report (skew 33.0 and 31.7 ps at SS).
 
+DRC windows over the notch pins
+===============================
+
+Sign-off's DRC deck judges 107 of the die's 532 windows, drawn by a seed,
+and the 259 ``ac_`` pins lie in 17 of them (``signoff_f6.rst``). A window
+counts as judged over the pins when its GDS holds the pin shape of every
+``ac_`` pin in it. The deck ran with seed 0 in V1's and V2's whole runs,
+and then with ``signoff run ... --only drc --seed N`` for seeds 1 and 2 on
+both revised levels, and for seeds 6, 7, 14, 46 and 48 on the released
+grade's layout, each with its own ``--out``.
+
+.. table:: Windows over the notch pins judged whole (column, row)
+
+   =================  ==============  ====================================================  ===========  =======
+   Layout             Seeds           Windows judged whole                                  Pins judged  Verdict
+   =================  ==============  ====================================================  ===========  =======
+   V1 (800 MHz)       0, 1, 2         (16, 9), (16, 11), (16, 13), (17, 9), (18, 9),        139 of 259   passed
+                                      (20, 9), (21, 9), (22, 9)
+   V2 (1.0 GHz)       0, 1, 2         the same eight                                        139 of 259   passed
+   released grade     0, 1, 2, 6, 7,  the same eight and (16, 10), (16, 12), (16, 14),      228 of 259   passed
+                      14, 46, 48      (16, 16), (19, 9), (24, 9)
+   =================  ==============  ====================================================  ===========  =======
+
+The corner window (16, 9), which holds ``ac_ready`` and the fall event's new
+register and buffer beside it, was judged on both revised levels. Every run
+passed with no judged marker. On the revised levels the windows that only
+seeds 6 to 51 draw were not drawn, and on the grade (16, 15), (16, 17) and
+(23, 9) stay undrawn; the last two were never drawn on any layout.
+
 Not run or not checked
 ======================
 
@@ -176,6 +205,8 @@ Not run or not checked
   upper limits only. The branch of the IDLE check for a read during a fabric
   reset was never seen to fail on its own, because the read data is gated to
   0 then.
-* The DRC deck judged its sample of 107 windows of seed 0 on each layout.
+* The DRC deck judged its sample of 107 windows of seed 0 on each layout in
+  the whole runs, and seeds 1 and 2 over the notch pins (above). Nine of the
+  17 windows over the notch pins were not drawn on the revised levels.
 * The SRAMs' typical-only views make every figure that rests on them an
   estimate.
