@@ -174,7 +174,7 @@ and the 259 ``ac_`` pins lie in 17 of them (``signoff_f6.rst``). A window
 counts as judged over the pins when its GDS holds the pin shape of every
 ``ac_`` pin in it. The deck ran with seed 0 in V1's and V2's whole runs,
 and then with ``signoff run ... --only drc --seed N`` for seeds 1 and 2 on
-both revised levels, and for seeds 6, 7, 14, 46 and 48 on the released
+both revised levels, and for seeds 6, 7, 14, 46, 48 and 51 on the released
 grade's layout, each with its own ``--out``.
 
 .. table:: Windows over the notch pins judged whole (column, row)
@@ -185,15 +185,18 @@ grade's layout, each with its own ``--out``.
    V1 (800 MHz)       0, 1, 2         (16, 9), (16, 11), (16, 13), (17, 9), (18, 9),        139 of 259   passed
                                       (20, 9), (21, 9), (22, 9)
    V2 (1.0 GHz)       0, 1, 2         the same eight                                        139 of 259   passed
-   released grade     0, 1, 2, 6, 7,  the same eight and (16, 10), (16, 12), (16, 14),      228 of 259   passed
-                      14, 46, 48      (16, 16), (19, 9), (24, 9)
+   released grade     0, 1, 2, 6, 7,  the same eight and (16, 10), (16, 12), (16, 14),      243 of 259   passed
+                      14, 46, 48, 51  (16, 15), (16, 16), (19, 9), (24, 9)
    =================  ==============  ====================================================  ===========  =======
 
 The corner window (16, 9), which holds ``ac_ready`` and the fall event's new
 register and buffer beside it, was judged on both revised levels. Every run
 passed with no judged marker. On the revised levels the windows that only
-seeds 6 to 51 draw were not drawn, and on the grade (16, 15), (16, 17) and
-(23, 9) stay undrawn; the last two were never drawn on any layout.
+seeds 6 to 51 draw were not drawn, and on the grade (16, 17) and (23, 9)
+stay undrawn, as on every layout so far, so ``ac_data[104]`` to
+``ac_data[118]`` and ``ac_data[255]`` were not judged there. The grade's
+pin count is of the pins in windows judged whole; seeds 101 to 130 were
+started and stopped once drawn, and none drew either of the two.
 
 Not run or not checked
 ======================
