@@ -10,17 +10,10 @@ IDLE_RTL := $(IDLE_SRC)/rtl/rbin_pkg.sv $(filter-out %/rbin_pkg.sv,$(sort \
 
 # A copy is replaced only where its content changes, so that an unchanged source does not
 # redo the synthesis and the ECO behind it.
-$(IDLE_STAMP): eco/idle/rtl.patch eco/idle/tb.patch $(IDLE_RELEASED) $(wildcard rtl/macros/*.sv) tb/$(TOP)_tb.sv
-	rm -rf $(IDLE_SRC).new
-	mkdir -p $(IDLE_SRC).new $(IDLE_SRC)
-	cp -r rtl tb $(IDLE_SRC).new/
-	patch -s -p1 -d $(IDLE_SRC).new < eco/idle/rtl.patch
-	test ! -s eco/idle/tb.patch || patch -s -p1 -d $(IDLE_SRC).new < eco/idle/tb.patch
-	cd $(IDLE_SRC).new && for file in $$(find rtl tb -type f); do \
-	  mkdir -p ../$$(basename $(IDLE_SRC))/$$(dirname $$file); \
-	  cmp -s $$file ../$$(basename $(IDLE_SRC))/$$file || cp $$file ../$$(basename $(IDLE_SRC))/$$file; \
-	done
-	rm -rf $(IDLE_SRC).new
+$(IDLE_STAMP): eco/idle/rtl.patch eco/idle/tb.patch eco/idle/sources.sh $(IDLE_RELEASED) $(wildcard rtl/macros/*.sv) \
+		tb/$(TOP)_tb.sv
+	@mkdir -p $(dir $(IDLE_SRC))
+	flock $(IDLE_SRC).lock sh eco/idle/sources.sh $(IDLE_SRC)
 	touch $@
 
 $(filter-out $(IDLE_STAMP),$(IDLE_RTL)): $(IDLE_STAMP) ;
