@@ -281,7 +281,7 @@ holds no work, and read ID as 0x5242_0101 (*Whitefish-RBIN interface*, Idle
 status). Each is a released level after a functional ECO on its routed
 database. Integration should take ``whitefish_rbin_idle`` in place of the
 kit-update level, and ``whitefish_rbin_1ghz_idle`` in place of the 1.0 GHz
-grade, from the release that first holds them (release 1.3). The views are
+grade, from the release that first holds them (release 1.3, commit 7359aff). The views are
 written by ``make idle-views-idle`` and ``make idle-views-1ghz-idle``.
 
 .. table:: Revised levels
@@ -344,6 +344,12 @@ from the third ``hclk`` cycle on show the core's state.
 Known limits
 ============
 
+* On the revised levels' DEFs the cells of the released level read FIXED
+  (on the revised 1.0 GHz level all of them, on the revised 800 MHz level the
+  three that the kit-update ECO swapped), because the STATUS.IDLE ECO locks
+  them and does not set them back. Their locations are those of the released
+  level. A chip-level step that places cells inside the block would have to
+  unlock them first.
 * The SRAMs have only a typical timing view and no layout, so paths through
   them, their power and the IR drop are estimates, and the GDS holds their
   abstracts only.

@@ -32,6 +32,7 @@ is in this folder, named in the last column.
    R3   f010bf4  release runs      +52.6   0    +6.9  0         0 (518)  13,768  release_1_2.rst
    V1   d2238e9  ECO and sign-off  +100.3  0    +5.5  --        0 (518)  13,731  signoff_v1.rst
    V2   d2238e9  ECO and sign-off  +48.5   0    +6.9  --        0 (518)  13,782  signoff_v1.rst
+   R4   7359aff  release runs      +100.3  0    +5.5  --        0 (518)  13,731  release_1_3.rst
    ===  =======  ================  ======  ===  ====  ========  =======  ======  ==============
 
 The synthesis slack in parentheses is synthesis's own layout estimate. The
@@ -55,3 +56,7 @@ sign-off ran in two parts on one layout (``signoff_g1.rst``). R3 is release
 lists the grade's figures, and the 800 MHz levels' equal R2's. V1 and V2
 are the STATUS.IDLE functional ECO on the routed databases of the released
 kit-update level and grade, each row that revised level's whole sign-off.
+R4 is release 1.3, which rebuilt all five levels and signed each off in one
+run; its row lists the revised 800 MHz level's figures, which equal V1's, as
+the revised 1.0 GHz level's equal V2's and the released levels' R3's. Its
+release runs ran on four of the five levels; the grade's is still to run.
