@@ -11,18 +11,81 @@ diff -ruN a/rtl/rbin_ctu_counter.sv b/rtl/rbin_ctu_counter.sv
  );
  
    logic        trail_ctu_end;
-@@ -30,7 +31,6 @@
+@@ -30,7 +31,7 @@
    logic [15:0] bypass_next;
  
    logic [15:0] ctu_number;
 -  logic        snap_pending;
++  logic        hold_seen;
  
    assign trail_ctu_end      = trail_record[27];
    assign trail_context_bins = trail_record[26:16];
+@@ -72,13 +73,19 @@
+     end
+   end
+ 
+-  // status snapshot, latest closed CTU
++  // Status snapshot, latest closed CTU. A reset of the crossing drops the snapshot
++  // owed in the first cycle of its hold only, so that a CTU closing later in the
++  // hold is sent once the hold ends.
+   always_ff @(posedge clk) begin
+-    if (!rst_n || snap_in_reset) begin
++    hold_seen <= snap_in_reset;
++  end
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
+       snap_pending <= 1'b0;
+     end else if (trail_valid && trail_ctu_end) begin
+       snap_pending <= 1'b1;
+-    end else if (snap_idle) begin
++    end else if (snap_idle || (snap_in_reset && !hold_seen)) begin
+       snap_pending <= 1'b0;
+     end
+   end
+diff -ruN a/rtl/rbin_engine_packer.sv b/rtl/rbin_engine_packer.sv
+--- a/rtl/rbin_engine_packer.sv
++++ b/rtl/rbin_engine_packer.sv
+@@ -31,16 +31,21 @@
+   logic [10:0]      ctx_count;
+   logic [15:0]      byp_count;
+ 
++  logic             live;
+   logic             write;
+   logic             take;
+   logic [3:0]       base;
+   logic [3:0]       fill_next;
+   logic [31:0]      trail_rec;
+ 
++  // Records presented at the first edge of a reset are not taken, so that even a
++  // one-cycle reset writes NULL into every slot.
++  assign live = in_valid && rst_n;
++
+   // a full word leaves when the bin buffer has room, never in two cycles running
+   assign write = full && bb_wr_space && !wrote && rst_n;
+   assign go = !full || write;
+-  assign take = go && in_valid;
++  assign take = go && live;
+   assign base = write ? {3'd0, spill} : fill;
+   assign fill_next = base + 4'(in_count);
+   assign trail_rec = {REC_TRAIL, in_ctu_end, ctx_count, byp_count};
+@@ -97,9 +102,9 @@
+       at_restart[s] = full && (spill ? s == 1 : s == 0);
+     end
+     for (int s = 0; s < 8; s++) begin
+-      put0[s] = in_valid && in_count != 2'd0 && (at_fill[s] || (write && at_restart[s]));
+-      put1[s] = in_valid && in_count == 2'd2 && s > 0 && (at_fill[s-1] || (write && at_restart[s-1]));
+-      put_trail[s] = in_valid && in_trail && s == 7 && go;
++      put0[s] = live && in_count != 2'd0 && (at_fill[s] || (write && at_restart[s]));
++      put1[s] = live && in_count == 2'd2 && s > 0 && (at_fill[s-1] || (write && at_restart[s-1]));
++      put_trail[s] = live && in_trail && s == 7 && go;
+       slot_load[s] = put0[s] || put1[s] || put_trail[s] || write;
+     end
+   end
 diff -ruN a/rtl/rbin_idle_count.sv b/rtl/rbin_idle_count.sv
 --- a/rtl/rbin_idle_count.sv
 +++ b/rtl/rbin_idle_count.sv
-@@ -0,0 +1,41 @@
+@@ -0,0 +1,40 @@
 +module rbin_idle_count #(
 +  parameter int COUNT_W = 7
 +) (
@@ -53,8 +116,7 @@ diff -ruN a/rtl/rbin_idle_count.sv b/rtl/rbin_idle_count.sv
 +  end
 +
 +  // The snapshot crossing owes nothing once the last closed CTU has been sent
-+  // and acknowledged. While the crossing holds for a reset it drops its
-+  // snapshot, so it owes nothing then either.
++  // and acknowledged, nor while it holds for a reset with no CTU pending.
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
 +      core_idle <= 1'b1;
