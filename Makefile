@@ -144,6 +144,25 @@ reset-sim: $(RESET_RTL) tests/xreset/xreset_tb.sv $(RESET_CASE).in.hex | $(OWN_D
 $(OWN_DIR)/xreset:
 	mkdir -p $@
 
+# threshold voltages of a level's final DEF, at most this share of the cells in SLVT
+SLVT_MAX_SHARE := 0.25
+VT_DEF ?= $(FLOW_RESULTS)/6_final.def
+
+.PHONY: vt-check vt-fault
+
+vt-check: $(VT_DEF)
+	$(PYTHON) scripts/vt_check.py $(VT_DEF) --max-slvt $(SLVT_MAX_SHARE)
+
+# the same check on a bad input, the DEF with every RVT scan flop swapped to its SLVT twin (about 31%
+# of the cells in SLVT), on which it must fail
+vt-fault: $(VT_DEF)
+	mkdir -p $(BUILD)/fault
+	sed -E 's/^(    - \S+ SDFH\w+_ASAP7_75t_)R /\1SL /' $(VT_DEF) > $(BUILD)/fault/slvt.def
+	! $(PYTHON) scripts/vt_check.py $(BUILD)/fault/slvt.def --max-slvt $(SLVT_MAX_SHARE) > $(BUILD)/fault/vt_check.txt
+	grep "SLVT share" $(BUILD)/fault/vt_check.txt
+	@grep -q "^FAIL.*SLVT share" $(BUILD)/fault/vt_check.txt \
+	  && echo "the Vt check failed on the DEF with SLVT scan flops, as it must"
+
 # whole sign-off from a clean checkout: every stage to GDS, the sign-off
 # command and the project's own checks, then the kit-update ECO on the routed
 # database and its own sign-off; RECORD=1 records the figures
@@ -161,14 +180,14 @@ signoff:
 signoff-frozen: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(if $(RECORD),--record) --out $(SIGNOFF_OUT) \
 	  || { echo "sign-off did not pass"; status=1; }; \
-	$(MAKE) --no-print-directory check_floorplan reset-sim scan-sim clock_report CLOCK_STAGE=6_final \
+	$(MAKE) --no-print-directory check_floorplan reset-sim scan-sim clock_report CLOCK_STAGE=6_final vt-check vt-fault \
 	  || status=1; \
 	exit $${status:-0}
 
 signoff-eco: eco
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(if $(RECORD),--record) --out $(ECO_SIGNOFF_OUT) \
 	  || { echo "ECO sign-off did not pass"; status=1; }; \
-	$(MAKE) --no-print-directory eco-check || status=1; \
+	$(MAKE) --no-print-directory eco-check vt-check VT_DEF=$(ECO_RESULTS)/6_final.def || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ECO_RESULTS)/6_final.v OWN_DIR=$(BUILD)/ownchecks-eco \
 	  || status=1; \
 	exit $${status:-0}

@@ -69,7 +69,7 @@ grade-signoff: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(if $(RECORD),--record) --out $(BUILD)/signoff \
 	  || { echo "sign-off of the 1.0 GHz grade did not pass"; status=1; }; \
 	$(MAKE) --no-print-directory check_floorplan grade-floorplan-fault reset-sim scan-sim clock_report CLOCK_STAGE=6_final \
-	  grade-banned path_classes \
+	  grade-banned path_classes vt-check \
 	  || status=1; \
 	exit $${status:-0}
 

@@ -149,6 +149,7 @@ SCAN_NETLIST := $(IDLE_RESULTS)/6_final.v
 SCAN_REPORT := $(IDLE_REPORTS)/scan_chains.rpt
 $(IDLE_REPORTS)/scan_chains.rpt: $(IDLE_RESULTS)/6_1_fill.odb ;
 $(IDLE_RESULTS)/6_final.v: $(IDLE_RESULTS)/6_final.def ;
+VT_DEF := $(IDLE_RESULTS)/6_final.def
 
 # banned instances, at most 1% of standard-cell instances changed, outline, pins and pin order
 idle-check: $(IDLE_RESULTS)/6_final.def
@@ -190,7 +191,7 @@ idle-picture: $(IDLE_RESULTS)/6_final.def
 idle-signoff: $(IDLE_RESULTS)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(if $(RECORD),--record) --out $(BUILD)/signoff \
 	  || { echo "sign-off of $(SIGNOFF_CONFIG) did not pass"; status=1; }; \
-	$(MAKE) --no-print-directory idle-check idle-fault idle-equiv idle-floorplan reset-sim scan-sim idle-clocks \
+	$(MAKE) --no-print-directory idle-check idle-fault idle-equiv idle-floorplan reset-sim scan-sim idle-clocks vt-check \
 	  || status=1; \
 	exit $${status:-0}
 
