@@ -22,7 +22,7 @@ command itself and about 2 GB for each timing process beside it:
    idle-signoff-1ghz-idle``.
 #. ``signoff run CONFIG --release -j 4 --out FOLDER`` on each of the five
    configurations, each once that level's sign-off with ``RECORD=1`` had
-   written its rows. The grade's came last and is not complete (below).
+   written its rows. The grade's came last, on another machine (below).
 
 Runs started at least 4 minutes apart, and from 13:15 at least 12 minutes
 apart, so that no two wrote ``signoff.csv`` at once and the first minutes of
@@ -55,8 +55,8 @@ Verdicts as printed
                                applicable: antenna, rebuilt, levels, faults
    release, 1.0 GHz revised    SIGNOFF PASS whitefish_rbin_1ghz_idle: 30 passed; not
                                applicable: antenna, rebuilt, levels, faults
-   release, 1.0 GHz grade      no verdict: started last, on 8 threads, and
-                               stopped unfinished for lack of time
+   release, 1.0 GHz grade      SIGNOFF PASS whitefish_rbin_1ghz: 30 passed; not
+                               applicable: antenna, rebuilt, levels, faults
    ==========================  ======================================================
 
 Each run with ``RECORD=1`` wrote its level's rows into ``signoff.csv``, so
@@ -193,21 +193,25 @@ Time
 The flows took 7 minutes, the two revised levels' ECOs 2 minutes side by
 side, and the views of all five levels 8 minutes. Each whole sign-off took
 85 to 89 minutes on 4 threads, three side by side, and its own checks 1 to
-3 minutes more. The four release runs that ended took 89 to 93 minutes on 4 threads,
-three side by side. The grade's release run started last, at 16:42, on 8
-threads, and had passed 26 of its checks, its DRC deck still running, when
-it was stopped for lack of time. The nine runs that ended took 5 hours
-14 minutes from the first flow to the last verdict, with the DRC draws
-beside them.
+3 minutes more. The four release runs took 89 to 93 minutes on 4 threads,
+three side by side. These nine runs took 5 hours 14 minutes from the first
+flow to the last verdict, with the DRC draws beside them. A first start of
+the grade's release run, on 8 threads after them, had passed 26 of its
+checks, its DRC deck still running, when it was stopped for lack of time.
+
+The grade's release run was then run alone on a faster machine, from a clean
+clone of commit 7e6f83f, which changes only run records and documents after
+7359aff, so the grade's inputs are those of 7359aff. ``make gds eco
+THREADS=8`` and ``make gds-1ghz THREADS=6`` side by side took 3 minutes and
+rebuilt the three released levels' final DEFs byte for byte (399189a9,
+c2d74f8b, 4ff3d87d), ``make views-1ghz THREADS=4`` took under a minute, and
+``signoff run signoff/whitefish_rbin_1ghz.toml --release -j 8`` printed its
+verdict after 18 minutes, its ``frozen`` check reading the kit-update level's
+DEF just built and its ``record`` check passing 30 of 30 items.
 
 Not run or not checked
 ======================
 
-* The grade's release run has no verdict: it must run again, with
-  ``signoff run signoff/whitefish_rbin_1ghz.toml --release``, before release
-  1.3 is complete. The grade's layout, constraints and figures are those of
-  release 1.2, whose release run of it passed, and its whole sign-off with
-  ``RECORD=1`` passed in this run.
 * The release runs judge the sample of DRC windows of seed 0 (107 of 532).
   The windows over the notch pins that were not drawn are listed above.
 * CI was not timed again from a clean clone in this release: ``make test``

@@ -59,4 +59,5 @@ kit-update level and grade, each row that revised level's whole sign-off.
 R4 is release 1.3, which rebuilt all five levels and signed each off in one
 run; its row lists the revised 800 MHz level's figures, which equal V1's, as
 the revised 1.0 GHz level's equal V2's and the released levels' R3's. Its
-release runs ran on four of the five levels; the grade's is still to run.
+release runs passed on all five levels, the grade's last, from a clean
+clone of 7e6f83f with the same inputs.
