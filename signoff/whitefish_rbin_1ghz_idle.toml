@@ -59,7 +59,8 @@ reason = "STATUS.IDLE is one core_clk register that a two-flop synchronizer take
 [frozen]
 start = "build/1ghz/flow/results/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_7090_", "_7091_", "_7108_",
+except = ["_7090_", "_7091_", "_7108_", "u_ctu._528_", "u_ctu._529_",
           "u_dist.tu_started$_SDFF_PP0_", "u_merger.last_word_shown$_SDFF_PP0_", "u_merger.ready_seen$_DFF_P_",
-          "u_idle.*", "u_idle_sync.*"]
-reason = "a functional ECO on the released routed database: new cells go into free sites with every start cell locked, and the new registers hang on existing clock leaves; the excepted cells are the gates of the old ahb_hrdata[0] and ahb_hrdata[3] cones that the new cones leave without loads, and the thirteen new registers, the clock tree's only new sinks"
+          "u_ctu.hold_seen$_SDFF_PP1_", "u_idle.*", "u_idle_sync.*",
+          "gen_engine*.u_engine.u_packer.gen_slot*0*.slot*"]
+reason = "a functional ECO on the released routed database: new cells go into free sites with every start cell locked, and the new registers hang on existing clock leaves; start cells are unlocked again afterwards; the excepted cells are the gates of the old ahb_hrdata[0] and ahb_hrdata[3] cones and of the old snapshot-pending input that the new cones leave without loads, the fourteen new registers, the clock tree's only new sinks, and the packers' slot 0 registers, which keep their places and clock leaves but take the names that synthesis of the patched RTL gives them"

@@ -96,17 +96,34 @@ def main():
             if net and is_output(master, pin):
                 drivers[net] = (name, pin)
 
+    # A register keeps its name through synthesis but for the suffix of its inferred type, which
+    # changes where the change adds or folds a reset.
+    def base(name):
+        return re.sub(r"\$_\w+_$", "", name)
+
     registers = {name for name, (master, _) in instances.items() if SEQUENTIAL.match(master)}
-    added = sorted(name for name in registers if name not in start_instances)
+    start_registers = {base(name): name for name, (master, _) in start_instances.items() if SEQUENTIAL.match(master)}
+    start_name = {name: start_registers[base(name)] for name in registers if base(name) in start_registers}
+    added = sorted(name for name in registers if name not in start_name)
     for name in added:
         master, pins = instances[name]
         if not re.match(r"^DFFHQNx[123]_", master):
             sys.exit(f"new register {name} is {master}, which has no scan twin here")
         if pins.get("CLK") not in ("core_clk", "hclk"):
             sys.exit(f"new register {name} is clocked by {pins.get('CLK')}, not straight from a clock port")
+    # a point is an output port, or INSTANCE/PIN for a register input that the change drives anew
+    pins_changed = []
     for point in points:
-        if ports.get(point) != "output":
+        if "/" in point:
+            name, pin = point.rsplit("/", 1)
+            if name not in start_name:
+                sys.exit(f"{point}: {name} is not a register of both netlists")
+            if not instances[name][1].get(pin):
+                sys.exit(f"{point}: {name} has no connection on {pin}")
+            pins_changed.append((name, pin))
+        elif ports.get(point) != "output":
             sys.exit(f"{point} is not an output port")
+    points = [point for point in points if "/" not in point]
 
     cone = []
     boundary = {}
@@ -124,7 +141,9 @@ def main():
         name, pin = drivers[net]
         master, pins = instances[name]
         if name in registers or master.startswith("fakeram"):
-            if name in start_instances:
+            if name in start_name:
+                boundary[net] = ("pin", f"{start_name[name]} {pin}")
+            elif name in start_instances:
                 boundary[net] = ("pin", f"{name} {pin}")
             return
         cone.append(name)
@@ -134,6 +153,8 @@ def main():
 
     for name in added:
         trace(instances[name][1]["D"])
+    for name, pin in pins_changed:
+        trace(instances[name][1][pin])
     for point in points:
         trace(point)
 
@@ -172,6 +193,8 @@ def main():
             else:
                 kind, value = reference(net)
             connections.append((renamed.get(name, name), pin, kind, value))
+    for name, pin in pins_changed:
+        connections.append((start_name[name], pin, *reference(instances[name][1][pin])))
 
     def quote(word):
         return "{" + word + "}"
@@ -185,7 +208,16 @@ def main():
         for name, pin, kind, value in connections:
             tcl.write(f"  {{{quote(name)} {pin} {kind} {quote(value)}}}\n")
         tcl.write("}\n")
-    print(f"{len(added)} new registers, {len(cone)} gates in their cones and in the cones of {len(points)} changed outputs, "
+        # start registers that keep their place and take the name of their partner in the
+        # resynthesized netlist, so that equivalence pairs them by name
+        tcl.write("set idle_renames {\n")
+        for name in sorted(start_name):
+            if start_name[name] != name:
+                tcl.write(f"  {{{quote(start_name[name])} {quote(name)}}}\n")
+        tcl.write("}\n")
+    renames = sum(1 for name in start_name if start_name[name] != name)
+    print(f"{len(added)} new registers, {len(cone)} gates in their cones and in the cones of {len(points)} changed outputs "
+          f"and {len(pins_changed)} changed register inputs, {renames} registers renamed, "
           f"{len(boundary)} connections to the start design")
 
 

@@ -77,6 +77,10 @@ foreach inst [$block getInsts] {
   dict set start_master [$inst getName] [[$inst getMaster] getName]
   dict set start_place [$inst getName] [$inst getLocation]
 }
+set start_status [dict create]
+foreach inst [$block getInsts] {
+  dict set start_status [$inst getName] [$inst getPlacementStatus]
+}
 
 set_dont_use $::env(DONT_USE_CELLS)
 set banned [string trim [read [open $kit/banned.txt]]]
@@ -122,6 +126,18 @@ proc idle_path_table { } {
     }
   }
   return $table
+}
+
+# pass 2 valid registers, whose loads the change gates with the engine reset
+set valid_registers {}
+foreach inst [$block getInsts] {
+  if { [string match {gen_engine\\\[*\\\].u_engine.u_pass2.o2_valid$*} [$inst getName]] } {
+    lappend valid_registers $inst
+    lappend tapped [list cell [$inst getName]]
+  }
+}
+if { [llength $valid_registers] == 0 } {
+  error "no engine's pass 2 valid register found"
 }
 
 idle_extract idle_start
@@ -197,12 +213,101 @@ foreach connection $idle_connections {
         set driver [idle_driver $net]
       }
       if { $driver != "NULL" } {
-        lappend removed_nets $net
+        lappend removed_nets [$net getName]
         $driver disconnect
       }
     }
   }
+  set old_net [$iterm getNet]
+  if { $old_net != "NULL" && $old_net != $net } {
+    lappend removed_nets [$old_net getName]
+    $iterm disconnect
+  }
   $iterm connect $net
+}
+
+# a load that feeds only scan inputs, through buffers if any
+proc idle_scan_only { iterm } {
+  set inst [$iterm getInst]
+  if { [[$iterm getMTerm] getName] in { SI SE } } {
+    return 1
+  }
+  if { ![regexp {^(BUF|HB)} [[$inst getMaster] getName]] } {
+    return 0
+  }
+  set loads [idle_loads [[$inst findITerm Y] getNet]]
+  if { [llength $loads] == 0 } {
+    return 0
+  }
+  foreach other $loads {
+    if { ![idle_scan_only $other] } {
+      return 0
+    }
+  }
+  return 1
+}
+
+# the net of a buffer tree whose driver lies nearest a point
+proc idle_nearest_net { net point } {
+  set best $net
+  set best_distance [expr { 1 << 60 }]
+  set nets [list $net]
+  while { [llength $nets] > 0 } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    lassign [idle_center [[idle_driver $net] getInst]] x y
+    set distance [expr { abs($x - [lindex $point 0]) + abs($y - [lindex $point 1]) }]
+    if { $distance < $best_distance } {
+      set best $net
+      set best_distance $distance
+    }
+    foreach iterm [idle_loads $net] {
+      if { [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]] } {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  return $best
+}
+
+# Pass 2's output valid is gated by the engine's reset, so that the packer takes no record at
+# the first reset edge. An OR2 of the inverted valid and the inverted reset, both register
+# outputs, takes over every load of the valid register but the scan chain's.
+set valid_anchor [dict create]
+foreach valid $valid_registers {
+  regexp {gen_engine\\\[([0-9]+)\\\]} [$valid getName] match engine
+  set reset [$block findInst "engine_rst_n\\\[$engine\\\]\$_DFF_P_"]
+  if { $reset == "NULL" } {
+    error "no reset register for engine $engine"
+  }
+  set valid_net [[$valid findITerm QN] getNet]
+  set moved {}
+  foreach iterm [idle_loads $valid_net] {
+    if { ![idle_scan_only $iterm] } {
+      lappend moved $iterm
+    }
+  }
+  if { [llength $moved] == 0 } {
+    error "engine $engine: the valid register drives no logic"
+  }
+  set xs [lmap iterm $moved { lindex [idle_center [$iterm getInst]] 0 }]
+  set ys [lmap iterm $moved { lindex [idle_center [$iterm getInst]] 1 }]
+  set point [list [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }] [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]]
+
+  set gate [odb::dbInst_create $block [$db findMaster OR2x2_ASAP7_75t_R] "idle_eco_valid_$engine"]
+  set live [odb::dbNet_create $block "idle_eco_valid_${engine}_net"]
+  dict set new_nets [$live getName] $live
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $live
+  }
+  [$gate findITerm A] connect $valid_net
+  [$gate findITerm B] connect [idle_nearest_net [[$reset findITerm QN] getNet] $point]
+  [$gate findITerm Y] connect $live
+  lappend removed_nets [$valid_net getName]
+  lappend added $gate
+  dict set valid_anchor [$gate getName] $point
+  puts "pass 2 valid: engine $engine, [llength $moved] loads on [$live getName], reset from [[[$gate findITerm B] getNet] getName]"
 }
 
 # logic of the start design that drives nothing any more
@@ -264,6 +369,7 @@ proc idle_anchor { name } {
     u_merger.* { set other {u_merger.ac_valid_q$_SDFFE_PP0P_} }
     u_idle_sync.* { set other {u_core_reset_sync.q$_SDFF_PP1_} }
     u_idle.* { set other {u_snap_cdc.src_toggle$_DFFE_PP_} }
+    u_ctu.* { set other {u_ctu.snap_pending$_SDFFE_PP0P_} }
     default { return "" }
   }
   return [idle_center [$block findInst $other]]
@@ -284,6 +390,7 @@ foreach inst $added {
     dict set position [$inst getName] $point
   }
 }
+set position [dict merge $position $valid_anchor]
 set fixed [dict keys $position]
 for { set round 0 } { $round < 40 } { incr round } {
   foreach inst $added {
@@ -515,6 +622,13 @@ foreach inst [$block getInsts] {
   }
 }
 
+# start cells unlocked again, so that a later step on this database may move them
+foreach inst [$block getInsts] {
+  if { [dict exists $start_status [$inst getName]] } {
+    $inst setPlacementStatus [dict get $start_status [$inst getName]]
+  }
+}
+
 # every net that touches a new cell, and every net that lost a pin, is routed again
 foreach inst [$block getInsts] {
   if { [dict exists $start_master [$inst getName]] || [idle_is_physical $inst] } {
@@ -527,8 +641,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach net $removed_nets {
-  dict set touched [$net getName] 1
+foreach name $removed_nets {
+  dict set touched $name 1
 }
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
@@ -667,6 +781,18 @@ puts $report "removed: [lsort $removed]"
 puts $report "clock nets with new sinks: [lsort -unique [lmap net $clock_nets { $net getName }]]"
 close $report
 puts "ECO: added $count_added, removed $count_removed, resized $count_resized, moved $count_moved; setup $setup_end ps, hold $hold_end ps"
+
+# start registers whose inferred type changes take their resynthesized names
+foreach pair $idle_renames {
+  lassign $pair old new
+  set inst [$block findInst $old]
+  if { $inst == "NULL" || ![$inst rename $new] } {
+    error "cannot rename $old to $new"
+  }
+}
+set report [open $reports/idle_eco.rpt a]
+puts $report "renamed: [llength $idle_renames] start registers to their names in the resynthesized netlist"
+close $report
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -43,45 +43,32 @@ diff -ruN a/rtl/rbin_ctu_counter.sv b/rtl/rbin_ctu_counter.sv
        snap_pending <= 1'b0;
      end
    end
-diff -ruN a/rtl/rbin_engine_packer.sv b/rtl/rbin_engine_packer.sv
---- a/rtl/rbin_engine_packer.sv
-+++ b/rtl/rbin_engine_packer.sv
-@@ -31,16 +31,21 @@
-   logic [10:0]      ctx_count;
-   logic [15:0]      byp_count;
+diff -ruN a/rtl/rbin_engine_pass2.sv b/rtl/rbin_engine_pass2.sv
+--- a/rtl/rbin_engine_pass2.sv
++++ b/rtl/rbin_engine_pass2.sv
+@@ -199,9 +199,11 @@
+   assign codeword = ~(32'hFFFF_FFFF >> cw.ones) | ({17'd0, cw.field} << (6'd32 - cw.length));
+   assign two_parts = cw.length > 6'd23;
  
-+  logic             live;
-   logic             write;
-   logic             take;
-   logic [3:0]       base;
-   logic [3:0]       fill_next;
-   logic [31:0]      trail_rec;
- 
-+  // Records presented at the first edge of a reset are not taken, so that even a
-+  // one-cycle reset writes NULL into every slot.
-+  assign live = in_valid && rst_n;
-+
-   // a full word leaves when the bin buffer has room, never in two cycles running
-   assign write = full && bb_wr_space && !wrote && rst_n;
-   assign go = !full || write;
--  assign take = go && in_valid;
-+  assign take = go && live;
-   assign base = write ? {3'd0, spill} : fill;
-   assign fill_next = base + 4'(in_count);
-   assign trail_rec = {REC_TRAIL, in_ctu_end, ctx_count, byp_count};
-@@ -97,9 +102,9 @@
-       at_restart[s] = full && (spill ? s == 1 : s == 0);
++  // Nothing is presented while the engine is in reset, so that the packer takes no record at
++  // the first edge of a reset and even a one-cycle reset writes NULL into every slot.
+   always_comb begin
+-    out_valid = o2_valid;
+-    out_trail = o2_valid && o2_kind == ISSUE_TRAIL;
++    out_valid = o2_valid && rst_n;
++    out_trail = out_valid && o2_kind == ISSUE_TRAIL;
+     out_ctu_end = o2_ctu_end;
+     out_rec0 = o2_rec0;
+     out_rec1 = o2_rec1;
+@@ -215,7 +217,7 @@
+         out_count = o2_attach ? 2'd2 : 2'd1;
+       end
      end
-     for (int s = 0; s < 8; s++) begin
--      put0[s] = in_valid && in_count != 2'd0 && (at_fill[s] || (write && at_restart[s]));
--      put1[s] = in_valid && in_count == 2'd2 && s > 0 && (at_fill[s-1] || (write && at_restart[s-1]));
--      put_trail[s] = in_valid && in_trail && s == 7 && go;
-+      put0[s] = live && in_count != 2'd0 && (at_fill[s] || (write && at_restart[s]));
-+      put1[s] = live && in_count == 2'd2 && s > 0 && (at_fill[s-1] || (write && at_restart[s-1]));
-+      put_trail[s] = live && in_trail && s == 7 && go;
-       slot_load[s] = put0[s] || put1[s] || put_trail[s] || write;
-     end
+-    if (!o2_valid)
++    if (!out_valid)
+       out_count = 2'd0;
    end
+ 
 diff -ruN a/rtl/rbin_idle_count.sv b/rtl/rbin_idle_count.sv
 --- a/rtl/rbin_idle_count.sv
 +++ b/rtl/rbin_idle_count.sv
