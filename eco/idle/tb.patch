@@ -93,10 +93,16 @@ diff -ruN a/tb/whitefish_rbin_tb.sv b/tb/whitefish_rbin_tb.sv
    // idle_swap events
    logic swap_probe_on = 1'b0;
    int e_word_cycle = -1;
-@@ -600,12 +664,126 @@
+@@ -600,12 +664,145 @@
    always @(posedge hclk)
      hclk_rise_ns = $realtime;
  
++  // time of the latest rising core_clk edge
++  realtime core_rise_ns = 0.0;
++
++  always @(posedge core_clk)
++    core_rise_ns = $realtime;
++
 +  // Lag of STATUS.IDLE after the first beat of a TU is taken (rise) and
 +  // after the last word of the last TU in flight (fall), at the bench's own
 +  // periods. The fall is shorter when no snapshot is owed, that is when no
@@ -217,10 +223,23 @@ diff -ruN a/tb/whitefish_rbin_tb.sv b/tb/whitefish_rbin_tb.sv
 +  int number_seen_count = 0;
 +  logic [31:0] number_seen_data = '0;
 +
++  // CTUs closed on ac_ before the core can drop the snapshot that it owes for
++  // the latest fabric reset. The core sees the reset through a two-flop
++  // synchronizer on core_clk, so a CTU whose last word is taken more than 2C
++  // after the first hclk edge with hresetn = 0 may still reach the registers
++  // after the reset.
++  realtime fabric_low_ns = -1.0;
++  int ctus_before_fabric_reset = 0;
++
++  always @(negedge core_clk) begin : fabric_floor
++    if (hresetn === 1'b1 || fabric_low_ns < 0.0 || core_rise_ns < fabric_low_ns + 2.0 * core_period_ns + 0.001)
++      ctus_before_fabric_reset = ctus_closed;
++  end
++
    always @(posedge hclk) begin : fabric_monitor
      if (!hresetn)
        fabric_checks_on <= 1'b1;
-@@ -614,8 +792,35 @@
+@@ -614,8 +811,37 @@
      if (data_phase) begin
        captured_rdata[captured_count % 16] <= ahb_hrdata;
        captured_count <= captured_count + 1;
@@ -246,6 +265,8 @@ diff -ruN a/tb/whitefish_rbin_tb.sv b/tb/whitefish_rbin_tb.sv
 +
 +    // a fabric reset clears the snapshot registers
 +    if (!hresetn) begin
++      if (fabric_edges > 0)
++        fabric_low_ns = $realtime;
 +      fabric_edges <= 0;
 +      ctu_floor = 0;
 +    end else begin
@@ -256,7 +277,7 @@ diff -ruN a/tb/whitefish_rbin_tb.sv b/tb/whitefish_rbin_tb.sv
    end
  
    // AHB-Lite master: queued transfers go out back to back, each address
-@@ -690,7 +895,7 @@
+@@ -690,7 +916,7 @@
  
    task automatic read_status(output logic [31:0] status);
      ahb_read(ADDR_STATUS, status);
@@ -265,7 +286,7 @@ diff -ruN a/tb/whitefish_rbin_tb.sv b/tb/whitefish_rbin_tb.sv
        report_error($sformatf("STATUS reserved bits set: %08h", status));
    endtask
  
-@@ -962,6 +1167,7 @@
+@@ -962,6 +1188,7 @@
      run_ended = 1'b1;
      $display("run %s: %0d words and %0d rc_ words checked, %0d rc_ words not required, %0d snapshot reads, %0d core cycles",
               test_name, words_checked, rc_checked, rc_skipped, snapshot_reads, core_cycle);
@@ -273,7 +294,7 @@ diff -ruN a/tb/whitefish_rbin_tb.sv b/tb/whitefish_rbin_tb.sv
      $display("FIGURE cycles %0d", core_cycle);
      if (error_count == 0)
        $display("BENCH PASS");
-@@ -1101,9 +1307,13 @@
+@@ -1101,9 +1328,13 @@
    endtask
  
    task automatic test_workload();
@@ -288,7 +309,40 @@ diff -ruN a/tb/whitefish_rbin_tb.sv b/tb/whitefish_rbin_tb.sv
      span_ns = real'(last_take_cycle - first_take_cycle) * core_period_ns;
      if (span_ns <= 0.0) begin
        report_error("workload: no time between the first and the last beat");
-@@ -1919,6 +2129,358 @@
+@@ -1600,11 +1831,12 @@
+     number = 0;
+     while (number == 0 && expect_word < word_total)
+       check_snapshot(number);
+-    $display("fabric reset ended with %0d CTUs closed; the next snapshot names CTU %0d", floor, number);
++    $display("fabric reset with %0d CTUs closed before the core could see it; the next snapshot names CTU %0d", floor, number);
+     if (number == 0)
+       report_error("fabric_reset: traffic ended with no snapshot after the reset");
+     else if (number <= floor)
+-      report_error($sformatf("CTU_NUMBER %0d after the fabric reset, but %0d CTUs had closed before it ended", number, floor));
++      report_error($sformatf("CTU_NUMBER %0d after the fabric reset, but %0d CTUs had closed before the core could see it",
++                             number, floor));
+     read_status(status);
+     if (status[CTU_SEEN_BIT] !== 1'b1)
+       report_error($sformatf("STATUS.CTU_SEEN clear after a snapshot arrived (STATUS %08h)", status));
+@@ -1761,7 +1993,7 @@
+     // a write while the reset is asserted is not taken, and the registers
+     // read their reset values from the first cycle after it
+     fabric_reset_after_ctu(0, 1'b1);
+-    floor = ctus_closed;
++    floor = ctus_before_fabric_reset;
+     hresetn = 1'b1;
+     queue_transfer(1'b0, ADDR_STATUS, '0, SIZE_WORD);
+     queue_transfer(1'b0, ADDR_CTU_NUMBER, '0, SIZE_WORD);
+@@ -1784,7 +2016,7 @@
+     // fall at other points of the snapshot crossing
+     for (int delay = 1; delay < 4; delay++) begin
+       fabric_reset_after_ctu(delay, 1'b0);
+-      floor = ctus_closed;
++      floor = ctus_before_fabric_reset;
+       hresetn = 1'b1;
+       queue_transfer(1'b1, ADDR_CONFIG, 32'h0000_0011 + (delay << 5), SIZE_WORD);
+       run_transfers();
+@@ -1919,6 +2151,358 @@
        report_error($sformatf("STATUS.CTU_SEEN clear at the end (STATUS %08h)", status));
    endtask
  
@@ -647,7 +701,7 @@ diff -ruN a/tb/whitefish_rbin_tb.sv b/tb/whitefish_rbin_tb.sv
    initial begin : test_sequence
      if (!$value$plusargs("test=%s", test_name))
        abort_run("no +test given");
-@@ -1944,7 +2506,15 @@
+@@ -1944,7 +2528,15 @@
        "core_reset": test_core_reset();
        "fabric_reset": test_fabric_reset();
        "empty_ctu": test_empty_ctu();
