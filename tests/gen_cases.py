@@ -508,6 +508,35 @@ def case_idle_close():
     return tus
 
 
+def spread_tu(rng, log2w, log2h, chroma, dq, share, ctu_end=0):
+    # each level of the coded region nonzero with the same chance wherever it lies
+    tu = model.make_tu(log2w, log2h, None, empty=1)
+    levels = zero_grid(tu.coded_width, tu.coded_height)
+    for y in range(tu.coded_height):
+        for x in range(tu.coded_width):
+            if rng.random() < share:
+                levels[y][x] = signed(rng, rng.choice((1, 1, 1, 1, 1, 2, 2, 2, 3, 3, 4, 5, 7, 11)))
+    if not any(any(row) for row in levels):
+        levels[0][0] = signed(rng, 1)
+    return model.make_tu(log2w, log2h, levels, chroma=chroma, dq=dq, ctu_end=ctu_end)
+
+
+def case_padding():
+    # Four TUs of 8x8 to 16x16 with about half of their levels nonzero, the last
+    # closing a CTU, then the small TUs that the bench restarts at after a
+    # one-cycle core reset: four empty TUs that close no CTU, one for each engine
+    # after the reset, then four 4x4 TUs with a DC level of 1, the last closing
+    # a CTU.
+    rng = random.Random(1016)
+    tus = [spread_tu(rng, log2w, log2h, chroma, dq, 0.5)
+           for log2w, log2h, chroma, dq in ((3, 3, 0, 1), (4, 4, 0, 1), (3, 4, 1, 0), (4, 3, 0, 0))]
+    tus[-1].ctu_end = 1
+    tus.extend(empty_tu(rng, ctu_end=0) for _ in range(4))
+    tus.extend(lone_dc_tu(1) for _ in range(4))
+    tus[-1].ctu_end = 1
+    return tus
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "stalls": case_stalls,
@@ -523,6 +552,7 @@ CASE_BUILDERS = {
     "idle_swap": case_idle_swap,
     "idle_empty": case_idle_empty,
     "idle_close": case_idle_close,
+    "padding": case_padding,
 }
 
 

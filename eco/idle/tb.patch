@@ -342,7 +342,7 @@ diff -ruN a/tb/whitefish_rbin_tb.sv b/tb/whitefish_rbin_tb.sv
        hresetn = 1'b1;
        queue_transfer(1'b1, ADDR_CONFIG, 32'h0000_0011 + (delay << 5), SIZE_WORD);
        run_transfers();
-@@ -1919,6 +2151,358 @@
+@@ -1919,6 +2151,494 @@
        report_error($sformatf("STATUS.CTU_SEEN clear at the end (STATUS %08h)", status));
    endtask
  
@@ -691,6 +691,142 @@ diff -ruN a/tb/whitefish_rbin_tb.sv b/tb/whitefish_rbin_tb.sv
 +    workload_figures();
 +  endtask
 +
++  // Records left in the packer's slots by a one-cycle core reset
++  //
++  // Case padding holds a group of four TUs of 8x8 to 16x16 that closes a CTU,
++  // then PAD_SMALL TUs of one word each: four empty TUs that close no CTU, one
++  // for each engine when all are on, and four 4x4 TUs with a DC level of 1, the
++  // last closing a CTU. Each trial starts the group after a core reset, and a
++  // one-cycle core reset a given number of core cycles after the group's first
++  // beat was taken makes the source restart at the small TUs. Their words must
++  // hold NULL in every slot between the TU's last record and the TRAIL.
++  localparam int PAD_GROUP = 4;
++  localparam int PAD_SMALL = 8;
++
++  // the quiet form of wait_ready, for runs of many resets
++  task automatic wait_ready_quiet(input string where);
++    int cycles;
++    cycles = 0;
++    while (q_ready !== 1'b1 && cycles < READY_LIMIT) begin
++      @(negedge core_clk);
++      cycles++;
++    end
++    if (q_ready !== 1'b1)
++      abort_run($sformatf("%s: q_ready still 0 %0d cycles after the core reset ended", where, cycles));
++  endtask
++
++  // One trial. A core reset restarts the source at the group, with CONFIG
++  // written during it when mask is not 0. With pulse > 0 core_rst_n is then 0
++  // at exactly one core edge, pulse edges after the edge that took the group's
++  // first beat, and the small TUs follow. With pulse 0 the group runs alone,
++  // and span returns the core edges from its first beat to the last word of
++  // TU through.
++  task automatic padding_trial(input int pulse, input int through, input logic [3:0] mask, input string where,
++                               output int span);
++    int waited;
++
++    span = -1;
++    // a STATUS read soon after the reset would still see the snapshot owed
++    // before it, which the bench forgets at the reset
++    if (mask != 4'h0)
++      wait_core(DRAIN_CYCLES);
++    @(negedge core_clk);
++    core_rst_n = 1'b0;
++    restart_tu = 0;
++    rc_strict_tu = 0;
++    snapshot_last = 0;
++    source_stop = tu_first_beat[PAD_GROUP];
++    if (mask != 4'h0)
++      write_config({24'd0, mask, 4'h1}, 1'b0);
++    while (reset_edges < RESET_CYCLES)
++      @(negedge core_clk);
++    core_rst_n = 1'b1;
++    @(negedge core_clk);
++    wait_ready_quiet(where);
++    while (tu_taken_next < 1)
++      @(negedge core_clk);
++    if (expect_word != 0 || tu_taken_next != 1)
++      abort_run($sformatf("%s: the source did not restart at the group", where));
++
++    if (pulse <= 0) begin
++      waited = 0;
++      while (expect_word < tu_first_word[through] + tu_word_count[through] && waited < PROGRESS_LIMIT) begin
++        @(negedge core_clk);
++        waited++;
++      end
++      if (expect_word < tu_first_word[through] + tu_word_count[through])
++        abort_run($sformatf("%s: TU %0d of the group not out", where, through));
++      span = core_cycle - 1 - tu_first_take[0];
++      while (expect_word < tu_first_word[PAD_GROUP])
++        @(negedge core_clk);
++      return;
++    end
++
++    // core_rst_n is 0 at the edge that the monitor counts as core cycle
++    // tu_first_take[0] + pulse
++    while (core_cycle < tu_first_take[0] + pulse)
++      @(negedge core_clk);
++    core_rst_n = 1'b0;
++    restart_tu = PAD_GROUP;
++    rc_strict_tu = PAD_GROUP;
++    source_stop = beat_total;
++    @(negedge core_clk);
++    core_rst_n = 1'b1;
++    wait_ready_quiet(where);
++    waited = 0;
++    while (expect_word < word_total && waited < PROGRESS_LIMIT) begin
++      @(negedge core_clk);
++      waited++;
++    end
++    if (expect_word < word_total)
++      abort_run($sformatf("%s: the small TUs after the reset %0d edges after the first beat did not all come out",
++                          where, pulse));
++    wait_core(8);
++    if (ac_valid !== 1'b0 || q_valid || source_offered != beat_total)
++      report_error($sformatf("%s: after the reset %0d edges after the first beat: ac_valid %b, source at beat %0d of %0d",
++                             where, pulse, ac_valid, source_offered, beat_total));
++  endtask
++
++  // A one-cycle core reset at every core edge from the group's first beat
++  // until its last word with every engine on, as CONFIG's reset value has it,
++  // and until the last word of the group's first TU with each engine alone.
++  task automatic test_padding_pulse();
++    int span;
++    int ignored;
++    int checked;
++    int pulses;
++    logic [3:0] mask;
++    string where;
++
++    reset_both();
++    load_case("padding");
++    if (tu_total != PAD_GROUP + PAD_SMALL || tu_rc_index[PAD_GROUP - 1] < 0 || tu_rc_index[tu_total - 1] < 0
++        || !beat_memory[tu_first_beat[PAD_GROUP]][64] || beat_memory[tu_first_beat[PAD_GROUP]][65])
++      abort_run("case padding does not hold a group of four TUs that closes a CTU, then small TUs from an empty one that closes none");
++    for (int tu = 0; tu < tu_total; tu++)
++      if (tu < PAD_GROUP ? (tu_beat_count[tu] < 16 || tu_beat_count[tu] > 64) : tu_word_count[tu] != 1)
++        abort_run($sformatf("case padding: %s is not as the bench expects", tu_text(tu)));
++    for (int tu = 0; tu < tu_total; tu++)
++      $display("padding_pulse: %s, %0d words", tu_text(tu), tu_word_count[tu]);
++    source_stop = 0;
++    release_resets();
++
++    pulses = 0;
++    for (int pass = 0; pass < 5; pass++) begin
++      mask = pass == 0 ? 4'hf : 4'(1 << (pass - 1));
++      where = $sformatf("padding_pulse, ENGINE_MASK %h", mask);
++      padding_trial(0, pass == 0 ? PAD_GROUP - 1 : 0, pass == 0 ? 4'h0 : mask, where, span);
++      cycle_limit = core_cycle + (span + 2) * (span + 400) + 30000;
++      checked = words_checked;
++      for (int pulse = 1; pulse <= span; pulse++)
++        padding_trial(pulse, 0, 4'h0, where, ignored);
++      pulses += span;
++      $display("%s: %s out %0d core edges after its first beat with no reset; a one-cycle core reset at each of edges 1 to %0d after the first beat, %0d words checked in these trials",
++               where, pass == 0 ? "the group" : "its first TU", span, span, words_checked - checked);
++    end
++    $display("padding_pulse: %0d one-cycle core resets", pulses);
++  endtask
++
 +  task automatic test_idle();
 +    test_idle_empty();
 +    test_idle_close();
@@ -701,8 +837,15 @@ diff -ruN a/tb/whitefish_rbin_tb.sv b/tb/whitefish_rbin_tb.sv
    initial begin : test_sequence
      if (!$value$plusargs("test=%s", test_name))
        abort_run("no +test given");
-@@ -1944,7 +2528,15 @@
-       "core_reset": test_core_reset();
+@@ -1941,10 +2661,22 @@
+         test_queue_pause();
+         test_idle_swap();
+       end
+-      "core_reset": test_core_reset();
++      "core_reset": begin
++        test_core_reset();
++        test_padding_pulse();
++      end
        "fabric_reset": test_fabric_reset();
        "empty_ctu": test_empty_ctu();
 -      "regs": test_regs();
@@ -715,6 +858,7 @@ diff -ruN a/tb/whitefish_rbin_tb.sv b/tb/whitefish_rbin_tb.sv
 +      "idle_close": test_idle_close();
 +      "idle_resets": test_idle_resets();
 +      "idle_poll": test_idle_poll();
++      "padding_pulse": test_padding_pulse();
        default: abort_run($sformatf("unknown test %s", test_name));
      endcase
      end_run();
