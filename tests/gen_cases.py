@@ -537,6 +537,13 @@ def case_padding():
     return tus
 
 
+def case_fabric_close():
+    # one 4x4 TU with a DC level of 1 that closes a CTU
+    tu = lone_dc_tu(1)
+    tu.ctu_end = 1
+    return [tu]
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "stalls": case_stalls,
@@ -553,6 +560,7 @@ CASE_BUILDERS = {
     "idle_empty": case_idle_empty,
     "idle_close": case_idle_close,
     "padding": case_padding,
+    "fabric_close": case_fabric_close,
 }
 
 

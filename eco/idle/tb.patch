@@ -93,7 +93,7 @@ diff -ruN a/tb/whitefish_rbin_tb.sv b/tb/whitefish_rbin_tb.sv
    // idle_swap events
    logic swap_probe_on = 1'b0;
    int e_word_cycle = -1;
-@@ -600,12 +664,145 @@
+@@ -600,12 +664,146 @@
    always @(posedge hclk)
      hclk_rise_ns = $realtime;
  
@@ -169,9 +169,10 @@ diff -ruN a/tb/whitefish_rbin_tb.sv b/tb/whitefish_rbin_tb.sv
 +                               tu >= tus_ended ? "still in flight" : $sformatf("in flight until %0.3f ns", tu_end_ns[tu % IDLE_HISTORY])));
 +
 +      // CTU_NUMBER must have reached the last CTU closed before the lag,
-+      // unless a fabric reset may have dropped its snapshot
++      // unless it closed before the fabric reset ended, which may have
++      // dropped its snapshot
 +      ctu = ctu_closed_by(at - idle_rise_ns());
-+      if (ctu > ctu_floor && ctu_close_ns[ctu % IDLE_HISTORY] > fabric_release_ns + idle_fall_ns()) begin
++      if (ctu > ctu_floor && ctu_close_ns[ctu % IDLE_HISTORY] > fabric_release_ns) begin
 +        ctu_floor = ctu;
 +        ctu_floor_ns = at;
 +      end
@@ -239,7 +240,7 @@ diff -ruN a/tb/whitefish_rbin_tb.sv b/tb/whitefish_rbin_tb.sv
    always @(posedge hclk) begin : fabric_monitor
      if (!hresetn)
        fabric_checks_on <= 1'b1;
-@@ -614,8 +811,37 @@
+@@ -614,8 +812,37 @@
      if (data_phase) begin
        captured_rdata[captured_count % 16] <= ahb_hrdata;
        captured_count <= captured_count + 1;
@@ -277,7 +278,7 @@ diff -ruN a/tb/whitefish_rbin_tb.sv b/tb/whitefish_rbin_tb.sv
    end
  
    // AHB-Lite master: queued transfers go out back to back, each address
-@@ -690,7 +916,7 @@
+@@ -690,7 +917,7 @@
  
    task automatic read_status(output logic [31:0] status);
      ahb_read(ADDR_STATUS, status);
@@ -286,7 +287,7 @@ diff -ruN a/tb/whitefish_rbin_tb.sv b/tb/whitefish_rbin_tb.sv
        report_error($sformatf("STATUS reserved bits set: %08h", status));
    endtask
  
-@@ -962,6 +1188,7 @@
+@@ -962,6 +1189,7 @@
      run_ended = 1'b1;
      $display("run %s: %0d words and %0d rc_ words checked, %0d rc_ words not required, %0d snapshot reads, %0d core cycles",
               test_name, words_checked, rc_checked, rc_skipped, snapshot_reads, core_cycle);
@@ -294,7 +295,7 @@ diff -ruN a/tb/whitefish_rbin_tb.sv b/tb/whitefish_rbin_tb.sv
      $display("FIGURE cycles %0d", core_cycle);
      if (error_count == 0)
        $display("BENCH PASS");
-@@ -1101,9 +1328,13 @@
+@@ -1101,9 +1329,13 @@
    endtask
  
    task automatic test_workload();
@@ -309,7 +310,7 @@ diff -ruN a/tb/whitefish_rbin_tb.sv b/tb/whitefish_rbin_tb.sv
      span_ns = real'(last_take_cycle - first_take_cycle) * core_period_ns;
      if (span_ns <= 0.0) begin
        report_error("workload: no time between the first and the last beat");
-@@ -1600,11 +1831,12 @@
+@@ -1600,11 +1832,12 @@
      number = 0;
      while (number == 0 && expect_word < word_total)
        check_snapshot(number);
@@ -324,7 +325,7 @@ diff -ruN a/tb/whitefish_rbin_tb.sv b/tb/whitefish_rbin_tb.sv
      read_status(status);
      if (status[CTU_SEEN_BIT] !== 1'b1)
        report_error($sformatf("STATUS.CTU_SEEN clear after a snapshot arrived (STATUS %08h)", status));
-@@ -1761,7 +1993,7 @@
+@@ -1761,7 +1994,7 @@
      // a write while the reset is asserted is not taken, and the registers
      // read their reset values from the first cycle after it
      fabric_reset_after_ctu(0, 1'b1);
@@ -333,7 +334,7 @@ diff -ruN a/tb/whitefish_rbin_tb.sv b/tb/whitefish_rbin_tb.sv
      hresetn = 1'b1;
      queue_transfer(1'b0, ADDR_STATUS, '0, SIZE_WORD);
      queue_transfer(1'b0, ADDR_CTU_NUMBER, '0, SIZE_WORD);
-@@ -1784,7 +2016,7 @@
+@@ -1784,7 +2017,7 @@
      // fall at other points of the snapshot crossing
      for (int delay = 1; delay < 4; delay++) begin
        fabric_reset_after_ctu(delay, 1'b0);
@@ -342,7 +343,7 @@ diff -ruN a/tb/whitefish_rbin_tb.sv b/tb/whitefish_rbin_tb.sv
        hresetn = 1'b1;
        queue_transfer(1'b1, ADDR_CONFIG, 32'h0000_0011 + (delay << 5), SIZE_WORD);
        run_transfers();
-@@ -1919,6 +2151,494 @@
+@@ -1919,6 +2152,662 @@
        report_error($sformatf("STATUS.CTU_SEEN clear at the end (STATUS %08h)", status));
    endtask
  
@@ -827,6 +828,174 @@ diff -ruN a/tb/whitefish_rbin_tb.sv b/tb/whitefish_rbin_tb.sv
 +    $display("padding_pulse: %0d one-cycle core resets", pulses);
 +  endtask
 +
++  // A CTU that closes just after a fabric reset
++  //
++  // Case fabric_close is one 4x4 TU with a DC level of 1 that closes a CTU.
++  // Each trial offers it after a core reset with ac_ready held at 0, so that its
++  // one word waits on ac_. hresetn is then 0 for 1 to 6 hclk cycles, and the
++  // word is taken at a chosen core edge: edge n >= 1 is the n-th core edge
++  // after h, the first hclk edge at which hresetn is 1, edge 0 the last one at
++  // or before h, and edges below that lie a core cycle or more before h, where
++  // hresetn is still 0 (the bench raises it half an hclk cycle before h).
++  // STATUS, CTU_NUMBER and CTU_BINS are read in turn from h on. No STATUS read
++  // after the word may show IDLE = 1 before CTU_SEEN = 1, and the CTU_NUMBER
++  // and CTU_BINS reads that follow the first read of IDLE = 1, and the three
++  // reads made L_fall after the word, must give CTU 1 and its counts.
++  //
++  // The core learns of the fabric reset through a two-flop synchronizer and
++  // drops the snapshot that it owes in the next cycle, so a CTU whose word is
++  // taken within 3C of the first hclk edge with hresetn = 0 may be dropped with
++  // it; such a word is checked only for counts that are right if they arrive.
++  localparam int FCLOSE_FIRST_EDGE = -4;
++  localparam int FCLOSE_LAST_EDGE = 9;
++  localparam int FCLOSE_LONGEST_RESET = 6;
++
++  task automatic fabric_close_trial(input int hold, input int edge_after, output logic ran);
++    realtime fall_ns;
++    realtime first_low_ns;
++    realtime release_ns;
++    realtime take_plan_ns;
++    realtime take_ns;
++    logic [11:0] addr [3];
++    logic [11:0] issued;
++    realtime issued_ns;
++    logic [31:0] data;
++    logic strict;
++    logic taken;
++    logic idle_found;
++    int number_due;
++    int bins_due;
++    int step;
++    int ended;
++    string where;
++
++    ran = 1'b0;
++    where = $sformatf("fabric_close, hresetn 0 for %0d hclk cycles, word at core edge %0d", hold, edge_after);
++
++    // the TU after a core reset, its word held on ac_
++    sink_mode = SINK_HELD;
++    @(negedge core_clk);
++    core_rst_n = 1'b0;
++    restart_tu = 0;
++    rc_strict_tu = 0;
++    snapshot_last = 0;
++    source_stop = beat_total;
++    while (reset_edges < RESET_CYCLES)
++      @(negedge core_clk);
++    core_rst_n = 1'b1;
++    @(negedge core_clk);
++    wait_ready_quiet(where);
++    while (ac_valid !== 1'b1)
++      @(negedge core_clk);
++    wait_core(QUIET_CYCLES);
++    ended = tus_ended;
++
++    // when the reset ends, and the core edge of the take
++    @(negedge hclk);
++    fall_ns = $realtime;
++    first_low_ns = fall_ns + FABRIC_HALF_NS;
++    release_ns = first_low_ns + 2.0 * FABRIC_HALF_NS * hold;
++    take_plan_ns = core_rise_ns + core_period_ns * ($floor((release_ns - core_rise_ns) / core_period_ns + 0.0001) + 1.0)
++                   + core_period_ns * (edge_after - 1);
++    if (take_plan_ns - 1.5 * core_period_ns < fall_ns + 0.01)
++      return;
++    ran = 1'b1;
++    strict = take_plan_ns > release_ns - 0.001 || take_plan_ns > first_low_ns + 3.0 * core_period_ns - 0.001;
++    hresetn = 1'b0;
++
++    addr[0] = ADDR_STATUS;
++    addr[1] = ADDR_CTU_NUMBER;
++    addr[2] = ADDR_CTU_BINS;
++    idle_found = 1'b0;
++    number_due = -1;
++    bins_due = -1;
++    taken = 1'b0;
++    take_ns = -1.0;
++    fork
++      begin
++        repeat (hold) @(negedge hclk);
++        hresetn = 1'b1;
++        step = 0;
++        issued = '0;
++        issued_ns = -1.0;
++        while (!taken || issued_ns <= take_ns + idle_fall_ns() + 4.0 * FABRIC_HALF_NS) begin
++          poll_step(addr[step % 3]);
++          // the read issued one step earlier has ended its data phase
++          if (step > 0) begin
++            data = captured_rdata[(captured_count - 1) % 16];
++            if (issued == ADDR_STATUS && taken && issued_ns > take_ns && data[IDLE_BIT] === 1'b1 && !idle_found) begin
++              idle_found = 1'b1;
++              number_due = step + 1;
++              bins_due = step + 2;
++              $display("%s: IDLE first read 1 %0.3f ns after the word (STATUS %08h)", where, issued_ns - take_ns, data);
++              if (strict && data[CTU_SEEN_BIT] !== 1'b1)
++                report_error($sformatf("%s: STATUS %08h at %0.3f ns, IDLE 1 with CTU_SEEN 0, %0.3f ns after the word that closed a CTU %0.3f ns after the fabric reset ended",
++                                       where, data, issued_ns, issued_ns - take_ns, take_ns - release_ns));
++            end
++            if (step == number_due && strict && data !== 32'd1)
++              report_error($sformatf("%s: CTU_NUMBER %08h in the read after the first STATUS.IDLE of 1, expected 1", where, data));
++            if (step == bins_due && strict && data !== rc_memory[0])
++              report_error($sformatf("%s: CTU_BINS %08h two reads after the first STATUS.IDLE of 1, expected %08h",
++                                     where, data, rc_memory[0]));
++          end
++          issued = addr[step % 3];
++          issued_ns = hclk_rise_ns;
++          step++;
++          if (!taken && tus_ended > ended) begin
++            taken = 1'b1;
++            take_ns = tu_end_ns[(tus_ended - 1) % IDLE_HISTORY];
++          end
++        end
++        poll_end();
++      end
++      begin
++        while ($realtime < take_plan_ns - 1.5 * core_period_ns - 0.001)
++          @(negedge core_clk);
++        sink_mode = SINK_OPEN;
++      end
++    join
++
++    if (take_ns < take_plan_ns - 0.001 || take_ns > take_plan_ns + 0.001)
++      report_error($sformatf("%s: word taken at %0.3f ns, planned for %0.3f ns", where, take_ns, take_plan_ns));
++    if (!idle_found)
++      report_error($sformatf("%s: STATUS.IDLE never read 1 after the word", where));
++
++    // L_fall after the word
++    queue_transfer(1'b0, ADDR_STATUS, '0, SIZE_WORD);
++    queue_transfer(1'b0, ADDR_CTU_NUMBER, '0, SIZE_WORD);
++    queue_transfer(1'b0, ADDR_CTU_BINS, '0, SIZE_WORD);
++    run_transfers();
++    $display("%s: taken %0.3f ns after the reset's end (%s); STATUS %08h CTU_NUMBER %08h CTU_BINS %08h after L_fall",
++             where, take_ns - release_ns, strict ? "strict" : "may drop the CTU", transfer_rdata[0], transfer_rdata[1],
++             transfer_rdata[2]);
++    if (!(transfer_rdata[0] === 32'h0000_000c && transfer_rdata[1] === 32'd1 && transfer_rdata[2] === rc_memory[0])
++        && (strict || !(transfer_rdata[0] === 32'h0000_0008 && transfer_rdata[1] === '0 && transfer_rdata[2] === '0)))
++      report_error($sformatf("%s: STATUS %08h CTU_NUMBER %08h CTU_BINS %08h %0.3f ns after the word, expected 0000000c, 00000001 and %08h",
++                             where, transfer_rdata[0], transfer_rdata[1], transfer_rdata[2],
++                             hclk_rise_ns - take_ns, rc_memory[0]));
++  endtask
++
++  task automatic test_fabric_close();
++    logic ran;
++    int trials;
++
++    reset_both();
++    load_case("fabric_close");
++    if (tu_total != 1 || !lone_dc_tu(0) || tu_rc_index[0] != 0)
++      abort_run("case fabric_close is not one 4x4 TU with a DC level that closes a CTU");
++    $display("fabric_close: %s", tu_text(0));
++    source_stop = 0;
++    release_resets();
++    cycle_limit = core_cycle + 400 * FCLOSE_LONGEST_RESET * (FCLOSE_LAST_EDGE - FCLOSE_FIRST_EDGE + 1) + 30000;
++    trials = 0;
++    for (int hold = 1; hold <= FCLOSE_LONGEST_RESET; hold++)
++      for (int edge_after = FCLOSE_FIRST_EDGE; edge_after <= FCLOSE_LAST_EDGE; edge_after++) begin
++        fabric_close_trial(hold, edge_after, ran);
++        trials += ran;
++      end
++    $display("fabric_close: %0d fabric resets", trials);
++  endtask
++
 +  task automatic test_idle();
 +    test_idle_empty();
 +    test_idle_close();
@@ -837,16 +1006,20 @@ diff -ruN a/tb/whitefish_rbin_tb.sv b/tb/whitefish_rbin_tb.sv
    initial begin : test_sequence
      if (!$value$plusargs("test=%s", test_name))
        abort_run("no +test given");
-@@ -1941,10 +2661,22 @@
+@@ -1941,10 +2830,26 @@
          test_queue_pause();
          test_idle_swap();
        end
 -      "core_reset": test_core_reset();
+-      "fabric_reset": test_fabric_reset();
 +      "core_reset": begin
 +        test_core_reset();
 +        test_padding_pulse();
 +      end
-       "fabric_reset": test_fabric_reset();
++      "fabric_reset": begin
++        test_fabric_reset();
++        test_fabric_close();
++      end
        "empty_ctu": test_empty_ctu();
 -      "regs": test_regs();
 +      "regs": begin
@@ -859,6 +1032,7 @@ diff -ruN a/tb/whitefish_rbin_tb.sv b/tb/whitefish_rbin_tb.sv
 +      "idle_resets": test_idle_resets();
 +      "idle_poll": test_idle_poll();
 +      "padding_pulse": test_padding_pulse();
++      "fabric_close": test_fabric_close();
        default: abort_run($sformatf("unknown test %s", test_name));
      endcase
      end_run();
