@@ -544,6 +544,24 @@ def case_fabric_close():
     return [tu]
 
 
+def case_spread():
+    # TUs of 8x8 to 32x32, luma and chroma, dependent quantization on and off,
+    # each level of the coded region nonzero with a chance of 0.25
+    rng = random.Random(1017)
+    shapes = [((3, 3), 4), ((4, 4), 3), ((5, 5), 2), ((4, 3), 1), ((3, 4), 1), ((5, 4), 1), ((4, 5), 1),
+              ((5, 3), 1), ((3, 5), 1)]
+    clock = CtuClock(rng, 2, 6)
+    tus = []
+    total = 0
+    while total < 40000:
+        log2w, log2h = pick(rng, shapes)
+        tu = spread_tu(rng, log2w, log2h, int(rng.random() < 0.35), rng.randint(0, 1), 0.25, clock.tick())
+        tus.append(tu)
+        total += coded_levels(tu)
+    tus[-1].ctu_end = 1
+    return tus
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "stalls": case_stalls,
@@ -561,6 +579,7 @@ CASE_BUILDERS = {
     "idle_close": case_idle_close,
     "padding": case_padding,
     "fabric_close": case_fabric_close,
+    "spread": case_spread,
 }
 
 

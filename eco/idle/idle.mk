@@ -65,6 +65,17 @@ test-idle:
 test-1ghz-idle:
 	$(MAKE) --no-print-directory BENCH_CHECKS=lock,design,bench bench-1ghz-idle
 
+# The sustained rate on levels spread evenly (run rate_spread on case spread, not one of the
+# twelve), with Verilator on the patched copies at 1.25 and 1.0 ns. It prints the rate and fails
+# only on a stream error.
+.PHONY: rate-spread
+rate-spread: $(IDLE_STAMP)
+	@for period in 1.25 1.0; do \
+	  echo "rate_spread at core_clk $$period ns"; \
+	  BUILD=build/idle_tb SOURCES=$(IDLE_SRC) PERIOD_NS=$$period tests/bench/run_bench.sh rate_spread || exit 1; \
+	  grep '^rate_spread:' build/idle_tb/logs/test=rate_spread.log; \
+	done
+
 signoff-idle: idle-signoff-idle
 signoff-1ghz-idle: idle-signoff-1ghz-idle
 

@@ -343,7 +343,7 @@ diff -ruN a/tb/whitefish_rbin_tb.sv b/tb/whitefish_rbin_tb.sv
        hresetn = 1'b1;
        queue_transfer(1'b1, ADDR_CONFIG, 32'h0000_0011 + (delay << 5), SIZE_WORD);
        run_transfers();
-@@ -1919,6 +2152,662 @@
+@@ -1919,6 +2152,693 @@
        report_error($sformatf("STATUS.CTU_SEEN clear at the end (STATUS %08h)", status));
    endtask
  
@@ -996,6 +996,37 @@ diff -ruN a/tb/whitefish_rbin_tb.sv b/tb/whitefish_rbin_tb.sv
 +    $display("fabric_close: %0d fabric resets", trials);
 +  endtask
 +
++  // Sustained rate on levels spread evenly
++  //
++  // Case spread: TUs of 8x8 to 32x32, luma and chroma, dependent quantization
++  // on and off, each level of the coded region nonzero with a chance of 0.25.
++  // The stream is checked as in workload, and the rate is printed, not judged.
++  int q_drops = 0;
++  logic q_dropped = 1'b0;
++
++  always @(posedge core_clk) begin : drop_count
++    if (core_rst_n && first_take_cycle >= 0 && q_valid && q_ready === 1'b0) begin
++      if (!q_dropped)
++        q_drops <= q_drops + 1;
++      q_dropped <= 1'b1;
++    end else begin
++      q_dropped <= 1'b0;
++    end
++  end
++
++  task automatic test_rate_spread();
++    int cycles;
++    start_run("spread");
++    finish_traffic();
++    workload_figures();
++    cycles = last_take_cycle - first_take_cycle + 1;
++    $display("rate_spread: %0d beats taken in %0d core cycles from the first to the last, q_ready low in %0d cycles in %0d drops",
++             beat_total, cycles, q_stall_cycles, q_drops);
++    $display("rate_spread: %0.4f G levels/s, %0.3f of the full rate of 4 levels a cycle",
++             real'(levels_taken) / (real'(last_take_cycle - first_take_cycle) * core_period_ns),
++             real'(levels_taken) / (4.0 * real'(last_take_cycle - first_take_cycle)));
++  endtask
++
 +  task automatic test_idle();
 +    test_idle_empty();
 +    test_idle_close();
@@ -1006,7 +1037,7 @@ diff -ruN a/tb/whitefish_rbin_tb.sv b/tb/whitefish_rbin_tb.sv
    initial begin : test_sequence
      if (!$value$plusargs("test=%s", test_name))
        abort_run("no +test given");
-@@ -1941,10 +2830,26 @@
+@@ -1941,10 +2861,27 @@
          test_queue_pause();
          test_idle_swap();
        end
@@ -1033,6 +1064,7 @@ diff -ruN a/tb/whitefish_rbin_tb.sv b/tb/whitefish_rbin_tb.sv
 +      "idle_poll": test_idle_poll();
 +      "padding_pulse": test_padding_pulse();
 +      "fabric_close": test_fabric_close();
++      "rate_spread": test_rate_spread();
        default: abort_run($sformatf("unknown test %s", test_name));
      endcase
      end_run();

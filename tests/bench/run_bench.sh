@@ -2,18 +2,21 @@
 # Builds the top-level bench with Verilator and runs every sign-off run from
 # the repository root. Usage: tests/bench/run_bench.sh [RUN ...], where RUN is
 # a test name such as stalls or "stalls +seed=2"; with none, all of them run.
+# SOURCES names the folder that holds rtl/ and tb/ (the repository root by
+# default; build/idle_src for the revised levels' patched copies).
 set -u
 cd "$(dirname "$0")/../.."
 
 build=${BUILD:-build/tb/verilator}
 period_ns=${PERIOD_NS:-1.25}
 threads=${THREADS:-4}
+src=${SOURCES:+$SOURCES/}
 
-files=(rtl/rbin_pkg.sv)
-for f in rtl/*.sv; do
-  [[ $f == rtl/rbin_pkg.sv ]] || files+=("$f")
+files=("${src}rtl/rbin_pkg.sv")
+for f in "$src"rtl/*.sv; do
+  [[ $f == "${src}rtl/rbin_pkg.sv" ]] || files+=("$f")
 done
-files+=(rtl/macros/*.sv tb/*.sv)
+files+=("$src"rtl/macros/*.sv "$src"tb/*.sv)
 
 runs=("+test=workload" "+test=stalls +seed=1" "+test=stalls +seed=2" "+test=sizes"
       "+test=budget" "+test=directed" "+test=long_short" "+test=queues"
