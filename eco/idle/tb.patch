@@ -343,7 +343,7 @@ diff -ruN a/tb/whitefish_rbin_tb.sv b/tb/whitefish_rbin_tb.sv
        hresetn = 1'b1;
        queue_transfer(1'b1, ADDR_CONFIG, 32'h0000_0011 + (delay << 5), SIZE_WORD);
        run_transfers();
-@@ -1919,6 +2152,693 @@
+@@ -1919,6 +2152,700 @@
        report_error($sformatf("STATUS.CTU_SEEN clear at the end (STATUS %08h)", status));
    endtask
  
@@ -798,6 +798,7 @@ diff -ruN a/tb/whitefish_rbin_tb.sv b/tb/whitefish_rbin_tb.sv
 +    int pulses;
 +    logic [3:0] mask;
 +    string where;
++    string swept;
 +
 +    reset_both();
 +    load_case("padding");
@@ -822,8 +823,11 @@ diff -ruN a/tb/whitefish_rbin_tb.sv b/tb/whitefish_rbin_tb.sv
 +      for (int pulse = 1; pulse <= span; pulse++)
 +        padding_trial(pulse, 0, 4'h0, where, ignored);
 +      pulses += span;
++      swept = "the group";
++      if (pass > 0)
++        swept = "its first TU";
 +      $display("%s: %s out %0d core edges after its first beat with no reset; a one-cycle core reset at each of edges 1 to %0d after the first beat, %0d words checked in these trials",
-+               where, pass == 0 ? "the group" : "its first TU", span, span, words_checked - checked);
++               where, swept, span, span, words_checked - checked);
 +    end
 +    $display("padding_pulse: %0d one-cycle core resets", pulses);
 +  endtask
@@ -861,6 +865,7 @@ diff -ruN a/tb/whitefish_rbin_tb.sv b/tb/whitefish_rbin_tb.sv
 +    realtime issued_ns;
 +    logic [31:0] data;
 +    logic strict;
++    string held;
 +    logic taken;
 +    logic idle_found;
 +    int number_due;
@@ -965,9 +970,11 @@ diff -ruN a/tb/whitefish_rbin_tb.sv b/tb/whitefish_rbin_tb.sv
 +    queue_transfer(1'b0, ADDR_CTU_NUMBER, '0, SIZE_WORD);
 +    queue_transfer(1'b0, ADDR_CTU_BINS, '0, SIZE_WORD);
 +    run_transfers();
++    held = "strict";
++    if (!strict)
++      held = "may drop the CTU";
 +    $display("%s: taken %0.3f ns after the reset's end (%s); STATUS %08h CTU_NUMBER %08h CTU_BINS %08h after L_fall",
-+             where, take_ns - release_ns, strict ? "strict" : "may drop the CTU", transfer_rdata[0], transfer_rdata[1],
-+             transfer_rdata[2]);
++             where, take_ns - release_ns, held, transfer_rdata[0], transfer_rdata[1], transfer_rdata[2]);
 +    if (!(transfer_rdata[0] === 32'h0000_000c && transfer_rdata[1] === 32'd1 && transfer_rdata[2] === rc_memory[0])
 +        && (strict || !(transfer_rdata[0] === 32'h0000_0008 && transfer_rdata[1] === '0 && transfer_rdata[2] === '0)))
 +      report_error($sformatf("%s: STATUS %08h CTU_NUMBER %08h CTU_BINS %08h %0.3f ns after the word, expected 0000000c, 00000001 and %08h",
@@ -1037,7 +1044,7 @@ diff -ruN a/tb/whitefish_rbin_tb.sv b/tb/whitefish_rbin_tb.sv
    initial begin : test_sequence
      if (!$value$plusargs("test=%s", test_name))
        abort_run("no +test given");
-@@ -1941,10 +2861,27 @@
+@@ -1941,10 +2868,27 @@
          test_queue_pause();
          test_idle_swap();
        end
