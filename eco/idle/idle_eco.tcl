@@ -181,6 +181,7 @@ foreach cell $idle_cells {
 
 # changed outputs: the new cone drives the net of the start design's output buffer
 set removed_nets {}
+set port_buffers [dict create]
 set new_nets [dict create]
 foreach connection $idle_connections {
   lassign $connection name pin kind value
@@ -203,7 +204,21 @@ foreach connection $idle_connections {
       }
     }
     port {
+      # a gate of the patch reads an input port through a buffer of its own, so that the
+      # port still meets buffers only
       set net [[$block findBTerm $value] getNet]
+      if { ![string match BUF* [[[$block findInst $name] getMaster] getName]] } {
+        if { ![dict exists $port_buffers $value] } {
+          set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "idle_eco_in_[dict size $port_buffers]"]
+          set buffered [odb::dbNet_create $block "[$buffer getName]_net"]
+          dict set new_nets [$buffered getName] $buffered
+          [$buffer findITerm A] connect $net
+          [$buffer findITerm Y] connect $buffered
+          lappend added $buffer
+          dict set port_buffers $value $buffered
+        }
+        set net [dict get $port_buffers $value]
+      }
     }
     output {
       set net [[$block findBTerm $value] getNet]
