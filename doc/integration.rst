@@ -353,8 +353,9 @@ Known limits
 * The SRAMs have only a typical timing view and no layout, so paths through
   them, their power and the IR drop are estimates, and the GDS holds their
   abstracts only.
-* The latency of an isolated 4x4 TU is exactly at the interface's bound of 26
-  ``core_clk`` cycles on three of the four engines (run F6).
+* The latency of an isolated 4x4 TU is exactly at the interface's bound on
+  three of the four engines, 26 ``core_clk`` cycles (run F6), or 27 when its
+  level is 1,036 or more in magnitude.
 * The block's drop of 1.10% (VDD) rests on the bump model above. Other bump
   places give another figure.
 * The router leaves 518 markers where the ``ac_`` pins end on the notch's

@@ -80,13 +80,14 @@ header, so the beat after a TU's last is taken as the first beat of the next.
 With the block empty and ``ac_ready`` held at 1, a 4x4 TU whose only nonzero
 level is at (0, 0) leaves as one word on ``ac_``. ``ac_valid`` is 1 at the
 26th rising edge of ``core_clk`` after the edge that takes the TU's last beat,
-or earlier, also when further TUs are offered at once after that beat.
+or the 27th when its level is 1,036 or more in magnitude, or earlier, also
+when further TUs are offered at once after that beat.
 
 A TU's words and the ``rc_`` word of a CTU that it closes do not wait for
-input that comes after the TU. Once its last beat is taken, a later TU can
-delay it by at most one cycle for each of its own beats that is taken, and a
-gap in ``q_valid`` delays it not at all. A TU whose engine holds no other TU
-when its last beat is taken is not delayed by later TUs.
+input that comes after the TU. Once its last beat is taken, later TUs can
+delay it, against the same input without them, by at most one cycle for each
+of their beats that is taken and each of their words that is written into a
+bin buffer.
 
 One ``rc_`` word is sent for each TU with ``q_tu_ctu_end`` = 1, in TU order, in
 the cycle after that TU's last word is taken on ``ac_``, when CONFIG.RC_EN is 1.
@@ -240,7 +241,8 @@ Requests that meet
      - returns 0 or 1
    * - first beat of one TU and last word of another taken at the same edge
        (revised levels)
-     - IDLE stays 0, because the new TU is in flight
+     - a STATUS read within L_rise of that edge returns 1 or 0, and from L_rise
+       on IDLE reads 0 while the new TU is in flight
    * - core reset asserted while IDLE reads 0 (revised levels)
      - every TU in flight is dropped, as on the released levels, and IDLE reads 1
        from r + C + 3H on (Idle status above)

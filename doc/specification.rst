@@ -487,7 +487,8 @@ engine. In that time 60 TUs of 8x8 arrive behind it. Dealt over the other
 three engines they need at most 17 words of bin buffer each, against 64, and
 at most 45 entries of the TU order FIFO, against 64. The bench's
 ``long_short`` run confirms that ``q_ready`` does not drop in this case. The
-FIFO would fill first on a run of more than 64 TUs of 4x4 behind one long TU.
+FIFO would fill first on a run of 64 TUs of 4x4 behind one long TU, since one
+of the 64 entries is kept for a push on its way.
 
 Cells
 -----
@@ -729,11 +730,12 @@ therefore:
    ========================================  ====================
 
 The RTL is the same, so every cycle figure that counts ``core_clk`` cycles
-alone equals the one at 800 MHz, the isolated-TU latency of 26 cycles
-included. Two figures also count the configuration's trip from ``hclk``, which
-keeps its period, and so take more ``core_clk`` cycles at 1.0 GHz: the first
-beat after a short core reset comes 17 cycles after it (15 at 800 MHz), and
-the sustained workload's run, counted from reset, ends after 13,618 cycles
+alone equals the one at 800 MHz, the isolated-TU latency of 26 cycles (27
+for a level of 1,036 or more) included. Two figures also count the
+configuration's trip from ``hclk``, which keeps its period, and so take more
+``core_clk`` cycles at 1.0 GHz: the first beat after a short core reset comes
+17 cycles after it (15 at 800 MHz), and the sustained workload's run, counted
+from reset, ends after 13,618 cycles
 (13,615). Its rate is counted from the first accepted beat, so the start does
 not enter it.
 
@@ -791,8 +793,8 @@ as released. The change is a patch of the RTL and one of the testbench in
 ``eco/idle``, which ``make idle-sources`` applies to copies in
 ``build/idle_src``, and the revised levels' design descriptions and sign-off
 configurations read those copies. Every stream, register and latency other
-than STATUS[3] and ID is as released, so the bench figures are unchanged and
-the isolated-TU latency stays at 26 cycles.
+than STATUS[3] and ID is as released, so the bench figures and the isolated-TU
+latency are unchanged.
 
 Structure
 ---------
@@ -821,10 +823,12 @@ The revision adds 13 flops and the gates around them.
 The count, ``rbin_idle_count`` (instance ``u_idle``), sits at the top beside
 the crossings. It holds the number of TUs in flight. It rises by one for each
 TU at its first beat, falls by one at the take of a word with ``ac_tu_last``,
-and stays unchanged when both come in one cycle. That take is the only fall.
-Every TU gives at least one word, an empty TU a word that holds only its
-TRAIL, so the hand-over of an empty TU in the distributor is not a fall (plan
-review finding R28).
+and stays unchanged when both events reach it in one cycle. That take is the
+only fall. Every TU gives at least one word, an empty TU a word that holds
+only its TRAIL, so the hand-over of an empty TU in the distributor is not a
+fall (plan review finding R28). The rise event reaches the count a cycle
+later than the fall event of the same edge, so a first beat and a last word
+taken together can let the core idle register rise for a cycle.
 
 Nothing is taken combinationally from ``q_valid``, ``q_ready`` or
 ``ac_ready``. Each event is a new flop beside the registers that record it,
