@@ -113,7 +113,8 @@ completes with no wait state and an OKAY response.
                                             released levels and 0x5242_0101 on the revised
                                             levels
    0x004   CONFIG       RW    0x0000_00F1   [0] RC_EN, send ``rc_`` words; [7:4] ENGINE_MASK,
-                                            engines that may take a TU (0 counts as 0x1)
+                                            engines that may take a TU (0 counts as 0x1);
+                                            other bits read as 0 and ignore writes
    0x008   STATUS       RO    see fields    [0] CORE_RESET, the core is in reset;
                                             [1] CONFIG_BUSY, a CONFIG value is on its way to
                                             the core, 1 after a fabric reset until CONFIG's

@@ -44,7 +44,8 @@ Data flow
    ====================  =====================  ==========================================================
 
 ``NUM_ENGINES`` (3 to 5) is the top-level sizing parameter. The design is built
-with four engines.
+with four engines. With ``NUM_ENGINES`` = 5, engine 4 follows ENGINE_MASK
+bit 3.
 
 TU header
 =========
@@ -88,8 +89,8 @@ single beat with ``q_first`` and ``q_tu_empty`` set, and its ``q_data`` is
 ignored.
 
 A non-empty TU must have a nonzero level at (``q_tu_last_x``, ``q_tu_last_y``)
-and no nonzero level after it in the scan order. Levels after the last
-position are ignored. A TU that breaks these rules gives undefined records.
+and no nonzero level after it in the scan order. A TU that breaks these rules
+gives undefined records.
 
 Scan and coding order
 =====================
@@ -240,9 +241,10 @@ strings are stored most significant bit first, starting at bit 22.
    2       SBF     [27] ``sb_coded_flag``, [26:25] ctxInc
    3       ZRUN    [27:26] number of bins minus 1, then up to four ``sig_coeff_flag`` bins of
                    value 0, each a 6-bit ctxInc, first at [23:18], then [17:12], [11:6], [5:0]
-   4       COEF    one nonzero level's pass-1 bins: [27] sig coded, [26:21] sig ctxInc,
-                   [20:16] gtx ctxInc, [15] gt1, [14] parity, [13] gt3 (parity and gt3 are
-                   coded only when gt1 is 1, and are 0 otherwise)
+   4       COEF    one nonzero level's pass-1 bins: [27] sig coded, [26:21] sig ctxInc (0
+                   when the flag is inferred), [20:16] gtx ctxInc, [15] gt1, [14] parity,
+                   [13] gt3 (parity and gt3 are coded only when gt1 is 1, and are 0
+                   otherwise)
    5       BYP     [27:23] number of bypass bins (1 to 23), [22:0] the bins
    6       SIGN    [27:23] number of sign bins (1 to 16), [22:7] the bins, 1 for negative
    7       TRAIL   [27] end of CTU, [26:16] context-coded bins of the TU, [15:0] bypass bins
