@@ -156,10 +156,11 @@ asserted alone at any time, and they may be released in either order. A core
 reset alone empties the core and drops the TUs in flight, and the coder drops
 a TU that it saw only in part. The control port keeps working through it.
 After a core reset ``q_ready`` rises once the configuration has reached the
-core, a few ``core_clk`` cycles after the reset ends. A fabric reset alone
-returns the registers to their reset values while the core keeps working,
-and CONFIG's reset value is then sent to the core. The interface description
-gives the exact behaviour of each port.
+core, at most 11 ``core_clk`` and 9 ``hclk`` cycles after the reset ends, or
+after a fabric reset ends when that comes later (36.25 ns at 800 MHz, 33.5 ns
+at 1.0 GHz). A fabric reset alone returns the registers to their reset values
+while the core keeps working, and CONFIG's reset value is then sent to the
+core. The interface description gives the exact behaviour of each port.
 
 Timing at the ports
 ===================

@@ -136,6 +136,21 @@ of CTU_NUMBER of any size copies the counts into CTU_BINS. ENGINE_MASK bits of
 engines that the block does not have are ignored, and a mask that leaves no
 engine selects engine 0.
 
+STATUS is read from flops, and the bits that follow the core reach them
+through two-flop synchronizers, so a read follows the core with a lag. Below,
+C is the ``core_clk`` period and H the ``hclk`` period. A read at edge a is a
+STATUS read whose address phase ends at ``hclk`` edge a, and it returns the
+flops' values after that edge. A core reset has its first edge r, the first
+``core_clk`` edge with ``core_rst_n`` low, and ends at e, the first
+``core_clk`` edge with ``core_rst_n`` high after it. A fabric reset ends at h,
+the first ``hclk`` edge with ``hresetn`` high. Each bound includes one edge
+lost to metastability in every synchronizer on the way.
+
+STATUS.CORE_RESET reads 1 at a >= r + 3H while the reset is held, and 0 at
+a >= e + 3H after it ends, with 3H = 7.5 ns at both grades. A core reset
+shorter than 3H may therefore not show. After a fabric reset CORE_RESET reads
+0 at h, and from h + 2H it follows the core again.
+
 The revised levels, ``whitefish_rbin_idle`` (800 MHz) and
 ``whitefish_rbin_1ghz_idle`` (1.0 GHz), are the kit-update level and the
 1.0 GHz grade with STATUS.IDLE added. They read ID as 0x5242_0101, so firmware
@@ -159,11 +174,8 @@ is 1 when both of these hold:
   was sent.
 
 The core forms the bit in a ``core_clk`` register, and a two-flop
-synchronizer carries it into ``hclk``, so a read follows the core with a lag.
-Below, C is the ``core_clk`` period and H the ``hclk`` period. A read at edge
-a is a STATUS read whose address phase ends at ``hclk`` edge a, and it returns
-the synchronizer's value after that edge. The bounds include one ``hclk`` edge
-lost to metastability.
+synchronizer carries it into ``hclk``. Its lags below use C, H, a, r, e and h
+as defined above.
 
 .. table:: Lag of STATUS.IDLE
 
@@ -192,8 +204,7 @@ the last CTU closed, and copies that CTU's counts into CTU_BINS. This holds
 when no reset has come since that CTU closed, since either reset can drop its
 snapshot.
 
-A core reset ends all work in the core. With ``core_rst_n`` low at
-``core_clk`` edge r, the reset's first edge, every read at a >= r + C + 3H
+A core reset ends all work in the core. Every read at a >= r + C + 3H
 returns IDLE = 1, while the reset is held and after it ends, until the next
 first beat is taken. IDLE thus reads 1 while the core is in reset, after that
 lag. The TUs in flight and the snapshot of a CTU that closed but was not yet
@@ -201,8 +212,8 @@ sent are lost, as on the released levels, and STATUS.CORE_RESET behaves as
 released.
 
 A fabric reset clears the synchronizer to 0. No transfer is taken while
-``hresetn`` is low. With h the first ``hclk`` edge at which ``hresetn`` is
-high, the first access after the reset, whose address phase ends at h, reads
+``hresetn`` is low. The first access after the reset, whose address phase
+ends at h, reads
 IDLE = 0. A read at h + H returns 0 or the core's value, and every read from
 h + 2H returns the core's value, with the lags above for later changes. The
 snapshot crossing drops its snapshot on a fabric reset, as released, so the
@@ -254,8 +265,30 @@ Configuration in the core
 =========================
 
 The core holds a copy of CONFIG, which the control port sends after every
-write to CONFIG and after either reset ends. STATUS.CONFIG_BUSY is 1 from the
-write or the reset until the value has arrived. The core applies a
+write to CONFIG and after either reset ends. STATUS.CONFIG_BUSY is 1 while a
+value is on its way, and reads 0 again once the core has taken the value and
+its acknowledge has come back to the control port. Below, w is the ``hclk``
+edge that completes a CONFIG write (the end of its data phase), X is the later
+of e and h, and C, H, a, r, e and h are as defined under Registers.
+
+.. table:: Lag of STATUS.CONFIG_BUSY
+
+   =====================================  =========================  ========  ========
+   Change                                 Reads that show it         800 MHz   1.0 GHz
+   =====================================  =========================  ========  ========
+   0 to 1, CONFIG write completed at w    1 at a >= w                0         0
+   0 to 1, core reset from r              1 at a >= r + C + 3H       8.75 ns   8.5 ns
+   0 to 1, fabric reset ended at h        1 at a >= h                0         0
+   1 to 0 after a write                   0 at a >= w + 4C + 4H      15.0 ns   14.0 ns
+   1 to 0 after a write, with another     0 at a >= w + 8C + 7H      27.5 ns   25.5 ns
+   value on its way at w
+   1 to 0 after a reset                   0 at a >= X + 9C + 12H     41.25 ns  39.0 ns
+   =====================================  =========================  ========  ========
+
+A CONFIG read at w returns the new value. Every read from the one that first
+shows a write or a reset up to the first read of 0 returns 1, and the bounds
+for 0 hold when no further write or reset comes. After a write during a reset's
+handshake the later of the two bounds applies. The core applies a
 value at defined points. ENGINE_MASK applies to every TU whose first beat is
 taken after the value has arrived. RC_EN applies to every CTU whose last word
 is taken on ``ac_`` after the value has arrived, so an ``rc_`` word follows the
@@ -276,9 +309,11 @@ CTU number. While it is asserted, ``q_ready``,
 ``ac_valid`` and ``rc_valid`` are 0. Words of a TU that were already taken on
 ``ac_`` stay taken. The next word after the reset is the first word of the
 first TU taken after it, so the coder drops a TU that it saw only part of.
-``q_ready`` rises once the configuration has arrived from the control port,
-a few ``core_clk`` cycles after the reset ends. The control port keeps working
-during a core reset, and reads STATUS.CORE_RESET as 1.
+``q_ready`` rises once the configuration has arrived from the control port.
+It is 1 at most 11 ``core_clk`` and 9 ``hclk`` cycles after e, or after h when
+that comes later (X + 11C + 9H, 36.25 ns at 800 MHz and 33.5 ns at 1.0 GHz).
+The control port keeps working during a core reset, and reads
+STATUS.CORE_RESET as 1 after the lag given under Registers.
 
 From power-up, each reset must be held for at least eight cycles of its own
 clock, so that registers loaded through clock gates, which the gates open

@@ -899,6 +899,48 @@ idle register is set at the edge where the next send would come, at most two
 round trips after t1, which is t1 + 8C + 8H. With the synchronizer, L_fall is
 8C + 11H.
 
+The configuration handshake sets the lags of STATUS.CORE_RESET,
+STATUS.CONFIG_BUSY and ``q_ready`` on every level, with r, e, h, w and X as
+in the interface description (*Whitefish-RBIN interface*, Registers and
+Configuration in the core). Each of its synchronizers shows a change within
+three edges of its own clock, as above, and an input that is already steady
+two edges after its own reset ends.
+
+STATUS.CORE_RESET is ``cross_rst_n``, which changes at r and at e, through
+``u_core_reset_sync`` on ``hclk``, so it follows both by 3H.
+
+A core reset sets the core half's request at r + C, and the control port sees
+it by r + C + 3H, which raises CONFIG_BUSY. Since r + C <= e, that is by
+e + 3H at the latest. The core's acknowledge synchronizer leaves reset at e
+and sees the control port's acknowledge by e + 3C + 3H, the core drops its
+request at the next edge, and the control port sees the drop by e + 4C + 6H,
+ends its hold and sends the value at the next edge, e + 4C + 7H. The core ends
+its own hold by e + 8C + 6H, once it has seen the acknowledge fall, and its
+toggle synchronizer shows the toggle 2C later, since H < 3C. The value is
+therefore taken by e + 11C + 6H, and ``q_ready`` is 1 two edges later, at
+e + 13C + 6H.
+
+A fabric reset sets the control port's request at its first edge, at least H
+before h. The core sees it by X + 2C, either 2C after its synchronizer leaves
+reset at e or 3C after the request, which is no later than h + 2C since
+H > C. The control port sees the acknowledge by X + 2C + 3H and drops its
+request at the next edge. The core sees the drop by X + 5C + 4H, and the
+control port sees that by X + 5C + 7H, drops its release at the next edge and
+sends at the one after, by X + 5C + 9H. If a core reset came as well, the
+control port has seen the core's request drop by X + 4C + 6H, and the core
+ends its hold by X + 8C + 6H, early enough, since 3H > 2C, for its toggle
+synchronizer to show the toggle by X + 8C + 9H. The value is taken at the next edge, and
+``q_ready`` is 1 by X + 11C + 9H. The acknowledge of the value reaches the
+control port 3H after the core takes it, so CONFIG_BUSY reads 0 from
+X + 9C + 12H. Both bounds also cover the core reset alone, again because
+3H > 2C.
+
+A write sends at w + H when the handshake is idle. The toggle reaches the core
+by w + H + 3C, the core takes the value at the next edge, and the acknowledge
+returns by w + 4C + 4H. A value already on its way at w was sent at w or
+earlier and is acknowledged by w + 4C + 3H. The new value is sent an ``hclk``
+cycle later and acknowledged by w + 8C + 7H.
+
 ECO method
 ----------
 
