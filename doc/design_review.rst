@@ -15,8 +15,9 @@ the frozen flow's cell list. R22 to R26 come from a reading of the plan of the
 run records. Their tests ran in run G1 and in the release 1.2 run, not in run F6. The last column names the test or run that covers
 the finding and its state at the commit named in the README. Every bench run
 named passes in run F6, whose sign-off bench, coverage and mutant checks ran
-the twelve runs at commit e06f9fb. R27 to R30, from the plan of the
-STATUS.IDLE functional ECO, have a section of their own below.
+the twelve runs at commit e06f9fb. R27 to R31, from the plan of the
+STATUS.IDLE functional ECO and its later repair, have a section of their own
+below.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -55,8 +56,8 @@ STATUS.IDLE functional ECO, have a section of their own below.
    * - R6
      - high
      - The packer's clock gate stays shut through a synchronous reset, its fill count survives, and the first TU after reset lands behind stale records.
-     - Every clock gate is held open while its domain's reset is asserted.
-     - Bench run ``core_reset`` (reset while an engine is stalled, then a TU checked from its first word) passes, and so does the four-state reset simulation (``make reset-sim``), with every control output known after reset.
+     - Every clock gate is held open while its domain's reset is asserted, so a reset writes NULL into the packer's slots at its second edge. That holds for resets of two cycles or more. At the first edge the slots still took the records that pass 2 presented, so after a reset of one cycle they stood in the next TU's padding. On the revised levels pass 2's output valid is also gated by the reset, and a reset of any length leaves every slot NULL. The released levels keep the fault for a reset of one cycle.
+     - Bench run ``core_reset`` (reset while an engine is stalled, then a TU checked from its first word) passes, and so does the four-state reset simulation (``make reset-sim``), with every control output known after reset. On the revised levels, run ``padding_pulse`` (also inside ``core_reset``) gives a one-cycle reset at every core edge while TUs are packed and checks the small TUs after each. It passes at both periods in runs V3 and V4 and fails on the revised RTL without the gating (421 errors). Open on the released levels.
    * - R7
      - high
      - ``q_ready`` is a register that was 1 when ``core_rst_n`` falls, so a beat is taken at the first edge of reset. With a registered ``hresetn``, a write in the first cycle after reset is lost.
@@ -166,7 +167,9 @@ which gives the revised levels ``whitefish_rbin_idle`` and
 ``whitefish_rbin_1ghz_idle``, against the requirements and the released RTL
 and layouts. Each was fixed in the plan, and the RTL patch follows the fixes.
 Their tests are bench runs of the patched testbench and the revised levels'
-sign-off, which ran in runs V1 and V2 at commit d2238e9.
+sign-off, which ran in runs V1 and V2 at commit d2238e9 and again in runs V3
+and V4. R31 is a fault of the RTL that every level shares, found after
+release 1.3 with the case in its row and mended on the revised levels.
 
 .. list-table:: Findings of the STATUS.IDLE ECO plan
    :header-rows: 1
@@ -197,3 +200,8 @@ sign-off, which ran in runs V1 and V2 at commit d2238e9.
      - The new flops were to go on "the chain that ends nearest" and "the nearest clock-tree leaf", which ignores domains and gating. The nearest chain end can be the ``hclk`` segment behind the lockup latch at the south edge, and the nearest leaf a gated engine leaf, on which the count misses events.
      - Core flops go on an ungated ``core_clk`` leaf and into a core segment of a scan chain ahead of any lockup latch. The synchronizer flops go on an ``hclk`` leaf in the ``hclk`` segment.
      - Shift-mode hold in both ECO levels' sign-off, and the scan shift simulation on both ECO netlists. Closed: shift-mode hold +5.5 and +6.9 ps at FF, and every bit returned through all eight chains of both netlists.
+   * - R31
+     - medium
+     - The CTU counter cleared ``snap_pending`` in every cycle of the snapshot handshake's hold, which lasts until about six ``core_clk`` cycles after ``hresetn`` rises at 800 MHz. A 4x4 TU that closes a CTU, whose word waits on ``ac_`` through a fabric reset of one to six ``hclk`` cycles and is taken 0.3 to 7.3 ns after the reset ends, never reached the registers: STATUS read 0x8 (IDLE 1, CTU_SEEN 0) and CTU_NUMBER 0 for good.
+     - ``snap_pending`` is cleared only in the first cycle of the hold, marked by a new register of ``snap_in_reset``, and a CTU that closes in that cycle wins over the clear. A CTU that closes later in the hold is sent when the hold ends, and the core idle register waits for it through ``snap_pending``.
+     - Bench run ``fabric_close`` (also inside ``fabric_reset``) takes the word at core edges from four before to nine after the end of fabric resets of one to six ``hclk`` cycles and checks that IDLE reads 1 only once CTU_SEEN, CTU_NUMBER and CTU_BINS show the CTU. It passes at both periods in runs V3 and V4 and fails on the revised RTL without the change (406 and 462 errors). Open on the released levels.

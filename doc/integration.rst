@@ -345,12 +345,15 @@ from the third ``hclk`` cycle on show the core's state.
 Known limits
 ============
 
-* On the revised levels' DEFs the cells of the released level read FIXED
-  (on the revised 1.0 GHz level all of them, on the revised 800 MHz level the
-  three that the kit-update ECO swapped), because the STATUS.IDLE ECO locks
-  them and does not set them back. Their locations are those of the released
-  level. A chip-level step that places cells inside the block would have to
-  unlock them first.
+* The released levels (frozen, kit-update and 1.0 GHz grade) have two
+  faults of their RTL that the revised levels mend. After a core reset of
+  one cycle an engine can pad the last word of its next TU with records of a
+  TU that the reset dropped, so the coder receives records that belong to no
+  TU. A CTU whose last word is taken while ``hresetn`` is low, or within
+  about six ``core_clk`` cycles after it rises (800 MHz), never reaches
+  CTU_NUMBER and CTU_BINS, and on such a level STATUS.CTU_SEEN can stay 0.
+  With a released level, hold ``core_rst_n`` low for two cycles or more and
+  do not rely on the snapshot of a CTU that closes around a fabric reset.
 * The SRAMs have only a typical timing view and no layout, so paths through
   them, their power and the IR drop are estimates, and the GDS holds their
   abstracts only.

@@ -69,8 +69,13 @@ offered.
 ``q_``, each TU as a whole number of words, the last with ``ac_tu_last`` = 1.
 ``ac_valid`` stays 1 and ``ac_data`` stable until the word is taken. The coder
 may hold ``ac_ready`` low for any time. With ``ac_ready`` held at 1 the block
-takes a beat on every cycle of a workload of TUs of 8x8 and larger with about a
-quarter of the levels nonzero.
+takes a beat on every cycle of the testbench's sustained workload, TUs of 8x8
+to 32x32 with about a quarter of the levels nonzero and every nonzero level
+below a cutoff frequency (*Whitefish-RBIN specification*, Throughput). It does
+not keep that rate when the nonzero levels are spread evenly over the coded
+region. With each level nonzero with a chance of 0.25 wherever it lies, it
+takes 0.90 of the beats offered, 2.89 G levels/s at 800 MHz and 3.61 G
+levels/s at 1.0 GHz, short of the 3.2 and 4.0 G levels/s of full rate.
 
 A TU takes exactly (coded width x coded height) / 4 beats, in raster order of
 its coded region only, with ``q_first`` = 1 on its first beat and 0 on the
@@ -215,9 +220,18 @@ A fabric reset clears the synchronizer to 0. No transfer is taken while
 ``hresetn`` is low. The first access after the reset, whose address phase
 ends at h, reads
 IDLE = 0. A read at h + H returns 0 or the core's value, and every read from
-h + 2H returns the core's value, with the lags above for later changes. The
-snapshot crossing drops its snapshot on a fabric reset, as released, so the
-core owes no snapshot after it.
+h + 2H returns the core's value, with the lags above for later changes.
+
+A fabric reset drops the snapshot that the core owes when the snapshot
+crossing's hold begins. With f the first ``hclk`` edge at which ``hresetn`` is
+low, the snapshot of a CTU whose last word is taken more than 2C after f, or
+more than 3C after f when the crossing's synchronizer loses an edge, is sent
+once the hold after the reset ends, whether the word is taken while
+``hresetn`` is low or after it rises. IDLE reads 0 until that CTU's counts
+have reached the registers. A CTU whose last word was taken earlier, and whose
+snapshot had not reached the registers, is lost. On the released levels the
+crossing also drops a CTU that closes later in the hold, up to about six
+``core_clk`` cycles after h at 800 MHz.
 
 Requests that meet
 ==================
@@ -319,11 +333,18 @@ From power-up, each reset must be held for at least eight cycles of its own
 clock, so that registers loaded through clock gates, which the gates open
 during reset, reach known values.
 
+After that a core reset of any length, one cycle included, has the effect
+above. On the released levels a reset of one cycle can leave records of a TU
+that it drops in an engine's packer, and they then stand between the last
+record and the TRAIL of the next TU that the engine packs. The revised levels
+do not have this fault.
+
 A fabric reset (``hresetn`` = 0) returns the registers to their reset values.
 An AHB-Lite transfer is not taken while it is asserted. The core keeps
 working with the configuration it has. When the reset ends the control port
-sends CONFIG's reset value to the core, and the next snapshot is the next CTU
-to close.
+sends CONFIG's reset value to the core, and the next snapshot is that of the
+next CTU to close, counted on the revised levels from 2C after the reset's
+first ``hclk`` edge (Idle status).
 
 Speed grade 1.0 GHz
 ===================

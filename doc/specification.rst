@@ -459,7 +459,21 @@ engine visits one position a cycle, so four engines keep up while fewer than
 all positions need a visit. On the testbench's sustained workload (TUs of 8x8
 and larger, 24.7% of levels nonzero, concentrated at low frequencies) most of
 the levels lie past the last position or in all-zero CGs, so the engines have
-capacity in hand on average. Bursts of large TUs use that margin up, because a
+capacity in hand on average. In that workload a level at column x and row y
+of a W x H TU is zero wherever x/W + y/H exceeds a cutoff, drawn for each TU
+between 0.75 and 1.5 and divided by 1 + 0.1 (log2 W + log2 H - 6), and the
+chance of a nonzero level falls exponentially towards the cutoff.
+
+The rate is not kept when the nonzero levels are spread evenly. The revised
+bench's ``rate_spread`` run sends TUs of 8x8 to 32x32, luma and chroma,
+dependent quantization on and off, with each level of the coded region
+nonzero with a chance of 0.25 (24.7% nonzero), and with ``q_valid`` and
+``ac_ready`` held at 1 the block takes 10,016 beats in 11,091 cycles, 0.903 of
+full rate: 2.89 G levels/s at 800 MHz and 3.61 G levels/s at 1.0 GHz, a miss
+of the sizing's 3.2 G levels/s for such content. Nearly every position of
+such a TU needs a visit, and four engines that visit one position a cycle
+then need every cycle for the four levels that a beat brings. The block keeps
+four engines, and the rate on such content stands as a miss. Bursts of large TUs use that margin up, because a
 TU can only start once its last row has arrived and the merge is in TU order.
 
 The queue in each coefficient buffer carries such bursts. The bench's
@@ -796,12 +810,14 @@ as released. The change is a patch of the RTL and one of the testbench in
 ``build/idle_src``, and the revised levels' design descriptions and sign-off
 configurations read those copies. Every stream, register and latency other
 than STATUS[3] and ID is as released, so the bench figures and the isolated-TU
-latency are unchanged.
+latency are unchanged, except where the revision mends two faults of the
+released RTL (Repairs below).
 
 Structure
 ---------
 
-The revision adds 13 flops and the gates around them.
+The revision adds 14 flops and the gates around them: 13 for the idle status
+and ``u_ctu.hold_seen`` for the snapshot repair (Repairs below).
 
 .. table:: Parts of the idle status
 
@@ -855,8 +871,10 @@ and the snapshot handshake ``u_snap_cdc`` is idle or holding for a reset
 closed and its snapshot has not yet been sent), now brought out as a port.
 ``snap_idle`` and ``snap_in_reset`` are the handshake's existing status. The
 first says that the last toggle has been acknowledged and the handshake is not
-holding for a reset. The second says that it is holding for a reset, in which
-case it drops its snapshot and owes nothing. An ``rc_`` word leaves in the
+holding for a reset. The second says that it is holding for a reset. The
+snapshot owed when the hold begins is dropped, and a CTU that closes later in
+the hold keeps ``snap_pending`` at 1, so the hold owes nothing beyond
+``snap_pending`` (Repairs below). An ``rc_`` word leaves in the
 cycle after its CTU's last word is taken, before the register can be set, and
 a TU taken in part is counted from its first beat, so neither needs a term of
 its own.
@@ -941,12 +959,49 @@ returns by w + 4C + 4H. A value already on its way at w was sent at w or
 earlier and is acknowledged by w + 4C + 3H. The new value is sent an ``hclk``
 cycle later and acknowledged by w + 8C + 7H.
 
+Repairs
+-------
+
+The revised levels mend two faults of the RTL that every level shares. The
+released levels keep both.
+
+A core reset of one cycle left records of a dropped TU in the packer's slots.
+The slot registers have no reset and are written with NULL while their clock
+gates are held open in reset (R6). At the first edge of a reset pass 2 still
+presented its records, and the slots took them while the packer's fill
+returned to 0. A reset of two cycles or more writes NULL at its second edge,
+but after a reset of one cycle the next TU on that engine was packed around
+the old records, which then stood between its last record and its TRAIL. On
+the revised levels pass 2's output valid is gated by the engine's reset, so
+that the packer takes nothing at the first edge of a reset, and every slot is
+NULL after a reset of any length.
+
+A CTU that closed just after a fabric reset never reached the registers. The
+counter cleared ``snap_pending`` in every cycle of the snapshot handshake's
+hold, which lasts from the reset until the four-phase release after it has
+gone round, about six ``core_clk`` cycles after ``hresetn`` rises at 800 MHz.
+On the revised levels the counter clears it only in the first cycle of the
+hold, which ``u_ctu.hold_seen``, a register of ``snap_in_reset``, marks, and
+a CTU that closes in that cycle wins over the clear. A CTU that closes later
+keeps ``snap_pending`` at 1, and with it the core idle register at 0, until
+the hold ends and its snapshot is sent (R31). The hold begins when
+``hresetn`` low has passed the handshake's synchronizer, at the second
+``core_clk`` edge after the first ``hclk`` edge with ``hresetn`` low, or the
+third when metastability costs an edge, so the clear comes one edge later.
+
 ECO method
 ----------
 
-The new and changed cones are copied into the routed database. New cells are
-placed in free sites near their sources with every cell of the start database
-locked, and repair is limited to new cells. The path slack of the tapped
+The new and changed cones are copied into the routed database: the new
+registers' cones, the cones of the two changed outputs (ID and STATUS[3]), and
+the input cone of ``snap_pending``. Pass 2's gated valid is one OR2 an engine,
+of the inverted valid and the inverted engine reset, that takes over every
+load of the valid register but the scan path. An input port that a new gate
+reads is taken through a new buffer. The packers' slot 0 registers, whose
+type as synthesis infers it changes, take their names from the patched RTL's
+netlist so that equivalence pairs them. New cells are placed in free sites
+near their sources with every cell of the start database locked, which then
+gets its placement status back, and repair is limited to new cells. The path slack of the tapped
 registers is reported at SS and FF before and after the ECO (R27). The core
 flops go on an ungated ``core_clk`` leaf and into a core segment of a scan
 chain ahead of any lockup latch, and the synchronizer flops on an ``hclk``
