@@ -70,7 +70,7 @@ whitefish_rbin_1ghz_idle,bench_queue_pause_cycles,1500
 whitefish_rbin_1ghz_idle,bench_queue_pause_h_rc_after_w_cycles,-958
 whitefish_rbin_1ghz_idle,bench_queue_pause_h_word_after_w_cycles,-1011
 whitefish_rbin_1ghz_idle,bench_short_core_reset_first_beat_cycles,17
-whitefish_rbin_1ghz_idle,cell_area_um2,13781.8
+whitefish_rbin_1ghz_idle,cell_area_um2,13782.9
 whitefish_rbin_1ghz_idle,core_area_um2,50662.6
 whitefish_rbin_1ghz_idle,die_area_um2,51160.1
 whitefish_rbin_1ghz_idle,excepted_endpoints,138
@@ -78,11 +78,11 @@ whitefish_rbin_1ghz_idle,exceptions,6
 whitefish_rbin_1ghz_idle,hold_slack_ns,0.006939
 whitefish_rbin_1ghz_idle,max_delays_ns,3.5
 whitefish_rbin_1ghz_idle,period_ns,1
-whitefish_rbin_1ghz_idle,power_mw,102.694
-whitefish_rbin_1ghz_idle,setup_slack_ns,0.048502
-whitefish_rbin_1ghz_idle,synth_cells,63088
-whitefish_rbin_1ghz_idle,timed_endpoints,97628
-whitefish_rbin_1ghz_idle,wire_length_um,537179
+whitefish_rbin_1ghz_idle,power_mw,102.697
+whitefish_rbin_1ghz_idle,setup_slack_ns,0.047374
+whitefish_rbin_1ghz_idle,synth_cells,63210
+whitefish_rbin_1ghz_idle,timed_endpoints,97632
+whitefish_rbin_1ghz_idle,wire_length_um,537479
 whitefish_rbin_eco,bench_cycles,13615
 whitefish_rbin_eco,bench_gcoeff_per_s,3.2002
 whitefish_rbin_eco,bench_idle_swap_l_wait_cycles,3
@@ -126,16 +126,16 @@ whitefish_rbin_idle,bench_queue_pause_cycles,1500
 whitefish_rbin_idle,bench_queue_pause_h_rc_after_w_cycles,-958
 whitefish_rbin_idle,bench_queue_pause_h_word_after_w_cycles,-1011
 whitefish_rbin_idle,bench_short_core_reset_first_beat_cycles,15
-whitefish_rbin_idle,cell_area_um2,13730.7
+whitefish_rbin_idle,cell_area_um2,13731.9
 whitefish_rbin_idle,core_area_um2,50662.6
 whitefish_rbin_idle,die_area_um2,51160.1
 whitefish_rbin_idle,excepted_endpoints,138
 whitefish_rbin_idle,exceptions,6
-whitefish_rbin_idle,hold_slack_ns,0.005454
+whitefish_rbin_idle,hold_slack_ns,0.005446
 whitefish_rbin_idle,max_delays_ns,3.75
 whitefish_rbin_idle,period_ns,1.25
-whitefish_rbin_idle,power_mw,82.5361
-whitefish_rbin_idle,setup_slack_ns,0.100313
-whitefish_rbin_idle,synth_cells,62951
-whitefish_rbin_idle,timed_endpoints,97628
-whitefish_rbin_idle,wire_length_um,534467
+whitefish_rbin_idle,power_mw,82.5386
+whitefish_rbin_idle,setup_slack_ns,0.100298
+whitefish_rbin_idle,synth_cells,62949
+whitefish_rbin_idle,timed_endpoints,97632
+whitefish_rbin_idle,wire_length_um,534965
