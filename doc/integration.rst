@@ -282,7 +282,8 @@ holds no work, and read ID as 0x5242_0101 (*Whitefish-RBIN interface*, Idle
 status). Each is a released level after a functional ECO on its routed
 database. Integration should take ``whitefish_rbin_idle`` in place of the
 kit-update level, and ``whitefish_rbin_1ghz_idle`` in place of the 1.0 GHz
-grade, from the release that first holds them (release 1.3, commit 7359aff). The views are
+grade, from release 1.4 (commit 491d215), whose revised levels also mend two
+faults that the released levels keep (Known limits below). The views are
 written by ``make idle-views-idle`` and ``make idle-views-1ghz-idle``.
 
 .. table:: Revised levels
@@ -298,7 +299,8 @@ Each views folder holds the same files as the released levels' (Views above),
 written from the level's own constraints and its wires as extracted with the
 update's rules.
 
-The ECO adds 13 flops and their gates in free sites and routes their nets. It
+The ECO adds 14 flops and their gates, and an OR2 in each engine, in free
+sites and routes their nets. It
 leaves the outline, pins, pin order, supply pins, macros, clock periods, port
 budgets and constraints of the level it revises as they are, so a revised
 level drops into the same place of the chip. Inside the block ``ac_ready``
@@ -306,9 +308,9 @@ drives one more flop pin. The new core flops join core segments of the scan
 chains and the two synchronizer flops join the ``hclk`` segment, so the chain
 lengths change slightly. The figures on this page (insertion delays, IR drop,
 power and chain lengths) were measured on the released levels. On the
-revised levels the chains hold 2,908 to 2,919 flops, the IR drop and the
+revised levels the chains hold 2,908 to 2,920 flops, the IR drop and the
 clock insertion are those of the released levels to within 0.01% and 1 ps,
-and the power rises by 0.02 mW (runs V1 and V2).
+and the power at TT is 82.54 mW and 102.70 mW (runs V3 and V4).
 
 Use of the idle bit
 -------------------

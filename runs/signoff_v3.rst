@@ -176,6 +176,19 @@ floorplan check with every chain traced, the four-state reset simulation (15
 of 15), the scan shift through all eight chains, the clock report and the
 new threshold-voltage check all passed.
 
+Beside the sign-off, ``make rate-spread`` ran the revised bench's
+``rate_spread`` run on the same patched RTL, on TUs of 8x8 to 32x32 whose
+levels are nonzero with a chance of 0.25 wherever they lie (24.72% nonzero),
+with ``q_valid`` and ``ac_ready`` held at 1::
+
+   rate_spread: 10016 beats taken in 11091 core cycles from the first to the last, q_ready low in 1075 cycles in 7 drops
+   rate_spread: 2.8901 G levels/s, 0.903 of the full rate of 4 levels a cycle      (core_clk 1.25 ns)
+   rate_spread: 3.6126 G levels/s, 0.903 of the full rate of 4 levels a cycle      (core_clk 1.0 ns)
+
+That is a miss of the required 3.2 and 4.0 G levels/s for such content, and
+it stands in ``signoff/pending``. The same datapath is in every level, so
+the released levels give the same figures.
+
 The ``frozen`` check passed its 7 items on both levels, with 133 placement
 changes (the 128 renamed registers and the 5 removed gates) and 270 clock
 tree changes (the renamed registers under both names and the 14 new sinks)
