@@ -70,7 +70,7 @@ offered.
 ``ac_valid`` stays 1 and ``ac_data`` stable until the word is taken. The coder
 may hold ``ac_ready`` low for any time. With ``ac_ready`` held at 1 the block
 takes a beat on every cycle of the testbench's sustained workload, TUs of 8x8
-to 32x32 with about a quarter of the levels nonzero and every nonzero level
+and larger with about a quarter of the levels nonzero and every nonzero level
 below a cutoff frequency (*Whitefish-RBIN specification*, Throughput). It does
 not keep that rate when the nonzero levels are spread evenly over the coded
 region. With each level nonzero with a chance of 0.25 wherever it lies, it

@@ -2,6 +2,45 @@
 CI run time
 ===========
 
+``make test`` was run from a clean clone, through ``.ci/run`` with ``env -i``
+(only ``PATH``, ``TERM`` and an empty ``HOME`` set), at commit 4021b48 on a
+faster machine than the earlier runs, beside two release sign-off runs of 4
+threads each. Every step passed, in 6 min 56 s in all, the package update
+included. The revised levels' bench steps now hold the runs
+``padding_pulse`` and ``fabric_close`` inside ``core_reset`` and
+``fabric_reset``.
+
+.. table:: Wall time of each step at 4021b48, by chain
+
+   ===================================  ========  =========================
+   Step                                 Time (s)  Chain
+   ===================================  ========  =========================
+   model tests                          7         800 MHz function checks
+   lock, design, bench and mutants      339       800 MHz function checks
+   four-state reset simulation          0         800 MHz function checks
+   synthesis                            12        800 MHz layout
+   layout through placement             41        800 MHz layout
+   equivalence of the placed netlist    22        800 MHz layout
+   scan shift simulation                6         800 MHz layout
+   early sign-off on the placed DEF     327       800 MHz layout
+   grade: lock, design, bench, 1.0 ns   29        1.0 GHz grade
+   grade: synthesis and placement       52        1.0 GHz grade
+   grade: floorplan check               3         1.0 GHz grade
+   grade: floorplan check, bad input    2         1.0 GHz grade
+   grade: early sign-off, placed DEF    316       1.0 GHz grade
+   revised 800 MHz: lock, design,       50        revised levels
+   bench at 1.25 ns
+   revised 1.0 GHz: lock, design,       52        revised levels
+   bench at 1.0 ns
+   revised 800 MHz: early sign-off      150       revised levels
+   on the synthesized netlist
+   revised 1.0 GHz: early sign-off      104       revised levels
+   on the synthesized netlist
+   ===================================  ========  =========================
+
+Run at d2238e9
+==============
+
 ``make test`` was run from a clean clone, through ``.ci/run`` with an empty
 ``HOME``, at commit d2238e9, while the whole sign-off runs of both revised
 levels (6 and 5 threads), their views and two DRC draws ran on the same

@@ -35,6 +35,7 @@ is in this folder, named in the last column.
    R4   7359aff  release runs      +100.3  0    +5.5  --        0 (518)  13,731  release_1_3.rst
    V3   ef524a5  ECO and sign-off  +100.3  0    +5.4  --        0 (518)  13,732  signoff_v3.rst
    V4   ef524a5  ECO and sign-off  +47.4   0    +6.9  --        0 (518)  13,783  signoff_v3.rst
+   R5   491d215  release runs      +100.3  0    +5.4  --        0 (518)  13,732  release_1_4.rst
    ===  =======  ================  ======  ===  ====  ========  =======  ======  ==============
 
 The synthesis slack in parentheses is synthesis's own layout estimate. The
@@ -64,4 +65,6 @@ the revised 1.0 GHz level's equal V2's and the released levels' R3's. Its
 release runs passed on all five levels, the grade's last, from a clean
 clone of 7e6f83f with the same inputs. V3 and V4 are the revised levels again, with
 the two RTL repairs in the same functional ECO, each row that level's whole
-sign-off.
+sign-off. R5 is release 1.4, which rebuilt all five levels from a clean
+clone and ran the release run of each; its row lists the revised 800 MHz
+level's figures, which equal V3's.
