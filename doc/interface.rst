@@ -73,9 +73,12 @@ takes a beat on every cycle of the testbench's sustained workload, TUs of 8x8
 and larger with about a quarter of the levels nonzero and every nonzero level
 below a cutoff frequency (*Whitefish-RBIN specification*, Throughput). It does
 not keep that rate when the nonzero levels are spread evenly over the coded
-region. With each level nonzero with a chance of 0.25 wherever it lies, it
-takes 0.90 of the beats offered, 2.89 G levels/s at 800 MHz and 3.61 G
-levels/s at 1.0 GHz, short of the 3.2 and 4.0 G levels/s of full rate.
+region, nor always when TUs with a side of 64 carry most of the beats, even
+with every nonzero level below the cutoff (0.95 of the beats offered in the
+worst case seen). With each level nonzero with a chance of 0.25 wherever it
+lies, it takes 0.90 of the beats offered, 2.89 G levels/s at 800 MHz and
+3.61 G levels/s at 1.0 GHz, short of the 3.2 and 4.0 G levels/s of full
+rate.
 
 A TU takes exactly (coded width x coded height) / 4 beats, in raster order of
 its coded region only, with ``q_first`` = 1 on its first beat and 0 on the

@@ -456,25 +456,47 @@ Throughput
 
 The quantizer delivers four levels a cycle, 3.2 G levels/s at 800 MHz. An
 engine visits one position a cycle, so four engines keep up while fewer than
-all positions need a visit. On the testbench's sustained workload (TUs of 8x8
-and larger, 24.7% of levels nonzero, concentrated at low frequencies) most of
-the levels lie past the last position or in all-zero CGs, so the engines have
-capacity in hand on average. In that workload a level at column x and row y
-of a W x H TU is zero wherever x/W + y/H exceeds a cutoff, drawn for each TU
-between 0.75 and 1.5 and divided by 1 + 0.1 (log2 W + log2 H - 6), and the
-chance of a nonzero level falls exponentially towards the cutoff.
-
-The rate is not kept when the nonzero levels are spread evenly. The revised
-bench's ``rate_spread`` run sends TUs of 8x8 to 32x32, luma and chroma,
-dependent quantization on and off, with each level of the coded region
-nonzero with a chance of 0.25 (24.7% nonzero), and with ``q_valid`` and
-``ac_ready`` held at 1 the block takes 10,016 beats in 11,091 cycles, 0.903 of
-full rate: 2.89 G levels/s at 800 MHz and 3.61 G levels/s at 1.0 GHz, a miss
-of the sizing's 3.2 G levels/s for such content. Nearly every position of
-such a TU needs a visit, and four engines that visit one position a cycle
-then need every cycle for the four levels that a beat brings. The block keeps
-four engines, and the rate on such content stands as a miss. Bursts of large TUs use that margin up, because a
+all positions need a visit. On the testbench's sustained workload most of the
+levels lie past the last position or in all-zero CGs, so the engines have
+capacity in hand on average. Bursts of large TUs use that margin up, because a
 TU can only start once its last row has arrived and the merge is in TU order.
+
+The sustained workload (bench run ``workload``) holds 236 TUs of 8x8 and
+larger in 12,864 beats, with 24.7% of its levels nonzero. The size of each TU
+is drawn with the chances in the table below, and TUs with a side of 64 carry
+13.9% of the beats. Chroma takes 35% of the TUs without a side of 64,
+dependent quantization is on in 85% of the TUs, and a CTU closes after every
+2 to 6 TUs. A level at column x and row y of a W x H TU lies at the frequency
+f = x/W + y/H, with W and H the real size, so the coded 32x32 region of a
+64x64 TU stays below f = 1. The level is zero where f exceeds a cutoff c,
+drawn for each TU between 0.75 and 1.5 and divided by
+1 + 0.1 (log2 W + log2 H - 6). Below the cutoff it is nonzero with the chance
+p exp(-s f / c), with p drawn between 0.75 and 1.0 and s between 0.5 and 1.5
+for each TU, so at the cutoff the chance has fallen to 0.22 to 0.61 of its
+value at DC. A nonzero level has the magnitude 1, raised by 1 as long as a
+draw with the chance 0.55 exp(-1.2 f) succeeds. With the chance 0.0005 the
+magnitude is instead drawn from 200 to 3,000, and otherwise with the chance
+0.006 exp(-3 f) less 0.0005, where that is positive, from 8 to 120. Signs are
+drawn with equal chance, and a TU that draws no nonzero level gets a DC level
+of magnitude 1. Every value drawn between two bounds is drawn uniformly. TUs
+are drawn until they hold 40,000 levels, and three stretches of the
+``large_small`` mix (below), each of two 32x32 and 24 8x8 TUs, are inserted at
+CTU boundaries near a quarter, a half and three quarters of the stream, which
+adds 32x32 and 8x8 beats to the shares of the draw.
+
+.. table:: TU sizes of the sustained workload
+
+   ================  ===================  ===============================
+   TU size (W x H)   chance for each TU   share of the workload's beats
+   ================  ===================  ===============================
+   8x8               34.7%                15.9%
+   8x16, 16x8        10.4% each           8.5%
+   16x16             20.8%                20.9%
+   16x32, 32x16      5.8% each            9.0%
+   32x32             8.1%                 31.8%
+   32x64, 64x32      1.2% each            8.0%
+   64x64             1.7%                 6.0%
+   ================  ===================  ===============================
 
 The queue in each coefficient buffer carries such bursts. The bench's
 ``large_small`` run sends two 32x32 TUs, a quarter nonzero in their 36
@@ -484,10 +506,37 @@ every 16 cycles with 9, 3, 3 and 1 nonzero levels in their four CGs (at least
 TUs arrive faster than the other two can code them. With one TU per buffer
 only six buffers were free and ``q_ready`` dropped for 29 cycles (plan review
 finding R15). With the queue the 8x8 TUs wait in the buffers and ``q_ready``
-stays high. The sustained workload holds three stretches of the same mix. It
-runs with ``q_ready`` high throughout (3.2 G levels/s), where the design with
-one TU per buffer stalled for 79 cycles (3.181 G levels/s). Six other draws of
-the workload generator also run without a stall.
+stays high. The sustained workload runs with ``q_ready`` high throughout
+(3.2 G levels/s), where the design with one TU per buffer stalled for 79
+cycles (3.181 G levels/s). Six other draws of the workload generator also run
+without a stall.
+
+The rate is not kept when the nonzero levels are spread evenly. The revised
+bench's ``rate_spread`` run sends TUs of 8x8 to 32x32, luma and chroma,
+dependent quantization on and off, with each level of the coded region nonzero
+with a chance of 0.25 (24.7% nonzero), and with ``q_valid`` and ``ac_ready``
+held at 1 the block takes 10,016 beats in 11,091 cycles, 0.903 of full rate:
+2.89 G levels/s at 800 MHz and 3.61 G levels/s at 1.0 GHz, a miss of the
+sizing's 3.2 G levels/s for such content. Nearly every position of such a TU
+needs a visit, and four engines that visit one position a cycle then need
+every cycle for the four levels that a beat brings.
+
+The same holds below the cutoff for a TU with a side of 64 whose cutoff is
+drawn high, because nearly every position of its coded 32x32 region then needs
+a visit, and a run of such TUs uses up the engines' margin. The rate therefore
+depends on the share of such TUs as well as on where the levels lie. Draws of
+12,000 beats were run on the RTL with log2 W drawn from 3 to 6, log2 H within
+one of it, chroma in 30% of the TUs without a side of 64 and the nonzero
+levels placed as in the sustained workload, so that TUs with a side of 64
+carry about half to three quarters of the beats. With magnitudes mostly 1 to 3
+and up to 40 near DC, ``q_ready`` fell in 10 of 100 draws, for 2 to 615 cycles
+in all. The worst draw took 0.952 of the beats offered (3.05 G levels/s at
+800 MHz), and in every draw that stalled TUs with a side of 64 carried 52% to
+74% of the beats. With the sustained workload's magnitudes ``q_ready`` fell in
+1 of 100 draws, for 2 cycles. Each draw stalls for the same number of cycles
+at 1.0 GHz. These draws are not among the bench's runs, and their generator is
+not kept in the repository. The block keeps four engines, and the rate on both
+kinds of content stands as a miss.
 
 Record density, bin buffers and the TU order FIFO
 -------------------------------------------------
