@@ -47,7 +47,7 @@ below.
      - high
      - A 32x32 TU with its last position at 703, followed by many 8x8 TUs. The other engines' bin buffers fill while the merger waits, and ``q_ready`` drops for about 115 cycles.
      - ZRUN records carry four zero significance bins, the TU order FIFO is 64 deep, CGs with no nonzero level cost one cycle with no read, and each TU goes to the free engine with the least queued work.
-     - Bench run ``long_short`` reports 0 stall cycles; bench run ``workload`` gives 3.2002 G coefficients/s with no stall (run F5). Both pass, and six other draws of the workload generator run without a stall too. With a quarter of the levels nonzero and spread evenly over the coded region the block takes 0.903 of the beats offered (revised bench run ``rate_spread``), and with most beats in TUs with a side of 64 it takes 0.952 at worst even below the cutoff (draws outside the bench). Both are misses that the README lists.
+     - Bench run ``long_short`` reports 0 stall cycles; bench run ``workload`` gives 3.2002 G coefficients/s with no stall (run F5). Both pass, and six other draws of the workload generator run without a stall too. Of 1,000 more draws 20 stall when large TUs come close together, for up to 50 cycles (0.996 of the beats offered at worst, run W1), and with most beats in TUs with a side of 64 the block takes 0.952 at worst even below the cutoff (draws outside the bench). With a quarter of the levels nonzero and spread evenly over the coded region it takes 0.903 of the beats offered (revised bench run ``rate_spread``). These are misses that the README lists.
    * - R5
      - high
      - ``ac_ready`` registered before use. The coder drops ready while word W5 is presented, and the output register loads W6, so W5 is lost.

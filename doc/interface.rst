@@ -69,16 +69,18 @@ offered.
 ``q_``, each TU as a whole number of words, the last with ``ac_tu_last`` = 1.
 ``ac_valid`` stays 1 and ``ac_data`` stable until the word is taken. The coder
 may hold ``ac_ready`` low for any time. With ``ac_ready`` held at 1 the block
-takes a beat on every cycle of the testbench's sustained workload, TUs of 8x8
-and larger with about a quarter of the levels nonzero and every nonzero level
-below a cutoff frequency (*Whitefish-RBIN specification*, Throughput). It does
-not keep that rate when the nonzero levels are spread evenly over the coded
-region, nor always when TUs with a side of 64 carry most of the beats, even
-with every nonzero level below the cutoff (0.95 of the beats offered in the
-worst case seen). With each level nonzero with a chance of 0.25 wherever it
-lies, it takes 0.90 of the beats offered, 2.89 G levels/s at 800 MHz and
-3.61 G levels/s at 1.0 GHz, short of the 3.2 and 4.0 G levels/s of full
-rate.
+takes a beat on every cycle of the testbench's sustained workload (bench run
+``workload``), TUs of 8x8 and larger with about a quarter of the levels
+nonzero and every nonzero level below a cutoff frequency (*Whitefish-RBIN
+specification*, Throughput). It does not keep that rate when the nonzero
+levels are spread evenly over the coded region, nor always when large TUs come
+close together, even with every nonzero level below the cutoff. About 2 in 100
+other draws of the sustained workload stall, for up to 50 cycles (0.996 of the
+beats offered at worst), and more do when TUs with a side of 64 carry most of
+the beats (0.95 of the beats offered in the worst case seen). With each level
+nonzero with a chance of 0.25 wherever it lies, it takes 0.90 of the beats
+offered, 2.89 G levels/s at 800 MHz and 3.61 G levels/s at 1.0 GHz, short of
+the 3.2 and 4.0 G levels/s of full rate.
 
 A TU takes exactly (coded width x coded height) / 4 beats, in raster order of
 its coded region only, with ``q_first`` = 1 on its first beat and 0 on the

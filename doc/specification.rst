@@ -511,6 +511,20 @@ stays high. The sustained workload runs with ``q_ready`` high throughout
 cycles (3.181 G levels/s). Six other draws of the workload generator also run
 without a stall.
 
+Other draws of the sustained workload stall now and then. Of 1,000 draws of
+the same generator with its two seeds changed (run W1), each run like the
+bench's ``workload`` run with ``q_valid`` and ``ac_ready`` held at 1, 20
+stalled, for 1 to 50 cycles each, although TUs with a side of 64 carried only
+4% to 24% of their beats. The worst took 0.9961 of the beats offered
+(3.188 G levels/s at 800 MHz and 3.985 G levels/s at 1.0 GHz), every draw
+stalled for the same number of cycles at both periods, and over all 1,000
+draws the block took 0.99998 of the beats offered, with every word checked.
+Every stall begins on the third beat of a TU whose coded region is 32x32. In
+19 of the 20 draws that TU is one of the first five after a ``large_small``
+stretch, with a 64x64 TU among the 40 TUs before it, and in the other it
+comes 18 TUs after a stretch. Large TUs that come close together use up the
+engines' margin, as the first paragraph of this section gives.
+
 The rate is not kept when the nonzero levels are spread evenly. The revised
 bench's ``rate_spread`` run sends TUs of 8x8 to 32x32, luma and chroma,
 dependent quantization on and off, with each level of the coded region nonzero
@@ -536,7 +550,8 @@ in all. The worst draw took 0.952 of the beats offered (3.05 G levels/s at
 1 of 100 draws, for 2 cycles. Each draw stalls for the same number of cycles
 at 1.0 GHz. These draws are not among the bench's runs, and their generator is
 not kept in the repository. The block keeps four engines, and the rate on both
-kinds of content stands as a miss.
+kinds of content stands as a miss, as do the stalls in draws of the sustained
+workload.
 
 Record density, bin buffers and the TU order FIFO
 -------------------------------------------------

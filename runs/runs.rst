@@ -68,3 +68,8 @@ the two RTL repairs in the same functional ECO, each row that level's whole
 sign-off. R5 is release 1.4, which rebuilt all five levels from a clean
 clone and ran the release run of each; its row lists the revised 800 MHz
 level's figures, which equal V3's.
+
+W1 is not a run of the flow and has no row. It ran 1,000 other draws of the
+sustained workload on the bench at commit 68ec4ae, at both periods and on
+both the released and the patched RTL, and counted the draws that stall
+(``workload_draws.rst``).
